@@ -127,7 +127,7 @@ sequence number 0 on its carrier.
 3.4 Register reset alone
 ------------------------
 
-``cfg_rst_n`` returns every register to its reset value (section 9). Every
+``cfg_rst_n`` returns every register to its reset value (section 8.2). Every
 carrier is then disabled, so no new detection is made, while the contexts in
 flight finish their packets with the window, length and pattern that they
 took at their claim. While the register domain is in reset, ``awready``,
@@ -310,8 +310,8 @@ ready is granted within ``NUM_CONTEXTS - 1`` grants to other contexts.
 A context has a word ready from the edge after its claim (header words),
 from the third edge after the sample was presented (a sample word, once the
 sample is written), and right after its last sample word or its truncation
-(trailer and CRC words). A granted word reaches the port 5 edges after its
-grant when the output FIFO is empty. The output path holds up to 8 words
+(trailer and CRC words). A word whose read address is latched at edge g is
+registered on the port at edge g+4 when the output FIFO is empty. The output path holds up to 8 words
 beyond the port register, and the arbiter grants only while it has room, so
 a word leaves in every cycle in which ``m_axis_tready`` is high and some
 context has had a word ready for at least 8 cycles.
@@ -346,31 +346,31 @@ or SLVERR (2'b10).
 
 The registers are listed below. Reset values apply at a register reset.
 
-========  ==============  ======  ===========  ==========================================
-Address   Name            Access  Reset        Contents
-========  ==============  ======  ===========  ==========================================
-0x000     ``ID``          RO      0x42445001   block identifier and version
-0x004     ``CONFIG``      RO      see text     [7:0] NUM_CONTEXTS, [15:8] 16 carriers,
-                                               [23:16] 128 ring words a carrier
-0x008     ``STATUS``      RO      see text     [0] core in reset, [1] memory test active
-                                               (the register domain's copy)
-0x010     ``UW_LO``       RW      0            pattern symbols 0 to 15
-0x014     ``UW_HI``       RW      0            pattern symbols 16 to 31; a write makes
-                                               {UW_HI, UW_LO} the active pattern
-0x018     ``PRETRIG``     RW      0            [6:0] pre-trigger count; values over 120
-                                               are stored as 120
-0x01C     ``BURST_LEN``   RW      64           [11:0] burst length; 0 is stored as 1
-0x020     ``CARRIER_EN``  RW      0            [15:0] carrier enables
-0x040+4c  ``THRESH[c]``   RW      64           [6:0] threshold of carrier c, c = 0..15
-0x100     ``CNT_DETECT``  RO      0            detections (core)
-0x104     ``CNT_DROP``    RO      0            detections with no free context (core)
-0x108     ``CNT_ROTATION``  RO    0            samples dropped for their rotation (core)
-0x10C     ``CNT_PACKET``  RO      0            packets whose CRC word was transferred (core)
-0x110     ``CNT_TRUNC``   RO      0            truncated packets, counted at the CRC
-                                               word's transfer (core)
-0x120     ``CNT_CLEAR``   WO      0            [4:0] write 1 to clear the counter at
-                                               0x100 + 4*bit (core)
-========  ==============  ======  ===========  ==========================================
+========  ================  ======  ===========  ==========================================
+Address   Name              Access  Reset        Contents
+========  ================  ======  ===========  ==========================================
+0x000     ``ID``            RO      0x42445001   block identifier and version
+0x004     ``CONFIG``        RO      see text     [7:0] NUM_CONTEXTS, [15:8] 16 carriers,
+                                                 [23:16] 128 ring words a carrier
+0x008     ``STATUS``        RO      see text     [0] core in reset, [1] memory test active
+                                                 (the register domain's copy)
+0x010     ``UW_LO``         RW      0            pattern symbols 0 to 15
+0x014     ``UW_HI``         RW      0            pattern symbols 16 to 31; a write makes
+                                                 {UW_HI, UW_LO} the active pattern
+0x018     ``PRETRIG``       RW      0            [6:0] pre-trigger count; values over 120
+                                                 are stored as 120
+0x01C     ``BURST_LEN``     RW      64           [11:0] burst length; 0 is stored as 1
+0x020     ``CARRIER_EN``    RW      0            [15:0] carrier enables
+0x040+4c  ``THRESH[c]``     RW      64           [6:0] threshold of carrier c, c = 0..15
+0x100     ``CNT_DETECT``    RO      0            detections (core)
+0x104     ``CNT_DROP``      RO      0            detections with no free context (core)
+0x108     ``CNT_ROTATION``  RO      0            samples dropped for their rotation (core)
+0x10C     ``CNT_PACKET``    RO      0            packets whose CRC word was transferred (core)
+0x110     ``CNT_TRUNC``     RO      0            truncated packets, counted at the CRC
+                                                 word's transfer (core)
+0x120     ``CNT_CLEAR``     WO      0            [4:0] write 1 to clear the counter at
+                                                 0x100 + 4*bit (core)
+========  ================  ======  ===========  ==========================================
 
 The pattern is active as a whole: the core never uses half of an old and
 half of a new pattern. ``UW_LO`` and ``UW_HI`` read back the last values
@@ -393,34 +393,32 @@ Settings that a context took at its claim do not change for that packet.
 The outcome wherever two requests meet on one address or resource is given
 below.
 
-==========================================  ==========================================
-Case                                        Outcome
-==========================================  ==========================================
-counter clear and counted event in the      the clear wins and the event is not counted
-same core cycle
-counter read and counted event in the same  the read returns the value before the event
+================================================  ==================================================
+Case                                              Outcome
+================================================  ==================================================
+counter clear and counted event in one core       the clear wins and the event is not counted
 cycle
-two counter clears in successive cfg cycles each clears once
-detection with no free context              dropped, ``CNT_DROP`` and ``CNT_DETECT``
-                                            count it, sequence number used
-context freed and claimed at one edge       a context whose CRC is granted at an edge
-                                            can be claimed from the next edge
-two contexts on one ring                    one grant a cycle for the whole block, so
-                                            port B serves one context a cycle
-read and write of one ring slot in one      cannot happen: the slot counts as lost
-cycle                                       from the edge that accepts its overwriting
-                                            sample (section 6)
-read and write of one history word          cannot happen: consecutive samples alternate
-                                            between the history memories
-AXI4-Lite read and write waiting together   write first, then read
-timer load with a sample at one edge        the sample's timestamp is the loaded value
-write to ``UW_LO`` during a burst           no effect until ``UW_HI`` is written
-carrier disabled during a peak search       the search completes and its detection
-                                            stands
-``cfg_rst_n`` during a write                the write is abandoned, no response; the
-                                            register takes its reset value
-``core_rst_n`` during a packet              the packet is abandoned (section 3.3)
-==========================================  ==========================================
+counter read and counted event in one cycle       the read returns the value before the event
+counter clears in successive cfg cycles           each clears once
+detection with no free context                    dropped, ``CNT_DROP`` and ``CNT_DETECT`` count it,
+                                                  and the sequence number is used
+context freed and claimed at one edge             a context whose CRC is granted at an edge can be
+                                                  claimed from the next edge
+two contexts on one ring                          one grant a cycle for the whole block, so port B
+                                                  serves one context a cycle
+read and write of one ring slot in one cycle      cannot happen, because the slot counts as lost
+                                                  from the edge that accepts its overwriting sample
+                                                  (section 6)
+read and write of one history word                cannot happen, because consecutive samples
+                                                  alternate between the history memories
+AXI4-Lite read and write waiting together         write first, then read
+timer load with a sample at one edge              the sample's timestamp is the loaded value
+write to ``UW_LO`` during a burst                 no effect until ``UW_HI`` is written
+carrier disabled during a peak search             the search completes and its detection stands
+``cfg_rst_n`` during a write                      the write is abandoned without a response, and the
+                                                  register takes its reset value
+``core_rst_n`` during a packet                    the packet is abandoned (section 3.3)
+================================================  ==================================================
 
 10. Memory test
 ===============

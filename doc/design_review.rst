@@ -1,0 +1,120 @@
+.. ============================================================================
+.. design_review.rst: review findings on the Rooibos-BDP plan
+.. ============================================================================
+
+==========================
+Rooibos-BDP design review
+==========================
+
+1. Review
+=========
+
+The plan of Rooibos-BDP, which is the Rooibos-BDP block specification with its
+floorplan and clocking, was reviewed against the statement of work before
+design work started. The review worked concrete cases through the plan and
+recomputed its budgets, and it reports only faults shown by a failing case.
+Findings R1 to R10 come from the first review, and S1 to S3 from a second
+review of the plan after the first fixes. A later change of the architecture
+is reviewed in the same way, and its findings are added below.
+
+High severity marks wrong data or unknown values at the ports, medium a
+handshake, timestamp, reset or density fault, and low a budget or floorplan
+error that would have failed a run. The numbers in parentheses in the fix
+column are sections of the Rooibos-BDP block specification. In the last
+column, test=name is a run of the testbench, assertions are those of the RTL,
+and the four-state check is the project's simulation after reset in which no
+control output may be unknown.
+
+2. Findings
+===========
+
+The findings are listed below with the failing case, the severity, the fix
+now in the specification and the test or run that covers it.
+
+====  ======  ==============================================  ================================  ==============================
+Id    Sev.    Failing case                                    Fix                               Covered by
+====  ======  ==============================================  ================================  ==============================
+R1    high    A context lags its carrier by 127 samples. The  The slot counts as lost from      test=overrun,
+              overwriting sample is written at edge 2 while   edge 0 of the overwriting         test=backpressure. Assertions
+              the request still shows data. A grant at        sample, inside the request        against collisions and newer
+              edge 2 collides on the slot, and one at edge 3  candidates (7.2).                 samples on port B.
+              sends a sample 128 newer under a good CRC.
+
+R2    high    A lone context with three words left is         Both candidates are formed from   test=single. Assertions that
+              granted at three consecutive edges. A           the current state, and only the   no word follows TLAST and no
+              registered look-ahead bit gives its fourth      selected one is registered        slot is read unwritten.
+              request from state two cycles old, and a        (6.1).
+              fourth grant reads an unwritten slot or
+              follows TLAST.
+
+R3    high    After reset, samples 0 and 1 of a carrier take  Symbols count only with x[n-2]    Four-state check after reset.
+              x[n-2] from unwritten slots. The metric, the    written, arming needs 64 valid    test=resets and test=bist with
+              claim and m_axis_tvalid go unknown in a         symbols, windows are cut to       a burst right after each.
+              four-state run, and with PRETRIG 100 the first  written samples (4, 5.2).
+              packet sends 37 unwritten words.
+
+R4    high    A test read must go from B_DOUT (6.95 ns        Capture registers without reset   test=bist. Setup of bist_rdata
+              derated) to bist_rdata at the south pins,       at each DOUT, read back one       in the placed timing report.
+              1.55 mm through a 10-way select, in 1.17 ns.    cycle later, four-cycle test
+              It misses by about 0.3 ns.                      read (8).
+
+R5    medium  Word A is refused at edge t. If ready reaches   m_axis_tready selects hold or     test=backpressure, with
+              only a skid register, the port register can     load on the port and skid         assertions that a refused word
+              use only the ready of edge t-1, and A is lost   registers, one multiplexer level  holds and none is lost or
+              or repeated, or the port runs at half rate.     (7.3).                            repeated.
+
+R6    medium  PRETRIG 64 and a timer load of 5,000,000 at     A count of cycles since the last  test=timer, test=rotation,
+              cycle 10,000 in a window begun at cycle 9,500.  discontinuity sets the            each with a window whose stamp
+              The header gives about 4,999,500 with the flag  estimated-timestamp flag (5.2).   must be exact.
+              clear. A rotation drop in a window shifts the
+              stamp by 16 cycles, also unflagged.
+
+R7    medium  A pattern write during a core reset gets OKAY,  Configuration read as levels,     test=resets, each reset alone
+              but its core-side commit is lost. cfg_rst_n     synchronous reset where the       in mid-traffic and
+              asserting during a claim sends a cleared burst  other domain reads, SLVERR on     mid-transfer.
+              length to core flip-flops untimed, and the      core-side registers in core
+              context takes a mixed length.                   reset or memory test (9.3).
+
+R8    medium  A 300 um channel would hold 14,500 of 27,300    Channel of 450 um, packetizer     Density map and global-route
+              unit cells between two rows of 1,504 ring       and output FIFO in the east       overflow of the first placed
+              pins, starting near 60% to 66% and reaching     strip (12.3).                     run.
+              70% to 80% after repair, while the south band
+              sits near 30%.
+
+R9    low     The ring read used 6.56 ns and 0.22 ns of       Budgets recomputed (11), capture  Placed and routed timing
+              setup from corner entries of the tables. At     registers on the macro leaf with  reports. Local skew from the
+              0.1 ns to 0.2 ns of slew and 5 fF to 10 fF it   a 0.2 ns local skew goal (8).     project's clock script.
+              is 6.62 ns and 0.31 ns, leaving 1.17 ns. The
+              grant loop left out clock to Q and setup.
+
+R10   low     A 1304 um core is 344.97 rows. Rounded down,    346 rows by 4087 sites, macros    CI floorplan check.
+              the top ring row overhangs the last row by      placed by query from the core
+              3.45 um, and rounded up, 0.33 um remain for     edges (12.1, 12.2).
+              halo and grid.
+
+S1    high    A 256-sample packet truncated after             A trailer with the truncation     test=overrun, truncated one
+              255 samples has 255 samples, the truncation     flag and the samples sent ends    sample short. Trailer checked
+              word and the CRC after its header, 257 words    each packet before the CRC,       in all runs.
+              as in a complete packet. The truncation word    after four header words (2.3).
+              passes for a sample under a good CRC.
+
+S2    medium  Synchronous-reset flip-flops took a reset that  Both edges of each internal       test=resets at the minimum
+              asserted asynchronously. A reset edge of one    reset are synchronous, and a      length and at each cycle of a
+              domain reached the D inputs of registers that   reset lasts at least three edges  transfer between the clocks.
+              the other domain samples inside their setup     (9.2).                            Reset paths in the timing
+              window, on an untimed path.                                                       reports. Four-state check
+                                                                                                after reset.
+
+S3    high    PRETRIG 126. At the decision the carrier has    PRETRIG limited to 120, overrun   test=regs. test=overrun at
+              written sample m+2, which is m-126+128, and     check from the claim against the  PRETRIG 120 with all contexts
+              the first window sample is gone before the      write count of the carrier        busy. Assertion on the first
+              context exists. The overrun rule acts only      (5.3).                            sample at the claim.
+              once a context holds the window and misses it.
+====  ======  ==============================================  ================================  ==============================
+
+3. Status
+=========
+
+Each finding stays open until the test or run that covers it has landed and
+passes. None of them has landed for this revision, so all thirteen findings
+are open. Each of them has a fix in the specification.

@@ -1,0 +1,694 @@
+.. ============================================================================
+.. spec.rst: Rooibos-BDP block specification
+.. ============================================================================
+
+================================
+Rooibos-BDP block specification
+================================
+
+1. Design
+=========
+
+Rooibos-BDP is the burst detector and snapshot packetizer of the
+ground-station digitizer, built as one flat hard macro on IHP SG13G2. The top
+module and the level are both named ``rooibos_bdp``. The channelizer ahead of
+the block splits an MF-TDMA return-link uplink into 16 carriers and delivers
+one complex sample per ``core_clk`` cycle, with the carriers in fixed
+rotation. The block finds the bursts on all carriers by correlating the signs
+of differential products with a programmable 32-symbol unique word. It keeps
+the last 128 samples of each carrier in ring memories and sends each burst,
+with its pre-trigger samples, as a timestamped packet on a 32-bit AXI4-Stream
+for the software demodulators. It takes one sample and sends one stream word
+per cycle.
+
+The main figures of the block are listed below.
+
+==============  ===========================================================================
+Item            Value
+==============  ===========================================================================
+Process         IHP SG13G2, slow corner 1.08 V and 125 C, hold also at the fast corner
+``core_clk``    115 MHz (8.695 ns)
+``cfg_clk``     57.5 MHz (17.39 ns), ``core_clk`` divided by two, timed as synchronous
+Carriers        16 at 7.1875 Msps each, two samples per symbol
+Size            about 32,000 cells and 5,000 flip-flops (estimate), six SRAM macros
+Core            1961.76 um by 1307.88 um, 1.5:1, 52.8% starting utilization
+Modes           ``func``, and ``shift`` at 25 MHz
+==============  ===========================================================================
+
+NUM_CONTEXTS is 16 in this revision of the specification. It will be set
+between 12 and 24 after the first synthesis, to the value that brings the cell
+count nearest 32,000. Each context costs about 700 cells in the contexts and
+the packetizer, and ``m_axis_tid`` has ``$clog2(NUM_CONTEXTS)`` bits. All
+other sizes in this specification are fixed.
+
+The ports, the registers, the packet format and the outcome wherever two
+requests meet are given in the Rooibos-BDP interface specification, which is
+the contract at the boundary and is not repeated here.
+
+2. Function and data flow
+=========================
+
+2.1 Ingress and time
+--------------------
+
+Each sample is registered at the west pins. The expected carrier is one more,
+modulo 16, than the carrier of the last accepted sample, and the first valid
+sample after a core reset or memory test is accepted whatever its index. A
+valid sample with any other index is dropped before it reaches a memory and is
+counted, and the expected index does not change (Rooibos-BDP interface
+specification, section 4.1). All accepted samples are written to the ring,
+whether their carrier is enabled or not, because the pre-trigger part of a
+window must already be there at the decision.
+
+Each sample takes the value of the 48-bit cycle counter at the edge that
+registers it, and ``tmr_load`` loads the counter. A second counter holds the
+number of cycles since the last discontinuity and saturates at 4095 (interface
+specification, section 4.3).
+
+2.2 Detection
+-------------
+
+For each accepted sample the detector forms the exact product x[n]
+conj(x[n-2]) and keeps its two signs, zero counting as positive. The sign pair
+is shifted into the 32-symbol history of the carrier's sample phase. The
+history is correlated with the unique word, and the metric abs(CR) + abs(CI)
+is compared with the carrier's threshold. The largest of three consecutive
+metrics of the carrier marks the burst at sample m, the earliest on ties, and
+the carrier is then held off for the burst length (interface specification,
+sections 5.1 to 5.4).
+
+2.3 Contexts and packets
+------------------------
+
+A detection claims the lowest-numbered free context, which reads its window
+from the ring cut-through, the samples after m as the carrier writes them. One
+ring read is granted per cycle for the whole block, by rotating priority. The
+packetizer forms each granted word, updates the context's CRC-32 and passes
+the word to the output FIFO, and the stream interleaves the packets of
+different contexts by TID.
+
+A packet consists of four header words (H0 to H3), the samples of the window
+as {I, Q}, a trailer word and the CRC word (interface specification,
+section 7.1). Every packet ends with the trailer, which holds the truncation
+flag and the number of samples sent. A packet truncated one sample short
+therefore cannot be taken for a complete one, in which the trailer count
+equals the length in H3.
+
+The settings are held in ``bdp_regs``, the AXI4-Lite slave on ``cfg_clk``, and
+the core reads them as levels. The event counters are in the core domain, and
+the register file reads them directly (section 9.1).
+
+3. Units
+========
+
+The units are listed below, one module per file, with their planned cells. The
+counts are estimates until the first synthesis.
+
+====================  ==============================================================================  ======
+Unit                  Function                                                                        Cells
+====================  ==============================================================================  ======
+``bdp_ingress``       port registers, rotation check, sample timestamp                                400
+``bdp_timebase``      48-bit cycle counter, discontinuity count                                       300
+``bdp_ring``          ring addressing, write counts, read-data capture, overrun detection             1,500
+``bdp_diffmul``       signs of x[n] conj(x[n-2]), exact 16x16 products in two stages                  5,000
+``bdp_history``       history read, shift and write-back                                              400
+``bdp_correlator``    32-symbol correlation and metric                                                900
+``bdp_peak``          threshold, largest of three, hold-off, arming                                   1,800
+``bdp_contexts``      context pool, claim, sequence numbers, request candidates                       8,000
+``bdp_arbiter``       rotating-priority grant, credits                                                600
+``bdp_packetizer``    header, sample, trailer and CRC words per context                               3,500
+``bdp_stream_out``    output FIFO, port and skid registers                                            500
+``bdp_regs``          AXI4-Lite slave and register file (``cfg_clk``)                                 2,500
+``bdp_counters``      event counters (``core_clk``)                                                   700
+``bdp_bist``          registered memory test bus and read-back select                                 900
+wrappers              ``bdp_sram_ring``, ``bdp_sram_hist``, ``bdp_clock_gate``, ``bdp_reset_sync``    300
+Total                 before synthesis buffers                                                        27,300
+====================  ==============================================================================  ======
+
+Synthesis buffers bring the total to about 32,000 cells, of which about 5,000
+are flip-flops. Hold repair adds about 1,500 delay cells (section 11).
+
+4. Detector pipeline
+====================
+
+The detector pipeline is listed below, edge by edge, from the edge that
+registers the sample (edge 0).
+
+====  ===========================================================================
+Edge  Action
+====  ===========================================================================
+0     sample, carrier and timestamp registered at the port
+1     rotation checked, port A of the carrier's ring latches the x[n-2] address
+2     x[n-2] captured at the macro pins, x[n] written on port A
+3     partial products of Re(n) and Im(n)
+4     sign pair registered, the history memory latches the slot address
+5     history captured, the shifted history written back to the slot
+6     correlation sums CR and CI
+7     metric and threshold flag
+8     comparison over the three metrics of the search, decision
+9     context claimed
+====  ===========================================================================
+
+The decision and the claim must come at most 9 edges after the sample that
+decides them, because the pre-trigger depth of the ring rests on it. The next
+sample of the same carrier is registered 16 edges later at the earliest, and a
+claim at edge 9 therefore comes before the carrier writes anything beyond the
+deciding sample. Each further 16 edges of latency would let one more sample
+into the ring before the context exists and take one sample off the usable
+pre-trigger depth (section 5.3). An RTL assertion holds the bound.
+
+The write-back at edge 5 goes from the history memory's DOUT through the shift
+multiplexer to its DIN in one cycle, and the correlator uses the captured
+history with the new sign pair. The arming count of each carrier (interface
+specification, section 5.3) keeps unwritten and stale history words away from
+the decisions, and the memories need no initialization.
+
+5. Detection, claim and window
+==============================
+
+5.1 Claim
+---------
+
+The decision takes the carrier's next sequence number and claims the
+lowest-numbered free context. The context takes the pre-trigger count P, the
+burst length L, the mark m with its timestamp and metric, and the
+discontinuity count of sample m. With no free context the detection is counted
+as dropped and its sequence number is still used, which shows software the
+gap. A context is free again after the grant of its CRC word and can be
+claimed from the next edge.
+
+5.2 Window and timestamp
+------------------------
+
+The window is cut to the samples written since the last core reset or memory
+test (interface specification, section 6). The header timestamp is
+ts(m) - 16(m-f), which is exact while a sample arrives in each cycle, as the
+channelizer's 16 x 7.1875 Msps = 115 Msps gives in operation. The
+estimated-timestamp flag is set when the window reaches back past the last
+discontinuity. The reach is at most 16 x 120 = 1920 cycles, well inside the
+4095 at which the discontinuity count saturates.
+
+5.3 Pre-trigger limit
+---------------------
+
+``PRETRIG`` is limited to 120, and a larger value is stored as 120. With the
+deciding sample at edge 0, the limit follows from the steps below.
+
+* The decision uses the metric of sample t+2, and m is t, t+1 or t+2. The
+  carrier has therefore written at most up to sample m+2 at the claim.
+* With P at most 120, the first sample m-P is overwritten by sample m-P+128,
+  which is at least m+8. That is the sixth sample of the carrier after m+2,
+  registered at edge 96 at the earliest.
+* The context is claimed by edge 9, and its header words are ready from
+  edge 10. Its first sample word is its fifth grant, after H0 to H3. While the
+  stream takes a word in each cycle, each grant comes within
+  ``NUM_CONTEXTS - 1`` grants to other contexts. The ring then latches the
+  first sample's address by edge 9 + 5 x ``NUM_CONTEXTS``, which is edge 89
+  for 16 contexts.
+
+The first sample is therefore read before it can be overwritten whenever the
+stream is ready and ``NUM_CONTEXTS`` is at most 17. If a context loses its
+first sample all the same (with 18 or more contexts all requesting, or under
+backpressure), the overrun rule of section 7.2 truncates the packet, and no
+wrong sample is sent.
+
+The overrun check of a context is active from the edge of its claim. The claim
+sets the lag of the context from the write count of the carrier, and a window
+whose first sample is already overwritten starts truncated. With ``PRETRIG``
+at most 120 this cannot occur, and an RTL assertion holds it.
+
+6. Grant loop
+=============
+
+6.1 Request candidates
+----------------------
+
+Each context has one request register, which is set when the context will have
+a word at the next grant. In each cycle every context forms two candidates
+combinationally from its state registers, which already hold the effect of its
+last grant, and from its carrier's write state in that cycle:
+
+* the idle candidate, set if the context will have a word at the next edge
+  when it is not granted in this cycle,
+* the served candidate, set if the context will still have a word at the next
+  edge when it is granted in this cycle.
+
+The grant of the cycle selects one of the two for each context, and only the
+selected one is registered. The loop is then the request register, the
+rotating-priority arbiter over ``NUM_CONTEXTS`` requests and one 2:1
+multiplexer per context. Pointer increments, the burst-end and overrun checks
+and the CRC updates are registered beside the loop and reach it only through
+the candidates of the next cycle. The look-ahead must not be registered on its
+own, because a request taken from state two cycles old gives a lone context
+one grant too many.
+
+A context has a word while it is in its header, while its next sample is
+written and not lost (section 7), and when its trailer or CRC word is due.
+
+6.2 Arbiter
+-----------
+
+The arbiter grants at most one request per cycle, and only while credits
+remain (section 7.3). The context granted drops to the lowest priority. Each
+word takes one grant, and a context with a word ready is granted within
+``NUM_CONTEXTS - 1`` grants to other contexts. The grant drives the read
+address of the granted context onto B_ADDR of all four rings, and only the
+ring of its carrier gets B_MEN and B_REN. Header, trailer and CRC words take a
+grant with no ring read.
+
+7. Ring access and output path
+==============================
+
+7.1 Ring timing
+---------------
+
+The use of one ring slot around the write of sample j of carrier c is listed
+below, with edge 0 the edge that registers sample j. A grant latches its
+address at the edge after the arbitration.
+
+====  ====================================  ======================================
+Edge  Port A                                Port B
+====  ====================================  ======================================
+0     sample j registered at the port       a context whose next unread sample
+                                            is j-128 counts it as lost
+1     read address of x[j-2] latched        last edge at which a grant can latch
+                                            the slot for sample j-128
+2     sample j written into slot j mod      the slot is never latched at this edge
+      128, x[j-2] captured
+3     unused (the ring's next sample        first edge at which a grant can latch
+      comes at edge 4 at the earliest)      the slot for sample j
+====  ====================================  ======================================
+
+A context therefore reads a slot no earlier than the edge after its write.
+Consecutive accepted samples go to different rings and different history
+memories, and no macro gets a read and a write at the same edge, with or
+without valid gaps.
+
+7.2 Lost-slot rule
+------------------
+
+A context's oldest unread slot counts as lost from the edge at which the
+sample that will overwrite it is registered, two edges before the write. Each
+context counts its lag, the accepted samples of its carrier from its next
+unread one on. The lost term in the candidates is an acceptance of a sample of
+the same carrier that takes the lag past 128. A request registered at edge 1
+or later therefore never points at the slot, and port B neither latches the
+address that port A writes at the same edge nor returns a newer sample in
+place of an older one. The context then stops, sends its trailer with the
+truncation flag and the number of samples sent, and ends with the CRC.
+
+The two-port macro has no conflict handling, and its behavioural model returns
+the old word on a collision. A simulation would therefore not show a
+violation, and RTL assertions hold both rules.
+
+7.3 From grant to port
+----------------------
+
+The path of a granted word is listed below, with edge g the edge at which the
+ring latches the read address. The arbitration that grants the word runs in
+the cycle before edge g.
+
+=====  =======================================================================
+Edge   Action
+=====  =======================================================================
+g      read address latched at the carrier's ring (sample words)
+g+1    read data captured at the macro pins
+g+2    word formed (header, sample, trailer or CRC), context CRC updated
+g+3    word written into the output FIFO
+g+4    word in the port register, on ``m_axis_tdata``, with the FIFO empty
+=====  =======================================================================
+
+The output FIFO has seven entries, and with the skid register it holds the
+eight words allowed beyond the port register. The arbiter holds seven credits,
+one for each FIFO entry. A grant takes one, and a word leaving the FIFO
+returns it. While the stream is ready a credit comes back at edge g+4 and can
+be spent by the arbitration that ends at edge g+5, so a grant in each cycle
+needs five credits, and seven leave two spare.
+
+``m_axis_tready`` reaches only the hold or load select of the port register
+and of the skid register, one multiplexer level with about 40 loads. A word
+refused at an edge stays on the port, and the word that the FIFO released in
+the same cycle is kept in the skid register. No other input reaches logic
+beyond its port register.
+
+8. Memories
+===========
+
+The six macros and their use are listed below. They are instantiated only
+through the wrappers ``bdp_sram_ring`` and ``bdp_sram_hist``.
+
+==============  ================================  ==============================  ===============================
+Instance        Macro                             Contents and addressing         Port use
+==============  ================================  ==============================  ===============================
+``u_ring0`` to  RM_IHPSG13_2P_512x32_c2_bm_bist   carrier c in ring c[1:0],       A reads x[n-2] at edge 1 and
+``u_ring3``                                       word {c[3:2], n mod 128},       writes x[n] at edge 2, B serves
+                                                  data {I, Q}                     the contexts
+``u_hist0``,    RM_IHPSG13_1P_64x64_c2_bm_bist    even carriers in ``u_hist0``,   read at edge 4, shifted
+``u_hist1``                                       odd in ``u_hist1``, word        history written at edge 5
+                                                  {c[3:1], phase}, 32 symbols
+                                                  of 2 bits
+==============  ================================  ==============================  ===============================
+
+Each history memory uses 16 of its 64 words, with address bits [5:4] at 0. All
+A_DLY and B_DLY pins are tied to 1, as the datasheet of the macros requires,
+and functional writes set all bits of the write mask.
+
+Each DOUT pin has a capture register placed at the pin, on the same clock-tree
+leaf as the macro's clock pins (local skew goal 0.2 ns). The capture registers
+hold data only, have no reset and capture in all modes, memory test included.
+The memory contents are undefined after power-up and stale after a core reset
+or memory test, and the write count of each carrier and the arming count keep
+such words away from decisions and packets.
+
+In memory test (``bist_en`` registered high) the core is held as in reset, and
+each macro takes the test bus on its BIST pins with BIST_EN high. Each BIST
+clock pin is on the same leaf as the macro's functional clock pin.
+``bdp_bist`` selects a read from the capture registers one cycle after the
+macro output. A test read therefore takes four cycles (interface
+specification, section 10). A single-cycle path from a ring's DOUT to
+``bist_rdata`` at the south pins cannot close (section 11).
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+``core_clk`` has a period of 8.695 ns and ``cfg_clk`` 17.39 ns, and each
+rising edge of ``cfg_clk`` falls on a rising edge of ``core_clk``. The two
+clocks are timed as one synchronous system, with no synchronizer between them.
+Paths between the domains are timed in one ``core_clk`` period, which requires
+the two trees to be balanced to each other. A ``cfg_clk`` cycle spans two core
+cycles, and core logic that acts on a configuration event (a counter clear)
+acts in the first core cycle only.
+
+The clock targets are listed below.
+
+==================  ===========================================================================
+Item                Target
+==================  ===========================================================================
+Setup uncertainty   3% of the period, 0.261 ns and 0.522 ns
+Hold uncertainty    0.05 ns
+On-chip variation   5%
+Insertion delay     at most 2.7 ns on each clock at all corners
+Skew                at most 0.6 ns on each clock at all corners, macro clock pins included
+==================  ===========================================================================
+
+Port delays count from the mean clock arrival at the registers, because the
+channelizer and the framer exchange data with the block on unretimed registers
+on the balanced tree of the chip.
+
+9.2 Resets
+----------
+
+Each reset port has a synchronizer in its own domain (``bdp_reset_sync``), two
+flip-flops without asynchronous clear, the second of which drives the domain's
+internal reset. Both the assertion and the release of the internal reset are
+synchronous. All functional flip-flops reset synchronously from it, except the
+capture registers at the macro pins, which have no reset. The flip-flops of
+the kit all have an asynchronous clear pin (RESET_B), which is tied high
+throughout the block.
+
+Both edges are synchronous because a flip-flop that the other domain reads
+must change only on an edge that timing covers. A reset that asserts
+asynchronously changes at any moment and reaches the D inputs of registers
+that the other domain samples on a path that timing does not cover. With both
+edges synchronous the internal reset is a flip-flop output, and all paths from
+it are timed at both corners like any data path.
+
+The minimum reset length is three edges of the domain's clock with the port
+low and both clocks running (interface specification, section 3.2). The two
+synchronizer stages take two of them. With the third, the core's registered
+reset state stays up over two consecutive core edges, one of which is a
+``cfg_clk`` edge. The copy in the register domain then always records a core
+reset. ``cfg_rst_n`` has the same length in ``cfg_clk`` edges. The clocks must
+run during reset, because no flip-flop resets without an edge.
+
+9.3 Reset of one domain
+-----------------------
+
+``core_rst_n`` alone clears the core and keeps the configuration.
+``cfg_rst_n`` alone returns the registers to their defaults, in which all
+carriers are disabled. Detection stops, and the contexts in flight finish.
+While a domain is in reset its ports accept nothing (interface specification,
+sections 3.3 and 3.4).
+
+The core side has no commit events, and the 64-bit unique word takes effect as
+one value when ``UW_HI`` is written. The register file holds a copy of the
+core's reset and memory test state, registered at each ``cfg_clk`` edge. While
+the copy shows either, an access to a counter or to ``CNT_CLEAR`` is answered
+with SLVERR, and the configuration registers stay accessible.
+
+9.4 Modes
+---------
+
+There are two timing modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0
+by case analysis. In ``shift`` both are 1 and both clocks run at 40 ns
+(25 MHz). Memory test is a functional state and is timed in ``func``.
+
+10. Clock gating and scan
+=========================
+
+Clock gates use the wrapper ``bdp_clock_gate`` over ``sg13g2_slgcp_1``, with
+SCE driven by ``scan_en``, which holds all gates open during shift. A gate
+serves each context, each register group and each pipeline stage that holds
+its data.
+
+All flip-flops are scan flip-flops, on eight chains from ``scan_in[i]`` to
+``scan_out[i]``. Chain 0 holds the ``cfg_clk`` flip-flops and chains 1 to 7
+the ``core_clk`` ones. No chain mixes the two clocks, and no lockup latches
+are needed. ``scan_mode`` makes each reset synchronizer pass its port straight
+through, and the tester then controls the internal resets directly. The seven
+core chains are balanced, and the chain lengths and order come from the scan
+netlist.
+
+11. Timing budgets
+==================
+
+The binding paths at the slow corner are listed below. Figures from the
+Liberty data of the kit are taken at 0.1 ns to 0.2 ns of clock slew and 5 fF
+to 10 fF of load. The ring macro gives 6.62 ns from CLK to DOUT (6.95 ns with
+the 5% derate) and the history macro 5.22 ns (5.48 ns derated). The scan
+flip-flop has 0.45 ns from clock to Q and 0.31 ns of setup. A remainder that
+holds logic is divided by 1.05 and given at nominal delay.
+
+=========================================  ==========================================  =========  ==============
+Path                                       Derivation (ns)                             Budget     Basis
+=========================================  ==========================================  =========  ==============
+ring DOUT to capture register              8.695 - 0.261 - 6.95 - 0.31                 1.17 ns    kit's Liberty
+history DOUT to capture register           8.695 - 0.261 - 5.48 - 0.31                 2.64 ns    kit's Liberty
+history DOUT through the shift to DIN      8.695 - 0.261 - 5.48                        2.95 ns    kit's Liberty
+grant loop, request register to itself     (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
+grant to ring B_ADDR                       (8.695 - 0.261 - 0.45) / 1.05               7.60 ns    kit's Liberty
+between ``cfg_clk`` and ``core_clk``       (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
+capture register to ``bist_rdata``         (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
+``smp_*`` pins to port register            8.695 - 0.261 - 3.5                         4.93 ns    targets
+port register to ``m_axis_*`` pins         8.695 - 0.261 - 4.35                        4.08 ns    targets
+``m_axis_tready`` to hold select           8.695 - 0.261 - 4.35                        4.08 ns    targets
+``tmr_*`` and ``bist_*`` pins              8.695 - 0.261 - 3.9                         4.53 ns    targets
+``s_axil_*`` pins                          17.39 - 0.522 - 7.8                         9.07 ns    targets
+=========================================  ==========================================  =========  ==============
+
+The ring read leaves 1.17 ns for wire and local skew, and about 0.57 ns if the
+full 0.6 ns of skew fell on it. The capture registers therefore sit under the
+DOUT pins, on the clock leaf of the macro. The same path to ``bist_rdata`` at
+the south pins would need about 1.55 mm of route and a 10-way select in
+1.17 ns and misses by about 0.3 ns, which is why the test read takes a second
+cycle from the capture registers. The DIN and address setup of both macros is
+negative in the Liberty data (about -0.6 ns to -0.9 ns), and the budgets do
+not count it.
+
+The port budgets run to or from the port register, setup and clock to Q
+included, with the port register's clock at the mean arrival of its tree. Any
+offset from that mean counts against the budget. Minimum input and output
+delays are 0 ns.
+
+The macro inputs need hold repair. Their address and data hold is about 0.8 ns
+to 1.05 ns at the slow corner and about 0.3 ns at the fast corner (Liberty
+data of the kit), and about 1,500 delay cells are allowed for. Placed timing
+must come within 5% of the period (0.43 ns) before routing.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a 1.5:1 rectangle, wide along the west-to-east data flow.
+Utilization is the cell area of the netlist at floorplan, scan flip-flops
+included, plus the macro area, over the core area. The core size follows from
+the steps below.
+
+* The macros take 4 x 150,650 + 2 x 50,489 = 703,580 um2, from the LEF sizes
+  of 685.49 um by 219.77 um (rings) and 784.48 um by 64.36 um (history).
+* With about 650,000 um2 of cells (estimate for 32,000 cells), the core needs
+  1,353,580 / 0.53 = 2,553,920 um2.
+* A 1.5:1 rectangle of that area is 1304.84 um high, or 345.2 rows of 3.78 um.
+  The core is made 346 rows high (1307.88 um).
+* The width of 1.5 x 1307.88 = 1961.82 um is rounded to 4087 sites of 0.48 um
+  (1961.76 um).
+* The core area is then 2,565,747 um2, and the starting utilization 52.8%.
+
+The outline is fixed from the frozen netlist by the same steps.
+
+12.2 Macro placement
+--------------------
+
+The macros form two facing rows of rings around a central channel, with the
+history memories below them. Their first placement is listed below, in core
+coordinates in um. In R0 the signal pins are on the macro's south edge, and
+the bottom ring row is mirrored (MX) so that its pins face north into the
+channel.
+
+===========  ===========  ==========================================================
+Instance     Orientation  Lower-left corner
+===========  ===========  ==========================================================
+``u_ring0``  R0           (263, core top - 219.77), at this outline (263, 1088.11)
+``u_ring1``  R0           (1008, core top - 219.77), at this outline (1008, 1088.11)
+``u_ring2``  MX           (263, 418)
+``u_ring3``  MX           (1008, 418)
+``u_hist0``  R0           (174, 324)
+``u_hist1``  R0           (998, 324)
+===========  ===========  ==========================================================
+
+The floorplan script finds each macro by query and places it from the core
+edges, snapped to the site and manufacturing grids, and the positions follow
+the outline.
+
+12.3 Channels and regions
+-------------------------
+
+The gaps between the macros are listed below.
+
+=========================================  ====================  ===============================================
+Gap                                        Width                 Use
+=========================================  ====================  ===============================================
+central channel, between the ring rows     450.34 um             capture registers, contexts, arbiter, ingress
+column gap between the rings               59.51 um              clock trunk, detector to contexts
+column gap between the history memories    39.52 um              clock trunk, detector to contexts
+history row to bottom ring row             29.64 um              no cells (no pins on either side)
+west strip (beside rings, history)         263 um, 174 um        sample pins, clock and detector signals
+east strip (beside rings, history)         268.27 um, 179.28 um  packetizer, output FIFO, stream pins
+south band, below the history memories     324 um                detector, registers, timer, memory test
+=========================================  ====================  ===============================================
+
+The channel is 450 um wide because it lies between two rows of 1,504 ring pins
+and holds most of the flip-flops. At 300 um it would have held about 14,500 of
+the 27,300 unit cells and 3,500 of the 5,000 flip-flops, starting near 60% to
+66% and reaching 70% to 80% after the clock tree and repair, while the south
+band sat near 30%. At 450 um, with the packetizer and the output FIFO in the
+east strip, the channel and the south band both start near 45% (estimates).
+Ingress sits at the west end of the channel, under the sample pins. The
+history pins face the south band, where the registers, timer and memory test
+logic sit beside their south pins. Macro halos keep cells out of gaps without
+pins.
+
+12.4 Pins
+---------
+
+The pin sides are listed below, with the pin counts for 16 contexts.
+
+=======  =================================================================  ====
+Side     Interfaces                                                         Pins
+=======  =================================================================  ====
+west     samples                                                            37
+east     stream (``m_axis_*``)                                              39
+south    clocks at the centre, resets, registers (106), timer (49), memory  385
+         test (208), scan (18)
+=======  =================================================================  ====
+
+Each switching port has a buffer and a port register at the pin, with no logic
+between them except for ``m_axis_tready`` (section 7.3).
+
+12.5 Layers and power grid
+--------------------------
+
+Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4 and
+Metal5 runs horizontally, and no route can cross a macro from north to south.
+The clock therefore enters at the south centre and climbs through the column
+gaps and the strips.
+
+The power grid uses Metal5 horizontal straps and TopMetal1 vertical straps.
+The Metal5 straps also cross each macro's Metal4 supply pins (VDD!, VDDARRAY!
+and VSS!) and connect to them. The TopMetal1 straps are the block's supply
+pins, which the chip's TopMetal2 grid reaches. TopMetal2 belongs to the chip
+and carries no shape of the block. Static IR drop must be at most 3% on each
+rail.
+
+13. Verification and sign-off
+=============================
+
+13.1 Testbench
+--------------
+
+The SystemVerilog reference model and the self-checking testbench are written
+from this specification and the interface specification, independently of the
+RTL. The bench checks each word on the stream against the model, and it has
+the runs listed below, at most 12 and under 40 s together.
+
+======================  ============================================================================
+Run                     Content
+======================  ============================================================================
+``test=workload``       all contexts busy, every carrier bursting, stream ready in most cycles
+``test=backpressure``   all toggling patterns of ready, lag built by backpressure until overrun
+``test=overrun``        overrun at ``PRETRIG`` 120, truncation one sample short and at each header word
+``test=exhaust``        more detections than contexts, drops, reuse of a context after its CRC grant
+``test=regs``           all registers, access rules and responses, ``PRETRIG`` and ``BURST_LEN`` limits
+``test=timer``          timer loads inside and outside a window, exact and estimated timestamps
+``test=bist``           all macros and ports through the test bus, a burst right after memory test
+``test=rotation``       rotation errors inside and outside a window, first sample at any index
+``test=resets``         each reset alone and both together
+``test=single``         one context granted back to back to its TLAST and up to its write pointer
+======================  ============================================================================
+
+The reset run applies each reset in mid-traffic and mid-transfer, at the
+minimum length from a random start and in each cycle of a transfer between the
+clocks, and makes an access in the first cycle after each reset ends. The
+workload run also writes the switching activity for power analysis, and it
+prints the three figures below, which the sign-off holds to their limits.
+
+===========================  ============================================================================  ================
+Figure                       Meaning                                                                       Limit
+===========================  ============================================================================  ================
+``FIGURE idle_beats N``      cycles in which the model shows a word ready, ready is high and none leaves   0
+``FIGURE max_grant_wait N``  largest number of grants to other contexts while a context waits              ``contexts - 1``
+``FIGURE contexts N``        ``NUM_CONTEXTS`` of the build
+===========================  ============================================================================  ================
+
+13.2 RTL assertions
+-------------------
+
+The RTL carries the assertions below, active in all runs:
+
+* each claim comes at most 9 edges after the sample that decided it,
+* port B never latches the address that port A writes at the same edge,
+* port B never returns a sample newer than the one the context asked for,
+* no slot is read before it is written,
+* no word of a context follows its TLAST word before its next claim,
+* at most one grant is given per cycle, and none without a credit,
+* no history memory gets a read and a write at the same edge,
+* no window has lost its first sample at its claim.
+
+13.3 Project scripts and sign-off
+---------------------------------
+
+The project's own scripts cover the checks below:
+
+* a scan shift simulation through each chain,
+* a four-state simulation in which no control output is unknown after reset,
+  with the block configured before samples start,
+* insertion delay, skew and the local skew at the capture registers, on the
+  final layout,
+* the floorplan check in CI (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers).
+
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
+sign-off command with these scripts. CI runs the bench, the flow through
+global placement, an equivalence check of the last netlist of that flow
+against the RTL, an early sign-off on the placed design and the floorplan
+check on each landing.
+
+No synthesis, placement, bench run or sign-off run has been made for this
+revision of the specification. The cell counts, utilization and density
+figures above are estimates, and the timing figures rest on the Liberty data
+of the kit and on the targets.
