@@ -15,7 +15,9 @@ An output "registered at edge k" is stable on the port from edge k until at
 least edge k+1, where the receiver samples it. ``NUM_CONTEXTS`` is the
 number of burst contexts (parameter, 12 to 24) and ``T`` is
 ``$clog2(NUM_CONTEXTS)``. Every input is registered at the port and every
-output comes from a register, with one exception (section 7.3).
+output comes from a register. Three ready inputs are the exceptions, because
+a handshake must be seen at the edge where it happens: ``m_axis_tready``
+(section 7.3), ``s_axil_bready`` and ``s_axil_rready`` (section 8.1).
 
 2. Ports
 ========
@@ -254,14 +256,21 @@ m are sent as the carrier writes them (cut-through).
 The header timestamp is ts(m) - 16*(m-f), modulo 2^48, where ts(m) is the
 timestamp of sample m. The estimated-timestamp flag is set if
 16*(m-f) >= R(k_m), where k_m is the edge at which sample m was presented.
-The timestamp is exact when the flag is clear.
+The timestamp is exact when the flag is clear. The rule is conservative: with
+m = f and R(k_m) = 0 (a timer load at sample m's own edge) the flag is set
+although the timestamp is exact.
 
 A ring holds the last 128 samples of each carrier. The next unsent sample i
 of a window is lost when sample i+128 of the carrier is accepted. The
 context then stops and sends the trailer with the truncation flag set and
-the number of samples sent, then the CRC. A sample is sent if its ring read
-happens before the write of sample i+128, so it is never replaced by a
-newer one. ``PRETRIG`` is limited to 120, which leaves the window's first
+the number of samples sent, then the CRC. A sample is sent if its request
+is granted no later than the cycle that follows the edge accepting sample
+i+128, because its read address is then latched one edge before the ring
+write of sample i+128. From the next edge it counts as lost, so a sample is
+never replaced by a newer one. A window cut to length 0 still sends H0 to H3,
+a trailer with count 0 and the CRC, and a context whose first sample is lost
+before any sample word is granted sends the trailer with the truncation flag
+and count 0. ``PRETRIG`` is limited to 120, which leaves the window's first
 sample in the ring until at least 6 samples after the decision.
 
 7. Stream
@@ -307,14 +316,19 @@ a cycle, by rotating priority, and the context just served drops to the
 lowest priority. Every word is one grant, so a context that has a word
 ready is granted within ``NUM_CONTEXTS - 1`` grants to other contexts.
 
-A context has a word ready from the edge after its claim (header words),
-from the third edge after the sample was presented (a sample word, once the
-sample is written), and right after its last sample word or its truncation
-(trailer and CRC words). A word whose read address is latched at edge g is
-registered on the port at edge g+4 when the output FIFO is empty. The output path holds up to 8 words
-beyond the port register, and the arbiter grants only while it has room, so
-a word leaves in every cycle in which ``m_axis_tready`` is high and some
-context has had a word ready for at least 8 cycles.
+A word is ready at edge r when its context's request register is set at r.
+The header words are ready from the edge after the detection pulse, a sample
+word from the second edge after the sample was presented (its ring write is
+at that edge), and the trailer and CRC words right after the last sample word
+or the truncation. A request granted in the cycle after edge g has its read
+address latched at edge g+1 and its word registered on the port at edge g+5
+when the output FIFO is empty. A detection made at edge d therefore puts H0
+on the port at edge d+6 at the earliest, and a sample presented at edge 0
+reaches the port at edge 7 at the earliest. The output path holds up to 8
+words beyond the port register (seven FIFO entries and the skid register),
+and the arbiter grants only while the FIFO has room, so a word leaves in
+every cycle in which ``m_axis_tready`` is high and some context has had a
+word ready for at least 8 cycles.
 
 7.3 Handshake
 -------------
@@ -333,7 +347,9 @@ output register and its skid register. ``m_axis_tvalid`` does not depend on
 ----------------
 
 The register port is an AXI4-Lite slave on ``cfg_clk`` with one access at a
-time. A write completes when both its address and its data phase have been
+time. ``s_axil_bready`` and ``s_axil_rready`` select hold or clear on the
+``bvalid`` and ``rvalid`` registers directly, so that a response is taken
+exactly once, and reach nothing else. A write completes when both its address and its data phase have been
 taken; the slave takes them in the same cycle. If a read and a write address
 are both waiting, the write is served first. Address bits [1:0] are ignored.
 ``wstrb`` selects the bytes written of a read-write register. Writes to

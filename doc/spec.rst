@@ -598,7 +598,9 @@ south    clocks at the centre, resets, registers (106), timer (49), memory  385
 =======  =================================================================  ====
 
 Each switching port has a buffer and a port register at the pin, with no logic
-between them except for ``m_axis_tready`` (section 7.3).
+between them except for the three ready inputs ``m_axis_tready`` (section 7.3),
+``s_axil_bready`` and ``s_axil_rready``, which must act on their handshake at
+the edge where it happens.
 
 12.5 Layers and power grid
 --------------------------
