@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile: rooibos_bdp from RTL to a placed layout, with its checks
+# ============================================================================
+# Each stage reads the database of the stage before and writes its own under
+# build/flow. A stage is redone when the content of its inputs changes: its
+# stamp file holds their checksums and is rewritten only when they differ.
+
+include tools/flow.mk
+
+SHELL        := bash
+.SHELLFLAGS  := -o pipefail -c
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR  := build/synth
+FLOW_DIR   := build/flow
+LOG_DIR    := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+STAMP      := scripts/stamp.sh
+NETLIST    := $(SYNTH_DIR)/rooibos_bdp.v
+
+COMMON     := flow/settings.tcl flow/load.tcl constraints/func.sdc
+
+EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: all synth floorplan macros scan_swap pins pdn global_place scan_stitch \
+        detail_place place report image check-constraints check-floorplan \
+        ci-flow ci-equivalence ci-early ci tools-present tool-versions \
+        clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: report image check-floorplan check-constraints ci-equivalence
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) tools/synth.tcl tools/cell_counts.py flow/settings.tcl constraints/func.sdc
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL))
+	@cat $(SYNTH_DIR)/unit_counts.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# stage name, script, stamp and output of the stage before, own output
+define layout_stage
+$(1): $(5)
+
+$(FLOW_DIR)/$(1).stamp: FORCE $(3)
+	@$$(STAMP) $$@ $(2) $(COMMON) $(3)
+
+$(5): $(FLOW_DIR)/$(1).stamp | $(4)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$$(call run_layout,$(2),$(LOG_DIR)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.stamp,$(NETLIST),$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/floorplan.stamp,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/macros.odb))
+$(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/macros.stamp,$(FLOW_DIR)/macros.odb,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,pins,flow/pins.tcl,$(FLOW_DIR)/scan_swap.stamp,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/pins.odb))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOW_DIR)/pins.stamp,$(FLOW_DIR)/pins.odb,$(FLOW_DIR)/pdn.odb))
+$(eval $(call layout_stage,global_place,flow/place.tcl,$(FLOW_DIR)/pdn.stamp,$(FLOW_DIR)/pdn.odb,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/global_place.stamp,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(FLOW_DIR)/scan_stitch.stamp,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/detail_place.odb))
+$(eval $(call layout_stage,report,flow/report.tcl,$(FLOW_DIR)/detail_place.stamp,$(FLOW_DIR)/detail_place.odb,$(REPORT_DIR)/timing.txt))
+
+place: detail_place
+
+image: $(REPORT_DIR)/placed.png
+
+$(REPORT_DIR)/placed.png: $(FLOW_DIR)/detail_place.odb flow/image.tcl
+	@mkdir -p $(LOG_DIR)
+	$(call run_picture,flow/image.tcl,$(LOG_DIR)/image.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-constraints: $(REPORT_DIR)/check_constraints_func.txt $(REPORT_DIR)/check_constraints_shift.txt
+
+$(REPORT_DIR)/check_constraints_%.txt: $(FLOW_DIR)/scan_stitch.odb flow/check_constraints.tcl constraints/%.sdc
+	$(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/check_constraints_$*.log,MODE=$*)
+
+check-floorplan: $(FLOW_DIR)/detail_place.odb scripts/check_floorplan.tcl
+	$(call run_layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log,FLOORPLAN_DEF=$(FLOW_DIR)/placed.def)
+	@cat $(REPORT_DIR)/check_floorplan.txt
+
+# Flow through global placement and stitching: an unconstrained endpoint or
+# a constraint that matches nothing fails check-constraints, an illegal
+# macro fails the macros stage and an unfed supply fails the grid stage.
+ci-flow: scan_stitch check-constraints
+	@cat $(REPORT_DIR)/floorplan.txt $(REPORT_DIR)/scan_chains.txt
+
+ci-equivalence: $(FLOW_DIR)/scan_stitch.v
+	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/scan_stitch.v,$(RTL),$(SYNTH_DIR)/stages)
+
+
+$(FLOW_DIR)/scan_stitch.v: $(FLOW_DIR)/scan_stitch.odb flow/write_netlist.tcl
+	$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/write_netlist.log)
+
+ci-early: $(FLOW_DIR)/detail_place.odb
+	signoff run signoff/rooibos_bdp.toml --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+ci:
+	bash scripts/ci.sh
+
+tools-present:
+	@$(check_tools)
+
+tool-versions:
+	@$(tool_versions)
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+FORCE:
+
+include tools/backend.mk
