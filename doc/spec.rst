@@ -35,11 +35,11 @@ Core            1961.76 um by 1307.88 um, 1.5:1, 52.8% starting utilization
 Modes           ``func``, and ``shift`` at 25 MHz
 ==============  ===========================================================================
 
-NUM_CONTEXTS is 16 in this revision of the specification. It will be set
-between 12 and 24 after the first synthesis, to the value that brings the cell
-count nearest 32,000. Each context costs about 700 cells in the contexts and
-the packetizer, and ``m_axis_tid`` has ``$clog2(NUM_CONTEXTS)`` bits. All
-other sizes in this specification are fixed.
+NUM_CONTEXTS is 24. The first synthesis at 16 contexts gave 24,951 cells and
+the one at 24 gave 28,915 (about 500 cells a context, most of them in the
+contexts and the packetizer), so 24, the largest value allowed, brings the
+count nearest 32,000. ``m_axis_tid`` then has 5 bits. All other sizes in this
+specification are fixed.
 
 The ports, the registers, the packet format and the outcome wherever two
 requests meet are given in the Rooibos-BDP interface specification, which is

@@ -11,6 +11,7 @@ module bdp_reset_sync (
 
     logic stage1_n;
     logic stage2_n;
+    logic selected_n;
 
     // Neither stage has an asynchronous clear: the internal reset must change
     // only on clock edges, because registers read by the other domain reset
@@ -20,6 +21,15 @@ module bdp_reset_sync (
         stage2_n <= stage1_n;
     end
 
-    assign rst = scan_mode ? ~rst_port_n : ~stage2_n;
+    // Test bypass as a kit multiplexer, so that synthesis cannot merge the
+    // port into the functional reset path with a consensus term.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2_n),
+        .A1 (rst_port_n),
+        .S  (scan_mode),
+        .X  (selected_n)
+    );
+
+    assign rst = ~selected_n;
 
 endmodule

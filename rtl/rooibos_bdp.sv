@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rooibos_bdp #(
-    parameter int NUM_CONTEXTS = 16,
+    parameter int NUM_CONTEXTS = 24,
     localparam int T = $clog2(NUM_CONTEXTS)
 ) (
     input  logic         core_clk,
