@@ -1,0 +1,54 @@
+# ============================================================================
+# rooibos_bdp.toml: sign-off configuration of the flat macro
+# ============================================================================
+
+include = "signoff/rooibos_bdp.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/synth/rooibos_bdp.v"
+def   = "build/backend/final.def"
+gds   = "build/backend/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The kit's own views: the flow platform's copy of this Liberty gives A_DOUT
+# a capacitance limit that no load meets.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the project
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode: timed like the other south-side test ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Shift mode at 40 ns: 40% of the period outside the block on every port.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
