@@ -100,14 +100,14 @@ module bdp_arbiter #(
     // ------------------------------------------------------------------------
 
     property one_grant;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         (grant & (grant - 1'b1)) == '0;
     endproperty
 
     assert_one_grant: assert property (one_grant);
 
     property grant_only_with_credit;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         grant_valid |-> credit_ok;
     endproperty
 

@@ -449,22 +449,22 @@ module bdp_contexts #(
     // formed per context and checked here, outside the generate loop, where
     // the simulator evaluates $past correctly.
     property no_beat_after_check;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         (grant & context_free) == '0;
     endproperty
 
     property read_after_write;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         (check_reading & $past(check_unwritten)) == '0;
     endproperty
 
     property read_before_overwrite;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         check_overwritten == '0;
     endproperty
 
     property lag_matches_pointer;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         check_lag_error == '0;
     endproperty
 

@@ -260,14 +260,14 @@ module bdp_ring (
     // ------------------------------------------------------------------------
 
     property one_port_a_access;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         (history_select & write_select) == 4'd0;
     endproperty
 
     assert_one_port_a_access: assert property (one_port_a_access);
 
     property one_port_b_read;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         (ring_read_select & (ring_read_select - 4'd1)) == 4'd0;
     endproperty
 

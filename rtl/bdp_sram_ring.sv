@@ -119,16 +119,18 @@ module bdp_sram_ring (
 
     // The macro has no collision handling and its model returns the old word,
     // so a read of the word being written would pass in simulation unseen.
+    // The mode is tested on its sampled value, which is unknown until the
+    // first reset edge, so the checks start only once the mode is known.
     property read_apart_from_write;
-        @(posedge clk) disable iff (bist_mode)
-        (b_read && a_write) |-> (a_address != b_address);
+        @(posedge clk)
+        (!bist_mode && b_read && a_write) |-> (a_address != b_address);
     endproperty
 
     assert_read_apart_from_write: assert property (read_apart_from_write);
 
     property port_a_single_access;
-        @(posedge clk) disable iff (bist_mode)
-        !(a_read && a_write);
+        @(posedge clk)
+        !bist_mode |-> !(a_read && a_write);
     endproperty
 
     assert_port_a_single_access: assert property (port_a_single_access);

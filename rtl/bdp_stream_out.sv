@@ -219,14 +219,14 @@ module bdp_stream_out #(
     // ------------------------------------------------------------------------
 
     property fifo_room;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         beat_valid |-> ((fill != FULL_COUNT) || pop);
     endproperty
 
     assert_fifo_room: assert property (fifo_room);
 
     property credits_bounded;
-        @(posedge clk) disable iff (core_hold)
+        @(posedge clk) disable iff (core_hold !== 1'b0)
         credits <= FULL_COUNT;
     endproperty
 
