@@ -26,7 +26,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 .PHONY: all synth floorplan macros scan_swap pins pdn global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
-        ci-flow ci-equivalence ci-early ci tools-present tool-versions \
+        ci-flow ci-equivalence ci-early ci xcheck tools-present tool-versions \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -108,6 +108,10 @@ ci-early: $(FLOW_DIR)/detail_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# Four-state run of the reset sequence: no control output unknown after reset
+xcheck:
+	bash tests/xcheck.sh
 
 tools-present:
 	@$(check_tools)

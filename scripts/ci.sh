@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh: run each CI step, count passes and failures
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  ${name}  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# Function: lock, design rules, bench and mutants
+step signoff-function signoff run signoff/rooibos_bdp.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+
+# Four-state check after reset
+step x-after-reset make -s xcheck
+
+# Flow to global placement, with its own checks
+step flow-to-placement make -s ci-flow
+step floorplan-targets make -s check-floorplan
+step constraints-early make -s ci-early
+step equivalence make -s ci-equivalence
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
