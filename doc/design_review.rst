@@ -40,7 +40,7 @@ R1    high    A context lags its carrier by 127 samples. The  The slot counts as
               edge 2 collides on the slot, and one at edge 3  candidates (7.2).                 samples on port B.
               sends a sample 128 newer under a good CRC.
 
-R2    high    A lone context with three words left is         Both candidates are formed from   test=single. Assertions that
+R2    high    A lone context with three words left is         Both candidates are formed from   test=cutthrough. Assertions that
               granted at three consecutive edges. A           the current state, and only the   no word follows TLAST and no
               registered look-ahead bit gives its fourth      selected one is registered        slot is read unwritten.
               request from state two cycles old, and a        (6.1).
@@ -63,17 +63,17 @@ R5    medium  Word A is refused at edge t. If ready reaches   m_axis_tready sele
               use only the ready of edge t-1, and A is lost   registers, one multiplexer level  holds and none is lost or
               or repeated, or the port runs at half rate.     (7.3).                            repeated.
 
-R6    medium  PRETRIG 64 and a timer load of 5,000,000 at     A count of cycles since the last  test=timer, test=rotation,
-              cycle 10,000 in a window begun at cycle 9,500.  discontinuity sets the            each with a window whose stamp
-              The header gives about 4,999,500 with the flag  estimated-timestamp flag (5.2).   must be exact.
-              clear. A rotation drop in a window shifts the
+R6    medium  PRETRIG 64 and a timer load of 5,000,000 at     A count of cycles since the last  test=timing: a timer load and
+              cycle 10,000 in a window begun at cycle 9,500.  discontinuity sets the            a rotation error in a window,
+              The header gives about 4,999,500 with the flag  estimated-timestamp flag (5.2).   and a window whose stamp must
+              clear. A rotation drop in a window shifts the                                     be exact.
               stamp by 16 cycles, also unflagged.
 
-R7    medium  A pattern write during a core reset gets OKAY,  Configuration read as levels,     test=resets, each reset alone
-              but its core-side commit is lost. cfg_rst_n     synchronous reset where the       in mid-traffic and
-              asserting during a claim sends a cleared burst  other domain reads, SLVERR on     mid-transfer.
-              length to core flip-flops untimed, and the      core-side registers in core
-              context takes a mixed length.                   reset or memory test (9.3).
+R7    medium  A pattern write during a core reset gets OKAY,  Configuration read as levels,     test=core_reset,
+              but its core-side commit is lost. cfg_rst_n     synchronous reset where the       test=cfg_reset and
+              asserting during a claim sends a cleared burst  other domain reads, SLVERR on     test=resets: each reset alone
+              length to core flip-flops untimed, and the      core-side registers in core       in mid-traffic and
+              context takes a mixed length.                   reset or memory test (9.3).       mid-transfer.
 
 R8    medium  A 300 um channel would hold 14,500 of 27,300    Channel of 450 um, packetizer     Density map and global-route
               unit cells between two rows of 1,504 ring       and output FIFO in the east       overflow of the first placed
@@ -105,11 +105,11 @@ S2    medium  Synchronous-reset flip-flops took a reset that  Both edges of each
               window, on an untimed path.                                                       reports. Four-state check
                                                                                                 after reset.
 
-S3    high    PRETRIG 126. At the decision the carrier has    PRETRIG limited to 120, overrun   test=regs. test=overrun at
-              written sample m+2, which is m-126+128, and     check from the claim against the  PRETRIG 120 with all contexts
-              the first window sample is gone before the      write count of the carrier        busy. Assertion on the first
-              context exists. The overrun rule acts only      (5.3).                            sample at the claim.
-              once a context holds the window and misses it.
+S3    high    PRETRIG 126. At the decision the carrier has    PRETRIG limited to 117, overrun   test=registers.
+              written sample m+2, which is m-126+128, and     check from the claim against the  test=overrun at PRETRIG 117
+              the first window sample is gone before the      write count of the carrier        with all contexts busy.
+              context exists. The overrun rule acts only      (5.3).                            Assertion on the first sample
+              once a context holds the window and misses it.                                    at the claim.
 ====  ======  ==============================================  ================================  ==============================
 
 3. Status

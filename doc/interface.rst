@@ -270,8 +270,10 @@ write of sample i+128. From the next edge it counts as lost, so a sample is
 never replaced by a newer one. A window cut to length 0 still sends H0 to H3,
 a trailer with count 0 and the CRC, and a context whose first sample is lost
 before any sample word is granted sends the trailer with the truncation flag
-and count 0. ``PRETRIG`` is limited to 120, which leaves the window's first
-sample in the ring until at least 6 samples after the decision.
+and count 0. ``PRETRIG`` is limited to 117, which leaves the window's first
+sample in the ring until at least 9 samples of the carrier after the decision,
+so that with the stream ready a context reads it even when all 24 contexts
+are requesting.
 
 7. Stream
 =========
@@ -373,8 +375,8 @@ Address   Name              Access  Reset        Contents
 0x010     ``UW_LO``         RW      0            pattern symbols 0 to 15
 0x014     ``UW_HI``         RW      0            pattern symbols 16 to 31; a write makes
                                                  {UW_HI, UW_LO} the active pattern
-0x018     ``PRETRIG``       RW      0            [6:0] pre-trigger count; values over 120
-                                                 are stored as 120
+0x018     ``PRETRIG``       RW      0            [6:0] pre-trigger count; values over 117
+                                                 are stored as 117
 0x01C     ``BURST_LEN``     RW      64           [11:0] burst length; 0 is stored as 1
 0x020     ``CARRIER_EN``    RW      0            [15:0] carrier enables
 0x040+4c  ``THRESH[c]``     RW      64           [6:0] threshold of carrier c, c = 0..15

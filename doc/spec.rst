@@ -185,37 +185,38 @@ test (interface specification, section 6). The header timestamp is
 ts(m) - 16(m-f), which is exact while a sample arrives in each cycle, as the
 channelizer's 16 x 7.1875 Msps = 115 Msps gives in operation. The
 estimated-timestamp flag is set when the window reaches back past the last
-discontinuity. The reach is at most 16 x 120 = 1920 cycles, well inside the
+discontinuity. The reach is at most 16 x 117 = 1872 cycles, well inside the
 4095 at which the discontinuity count saturates.
 
 5.3 Pre-trigger limit
 ---------------------
 
-``PRETRIG`` is limited to 120, and a larger value is stored as 120. With the
+``PRETRIG`` is limited to 117, and a larger value is stored as 117. With the
 deciding sample at edge 0, the limit follows from the steps below.
 
 * The decision uses the metric of sample t+2, and m is t, t+1 or t+2. The
   carrier has therefore written at most up to sample m+2 at the claim.
-* With P at most 120, the first sample m-P is overwritten by sample m-P+128,
-  which is at least m+8. That is the sixth sample of the carrier after m+2,
-  registered at edge 96 at the earliest.
+* With P at most 117, the first sample m-P is overwritten by sample m-P+128,
+  which is at least m+11. That is the ninth sample of the carrier after m+2,
+  registered at edge 144 at the earliest.
 * The context is claimed by edge 9, and its header words are ready from
   edge 10. Its first sample word is its fifth grant, after H0 to H3. While the
   stream takes a word in each cycle, each grant comes within
   ``NUM_CONTEXTS - 1`` grants to other contexts. The ring then latches the
-  first sample's address by edge 9 + 5 x ``NUM_CONTEXTS``, which is edge 89
-  for 16 contexts.
+  first sample's address by edge 9 + 5 x ``NUM_CONTEXTS``, which is edge 129
+  for 24 contexts.
 
 The first sample is therefore read before it can be overwritten whenever the
-stream is ready and ``NUM_CONTEXTS`` is at most 17. If a context loses its
-first sample all the same (with 18 or more contexts all requesting, or under
-backpressure), the overrun rule of section 7.2 truncates the packet, and no
+stream is ready, with every context requesting. The limit of 117 is the
+largest for which this holds at 24 contexts (a limit of 118 gives edge 128,
+before edge 129). Under backpressure a context can still lose its first
+sample, and the overrun rule of section 7.2 then truncates the packet, so no
 wrong sample is sent.
 
 The overrun check of a context is active from the edge of its claim. The claim
 sets the lag of the context from the write count of the carrier, and a window
 whose first sample is already overwritten starts truncated. With ``PRETRIG``
-at most 120 this cannot occur, and an RTL assertion holds it.
+at most 117 this cannot occur, and an RTL assertion holds it.
 
 6. Grant loop
 =============
@@ -632,20 +633,22 @@ the runs listed below, at most 12 and under 40 s together.
 Run                     Content
 ======================  ============================================================================
 ``test=workload``       all contexts busy, every carrier bursting, stream ready in most cycles
-``test=backpressure``   all toggling patterns of ready, lag built by backpressure until overrun
-``test=overrun``        overrun at ``PRETRIG`` 120, truncation one sample short and at each header word
-``test=exhaust``        more detections than contexts, drops, reuse of a context after its CRC grant
-``test=regs``           all registers, access rules and responses, ``PRETRIG`` and ``BURST_LEN`` limits
-``test=timer``          timer loads inside and outside a window, exact and estimated timestamps
+``test=backpressure``   all toggling patterns of ready, short and long stalls, lag built until overrun
+``test=overrun``        overrun at ``PRETRIG`` 117, truncation one sample short and at each header word
+``test=exhaustion``     more detections than contexts, drops, reuse of a context after its CRC grant
+``test=registers``      all registers, access rules, strobes and responses, ``PRETRIG`` and ``BURST_LEN`` limits
+``test=timing``         timer loads, rotation errors and valid gaps inside and outside a window
 ``test=bist``           all macros and ports through the test bus, a burst right after memory test
-``test=rotation``       rotation errors inside and outside a window, first sample at any index
-``test=resets``         each reset alone and both together
-``test=single``         one context granted back to back to its TLAST and up to its write pointer
+``test=cutthrough``     one context granted back to back behind the write pointer, cut windows
+``test=core_reset``     core reset alone in mid-traffic and mid-transfer, at its minimum length
+``test=cfg_reset``      register reset alone in mid-traffic and mid-transfer, at its minimum length
+``test=resets``         both resets at their minimum length together from a random state
+``test=detector``       largest of three, ties, hold-off, arming, pattern and products
 ======================  ============================================================================
 
-The reset run applies each reset in mid-traffic and mid-transfer, at the
+The reset runs apply each reset in mid-traffic and mid-transfer, at the
 minimum length from a random start and in each cycle of a transfer between the
-clocks, and makes an access in the first cycle after each reset ends. The
+clocks, and make an access in the first cycle after each reset ends. The
 workload run also writes the switching activity for power analysis, and it
 prints the three figures below, which the sign-off holds to their limits.
 

@@ -12,7 +12,7 @@ package bdp_model_pkg;
     localparam int RING_WORDS      = 128;
     localparam int SAMPLE_RECORD   = 8192;
     localparam int RUN_LENGTH_MAX  = 4095;
-    localparam int PRETRIG_MAX     = 120;
+    localparam int PRETRIG_MAX     = 117;
     localparam int ARM_COUNT       = 64;
     localparam int DECISION_LATENCY = 9;
 

@@ -1269,7 +1269,7 @@ module tb_rooibos_bdp;
     task automatic test_overrun();
         bdp_detection d;
         watchdog_cycles = 60000;
-        configure(120, 400, 16'hFFFF, 64, random_pattern());
+        configure(PRETRIG_MAX, 400, 16'hFFFF, 64, random_pattern());
         ready_mode = READY_RANDOM;
         ready_per_mille = 600;
         samples_on = 1;
@@ -1555,7 +1555,7 @@ module tb_rooibos_bdp;
         bit [31:0] data;
         bdp_detection d;
         watchdog_cycles = 60000;
-        configure(120, 200, 16'hFFFF, 64, random_pattern());
+        configure(PRETRIG_MAX, 200, 16'hFFFF, 64, random_pattern());
         samples_on = 1;
         ready_mode = READY_RANDOM;
         ready_per_mille = 900;
@@ -1642,7 +1642,7 @@ module tb_rooibos_bdp;
         require(d != null && d.finished && !d.truncated, "lone packet complete");
 
         // Burst right after a core reset at the largest pre-trigger
-        write_reg(ADDR_PRETRIG, 120);
+        write_reg(ADDR_PRETRIG, PRETRIG_MAX);
         pause_samples();
         core_reset(10);
         source.clear_plan();
@@ -1651,7 +1651,7 @@ module tb_rooibos_bdp;
         resume_samples();
         wait_count(5, 320);
         d = find_detection(5, 65, 65);
-        require(d != null && d.cut && d.first == 0 && d.length == 245, "cut window after reset");
+        require(d != null && d.cut && d.first == 0 && d.length == 300 - (PRETRIG_MAX - 65), "cut window after reset");
 
         // Window cut to nothing
         write_reg(ADDR_BURST_LEN, 40);
@@ -1691,7 +1691,7 @@ module tb_rooibos_bdp;
         // Mid-traffic, during a counter read waiting for its ready. With the
         // largest pre-trigger the windows after it start at the sample of the
         // first functional edge, so R equals 16 m and every flag is set.
-        write_reg(ADDR_PRETRIG, 120);
+        write_reg(ADDR_PRETRIG, PRETRIG_MAX);
         fork
             axi_read(ADDR_COUNTER + 12'(4 * CNT_DETECT), data, resp, done, 6);
             begin
@@ -1703,7 +1703,7 @@ module tb_rooibos_bdp;
         write_reg(ADDR_CNT_CLEAR, 32'h1F);
         read_reg(ADDR_STATUS, data);
         read_reg(ADDR_PRETRIG, data);
-        require(data == 120, "configuration kept through a core reset");
+        require(data == PRETRIG_MAX, "configuration kept through a core reset");
         source.clear_plan();
         for (int c = 0; c < CARRIERS; c++)
             source.add_burst(c, 66 + rng.below(3), 0);
