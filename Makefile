@@ -26,11 +26,11 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 .PHONY: all synth floorplan macros scan_swap pins pdn global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
-        ci-flow ci-equivalence ci-early ci xcheck tools-present tool-versions \
+        ci-flow ci-equivalence ci-early ci xcheck signoff tools-present tool-versions \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: report image check-floorplan check-constraints ci-equivalence
+all: report image check-floorplan check-constraints ci-equivalence backend
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -108,6 +108,11 @@ ci-early: $(FLOW_DIR)/detail_place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off of the routed layout, after the project's own checks: clock
+# trees, scan shift, four-state reset, floorplan rules and equivalence.
+signoff: all xcheck
+	signoff run signoff/rooibos_bdp.toml
 
 # Four-state run of the reset sequence: no control output unknown after reset
 xcheck:
