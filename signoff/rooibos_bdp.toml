@@ -52,3 +52,31 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, and address bits [1:0] of both address channels are ignored (interface specification, section 8.1)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Both reset ports are asynchronous and enter only their two-stage
+# synchronizers. In scan mode the port bypasses them, so the entries hold in
+# mode func alone.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_n"]
+modes  = ["func"]
+reason = "core reset port into its two-stage synchronizer on core_clk, both edges synchronous (specification, section 9.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.stage1_n"]
+modes  = ["func"]
+reason = "register reset port into its two-stage synchronizer on cfg_clk, both edges synchronous (specification, section 9.2)"
