@@ -10,32 +10,46 @@ Rooibos-BDP implementation runs
 =======
 
 Each run that decided something has a record of its own in this folder. The
-table below gives the stage that each run reached and its figures. Timing is
-setup at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks,
-5% OCV and the setup uncertainty, on wires estimated from the placement; hold
-is read with ideal clocks before any hold repair. Overflow is the sum over
-global-route gcell edges of the tracks used beyond the capacity that the
-layer adjustments leave. No run has been routed yet, so there is no DRC
-count. Area is the die.
+table below gives the stage that each run reached and its figures. Up to
+placement, timing is setup at the slow corner (1.08 V, 125 C) in mode
+``func``, with ideal clocks, 5% OCV and the setup uncertainty, on wires
+estimated from the placement, and hold is read before any hold repair. For
+routed runs, timing is read on extracted wires with the clock trees built:
+setup at the slow corner and hold at the fast corner (1.32 V, -40 C), from
+sign-off where it ran and from the flow's own report otherwise. Overflow is
+the sum over global-route gcell edges of the tracks used beyond the capacity
+that the layer adjustments leave. No routed run had an edge over its real
+track count. DRC is sign-off's count where it ran, else the router's. Area is
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 and 12
+with 24.
 
-========================  ==================  ========  ========  =========  ========  ===  =========
-Run                       Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
-========================  ==================  ========  ========  =========  ========  ===  =========
-``01_power_grid``         power grid          n/a       n/a       n/a        n/a       n/a  2.09
-``02_checks_fail``        each check          n/a       n/a       n/a        n/a       n/a  2.58
-``03_first_placement``    detailed placement  0.000     0.000     -0.651     729       n/a  2.58
-``04_wider_column_gaps``  detailed placement  0.000     0.000     -0.606     4272      n/a  2.58
-``05_early_signoff``      early sign-off      n/a       n/a       n/a        n/a       n/a  2.58
-========================  ==================  ========  ========  =========  ========  ===  =========
+============================  ==================  ========  ========  =========  ========  ===  =========
+Run                           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
+============================  ==================  ========  ========  =========  ========  ===  =========
+``01_power_grid``             power grid          n/a       n/a       n/a        n/a       n/a  2.09
+``02_checks_fail``            each check          n/a       n/a       n/a        n/a       n/a  2.58
+``03_first_placement``        detailed placement  0.000     0.000     -0.651     729       n/a  2.58
+``04_wider_column_gaps``      detailed placement  0.000     0.000     -0.606     4272      n/a  2.58
+``05_early_signoff``          early sign-off      n/a       n/a       n/a        n/a       n/a  2.58
+``06_clock_tree_root``        clock tree          n/a       n/a       n/a        n/a       n/a  2.58
+``07_clock_balance``          clock tree          n/a       n/a       n/a        n/a       n/a  2.58
+``08_first_route``            GDS, sign-off part  0.000     0.000     0.027      968       0    2.58
+``09_own_checks``             own checks          n/a       n/a       n/a        n/a       n/a  2.58
+``10_eco_trial``              ECO round (trial)   0.000     0.000     0.087      n/a       0    2.58
+``11_whole_signoff``          whole sign-off      0.000     0.000     0.032      887       0    2.78
+``12_memory_clock_buffers``   GDS (rejected)      0.000     0.000     0.031      773       0    2.78
+============================  ==================  ========  ========  =========  ========  ===  =========
 
 WNS is 0 where every endpoint meets setup. The worst setup slack of run 03
-is +0.474 ns after placement and +0.663 ns on global-route wires.
+is +0.474 ns after placement and +0.663 ns on global-route wires, that of
+run 08 +0.887 ns and that of run 11 +0.636 ns at sign-off.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of run 03 from the checkout. Its reports are
-in ``build/flow/reports``: ``floorplan.txt``, ``macros.txt``, ``pins.txt``,
+``make`` rebuilds every result of run 11 from the checkout, and ``make
+signoff`` adds the whole sign-off run. The placement reports are in
+``build/flow/reports``: ``floorplan.txt``, ``macros.txt``, ``pins.txt``,
 ``pdn.txt``, ``scan_chains.txt``, ``timing.txt``, ``density.txt``,
 ``congestion.txt``, ``check_floorplan.txt`` and ``placed.png``. The unit
 counts of synthesis are in ``build/synth/unit_counts.txt``. The tools that
