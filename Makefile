@@ -26,7 +26,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 .PHONY: all synth floorplan macros scan_swap pins pdn global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
-        ci-flow ci-equivalence ci-early ci xcheck signoff tools-present tool-versions \
+        ci-flow ci-equivalence ci-early ci xcheck gate-check signoff tools-present tool-versions \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -110,13 +110,18 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of the routed layout, after the project's own checks: clock
-# trees, scan shift, four-state reset, floorplan rules and equivalence.
-signoff: all xcheck
+# trees, scan shift, four-state reset, clock gates, floorplan rules and
+# equivalence.
+signoff: all xcheck gate-check
 	signoff run signoff/rooibos_bdp.toml
 
 # Four-state run of the reset sequence: no control output unknown after reset
 xcheck:
 	bash tests/xcheck.sh
+
+# Bench runs with the clock gate monitor, which the sign-off bench leaves out
+gate-check:
+	bash tests/gate_check.sh
 
 tools-present:
 	@$(check_tools)

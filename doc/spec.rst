@@ -455,6 +455,11 @@ SCE driven by ``scan_en``, which holds all gates open during shift. A gate
 serves each context, each register group and each pipeline stage that holds
 its data.
 
+In functional mode a gated clock pulses only in cycles in which its enable is
+asserted. The gate of a register field is enabled only by a register reset
+and by a write that selects at least one byte of the field, so a write to
+``BURST_LEN`` with only ``wstrb[3:2]`` set leaves its clock stopped.
+
 All flip-flops are scan flip-flops, on eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. Chain 0 holds the ``cfg_clk`` flip-flops and chains 1 to 7
 the ``core_clk`` ones. No chain mixes the two clocks, and no lockup latches
@@ -645,6 +650,12 @@ Run                     Content
 ``test=resets``         both resets at their minimum length together from a random state
 ``test=detector``       largest of three, ties, hold-off, arming, pattern and products
 ======================  ============================================================================
+
+The gating rule of section 10 changes no port, so it is checked by a monitor
+bound to every clock gate cell. The monitor is compiled only into the
+project's own runs of the bench (all 12 runs in the four-state simulator, in
+CI and before sign-off), because the sign-off bench must not reach inside the
+block.
 
 The reset runs apply each reset in mid-traffic and mid-transfer, at the
 minimum length from a random start and in each cycle of a transfer between the

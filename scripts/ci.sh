@@ -32,6 +32,9 @@ step signoff-function signoff run signoff/rooibos_bdp.toml --only lock,design,be
 # Four-state check after reset
 step x-after-reset make -s xcheck
 
+# Clock gates, with the monitor that the sign-off bench leaves out
+step clock-gates make -s gate-check
+
 # Flow to global placement, with its own checks
 step flow-to-placement make -s ci-flow
 step floorplan-targets make -s check-floorplan

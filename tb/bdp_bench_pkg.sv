@@ -52,6 +52,36 @@ package bdp_bench_pkg;
     endclass
 
     // ========================================================================
+    // Clock gate log, filled by the monitor bound to each gate cell
+    // ========================================================================
+
+    string gate_path [$];
+    int    gate_pulses [$];
+    int    gate_faults = 0;
+    bit    gate_checks_on = 0;
+
+    function automatic int gate_add(string path);
+        gate_path.push_back(path);
+        gate_pulses.push_back(0);
+        return gate_path.size() - 1;
+    endfunction
+
+    function automatic bit text_contains(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++)
+            if (text.substr(i, i + part.len() - 1) == part)
+                return 1;
+        return 0;
+    endfunction
+
+    // First gate whose instance path holds the given part, or -1
+    function automatic int gate_find(string part);
+        foreach (gate_path[g])
+            if (text_contains(gate_path[g], part))
+                return g;
+        return -1;
+    endfunction
+
+    // ========================================================================
     // Planned burst: a chain of differential symbols on one sample phase
     // ========================================================================
 

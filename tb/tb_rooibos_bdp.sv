@@ -1003,6 +1003,9 @@ module tb_rooibos_bdp;
         regs.num_contexts = num_contexts;
         tid_bits = $clog2(num_contexts);
         board.num_contexts = num_contexts;
+        gate_checks_on = gate_path.size() > 0;
+        if (!gate_checks_on)
+            $display("BENCH INFO clock gate monitor not compiled, gate checks left out");
         $display("BENCH INFO test %s seed %0d period %.3f ns contexts %0d", test_name, seed, period_ns, num_contexts);
     endtask
 
@@ -1059,7 +1062,7 @@ module tb_rooibos_bdp;
             foreach (board.epoch_detections[i])
                 $display("BENCH INFO detection %s at edge %0d tid %0d sent %0d", board.epoch_detections[i].describe(),
                          board.epoch_detections[i].decision_edge, board.epoch_detections[i].tid, board.epoch_detections[i].sent);
-        total = bench_errors + board.errors;
+        total = bench_errors + board.errors + gate_faults;
         $display("BENCH INFO packets %0d truncated %0d cut %0d estimated %0d abandoned %0d drops %0d words %0d",
                  board.packets_finished, board.packets_truncated, board.packets_cut, board.packets_estimated,
                  board.packets_abandoned, board.drops, board.words_total);
@@ -1067,6 +1070,7 @@ module tb_rooibos_bdp;
                  model.detection_total, writes_checked, reads_checked, counter_reads_ranged, bist_reads_checked);
         $display("BENCH INFO grant wait bounds %0d to %0d, idle beats %0d", board.max_wait_low,
                  board.max_wait_high, board.idle_beats);
+        $display("BENCH INFO clock gates %0d, pulses with the enable low %0d", gate_path.size(), gate_faults);
         $display("FIGURE cycles %0d", model.now);
         if (total == 0)
             $display("BENCH PASS");
@@ -1319,6 +1323,79 @@ module tb_rooibos_bdp;
     // registers: map, reset values, strobes, errors, ordering
     // ========================================================================
 
+    // Register fields and the byte lanes that open their clock gates; no
+    // lanes means that any write to the word opens it.
+    typedef struct {
+        string     part;
+        bit [11:0] word;
+        bit [3:0]  lanes;
+        int        gate;
+    } field_gate_t;
+
+    function automatic field_gate_t field_gate(string part, bit [11:0] word, bit [3:0] lanes);
+        field_gate_t field;
+        field.part = part;
+        field.word = word;
+        field.lanes = lanes;
+        field.gate = gate_find(part);
+        if (field.gate < 0)
+            fail($sformatf("no clock gate %s for the field check", part));
+        return field;
+    endfunction
+
+    // White-box check by instance name, with the clock gate monitor: a
+    // field's gated clock pulses once for a write that selects one of its
+    // bytes, and not for other writes.
+    task automatic check_field_gates();
+        field_gate_t fields [$];
+        bit [11:0]   words [$];
+        int          earlier [$];
+        int          upper_only;
+
+        for (int b = 0; b < 4; b++) begin
+            fields.push_back(field_gate($sformatf("u_regs.g_uw_lane[%0d].u_gate_uw_lo.", b), ADDR_UW_LO, 4'(1 << b)));
+            fields.push_back(field_gate($sformatf("u_regs.g_uw_lane[%0d].u_gate_uw_hi.", b), ADDR_UW_HI, 4'(1 << b)));
+        end
+        fields.push_back(field_gate("u_regs.u_gate_uw_commit.", ADDR_UW_HI, 4'h0));
+        fields.push_back(field_gate("u_regs.u_gate_pretrig.", ADDR_PRETRIG, 4'h1));
+        fields.push_back(field_gate("u_regs.u_gate_burst_len.", ADDR_BURST_LEN, 4'h3));
+        for (int b = 0; b < 2; b++)
+            fields.push_back(field_gate($sformatf("u_regs.g_enable_lane[%0d].u_gate_carrier_en.", b), ADDR_CARRIER_EN, 4'(1 << b)));
+        for (int c = 0; c < CARRIERS; c++)
+            fields.push_back(field_gate($sformatf("u_regs.g_thresh[%0d].u_gate_thresh.", c), ADDR_THRESH + 12'(4 * c), 4'h1));
+
+        words = '{ADDR_UW_LO, ADDR_UW_HI, ADDR_PRETRIG, ADDR_BURST_LEN, ADDR_CARRIER_EN, ADDR_ID, ADDR_STATUS,
+                  12'h024, 12'h080};
+        for (int c = 0; c < CARRIERS; c++)
+            words.push_back(ADDR_THRESH + 12'(4 * c));
+
+        pause_samples();
+        upper_only = 0;
+        foreach (words[w])
+            for (int strobe = 0; strobe < 16; strobe++) begin
+                earlier.delete();
+                foreach (fields[f])
+                    earlier.push_back(fields[f].gate < 0 ? 0 : gate_pulses[fields[f].gate]);
+                write_reg(words[w], rng.word(), 4'(strobe));
+                foreach (fields[f]) begin
+                    bit opens;
+                    int pulses;
+                    if (fields[f].gate < 0)
+                        continue;
+                    opens = fields[f].word == words[w] && (fields[f].lanes == 0 || (fields[f].lanes & 4'(strobe)) != 0);
+                    pulses = gate_pulses[fields[f].gate] - earlier[f];
+                    if (pulses != (opens ? 1 : 0))
+                        fail($sformatf("write %03h strobe %b: gate %s pulsed %0d times, expected %0d",
+                                       words[w], 4'(strobe), fields[f].part, pulses, opens ? 1 : 0));
+                end
+                if (words[w] == ADDR_BURST_LEN && strobe >= 4 && strobe % 4 == 0)
+                    upper_only++;
+            end
+        write_reg(ADDR_CARRIER_EN, 0);
+        resume_samples();
+        require(upper_only == 3, "BURST_LEN written with upper strobes only");
+    endtask
+
     task automatic test_registers();
         bit [31:0] data;
         bit [31:0] value;
@@ -1447,6 +1524,10 @@ module tb_rooibos_bdp;
         read_counters();
         read_reg(ADDR_STATUS, data);
         require(slverr_seen > 40, "SLVERR responses");
+
+        // Clock gates of the register fields
+        if (gate_checks_on)
+            check_field_gates();
     endtask
 
     // ========================================================================
@@ -1909,6 +1990,10 @@ module tb_rooibos_bdp;
         bdp_detection d;
         int mark [CARRIERS];
         int first [CARRIERS];
+        int blocked [CARRIERS];
+        int boundary_carrier [4] = '{6, 3, 10, 13};
+        int burst_len;
+        int last;
         int errors [$];
         bit [63:0] next_pattern;
         bit [1:0]  resp;
@@ -2029,6 +2114,81 @@ module tb_rooibos_bdp;
                     noise_detections++;
             require(noise_detections >= 3, "detections on noise");
         end
+
+        // Hold-off boundary: sample m+L is the last one held off, whether the
+        // mark is the first or the second of the three metrics
+        pause_samples();
+        source.clear_plan();
+        next_pattern = random_pattern();
+        write_reg(ADDR_UW_LO, next_pattern[31:0]);
+        write_reg(ADDR_UW_HI, next_pattern[63:32]);
+        source.pattern = next_pattern;
+        write_reg(ADDR_CARRIER_EN, 32'hFFFF);
+        foreach (boundary_carrier[k])
+            write_reg(ADDR_THRESH + 12'(4 * boundary_carrier[k]), (k < 2) ? 48 : 64);
+        burst_len = int'(regs.burst_len);
+        foreach (boundary_carrier[k]) begin
+            int c;
+            c = boundary_carrier[k];
+            first[c] = model.count[c] + 100;
+            if (k < 2) begin
+                errors = '{};
+                for (int e = 0; e < 3; e++)
+                    errors.push_back(first[c] - 4 - 6 * e);
+                source.add_chain(c, first[c], 32, errors);
+                source.add_chain(c, first[c] + 1, 32, '{});
+                mark[c] = first[c] + 1;
+            end
+            else begin
+                source.add_burst(c, first[c], 0, 0);
+                mark[c] = first[c];
+            end
+            source.add_burst(c, mark[c] + burst_len + k % 2, 0, 0);
+            blocked[c] = model.holdoff_blocked[c];
+        end
+        resume_samples();
+        foreach (boundary_carrier[k])
+            wait_count(boundary_carrier[k], mark[boundary_carrier[k]] + burst_len + 8);
+        foreach (boundary_carrier[k]) begin
+            int c;
+            int next_mark;
+            c = boundary_carrier[k];
+            next_mark = mark[c] + burst_len + k % 2;
+            d = find_detection(c, mark[c], mark[c]);
+            require(d != null && d.trigger == first[c], $sformatf("mark %0d of three on carrier %0d", (k < 2) ? 2 : 1, c));
+            d = find_detection(c, next_mark, next_mark);
+            if (k % 2 == 0)
+                require(d == null && model.holdoff_blocked[c] > blocked[c],
+                        $sformatf("sample m+L held off on carrier %0d", c));
+            else
+                require(d != null && d.trigger == next_mark, $sformatf("sample m+L+1 triggers on carrier %0d", c));
+        end
+        cycles(16 * 100);
+
+        // Arming restarts when a carrier is disabled and enabled again with
+        // none of its samples in between. Samples stop after carrier 15 or
+        // 14, and that carrier stays enabled.
+        while (model.expected_carrier != 15)
+            @(negedge core_clk);
+        pause_samples();
+        last = (model.expected_carrier + CARRIERS - 1) % CARRIERS;
+        for (int c = 0; c < CARRIERS; c++)
+            require(model.arm[c] >= ARM_COUNT && model.peak_state[c] == PEAK_IDLE, $sformatf("carrier %0d armed", c));
+        write_reg(ADDR_CARRIER_EN, 32'(1) << last);
+        write_reg(ADDR_CARRIER_EN, 32'hFFFF);
+        for (int c = 0; c < CARRIERS; c++) begin
+            first[c] = model.count[c];
+            blocked[c] = model.unarmed_blocked[c];
+            if (c != last)
+                source.add_burst(c, first[c] + ARM_COUNT - 2, 0, 0);
+        end
+        resume_samples();
+        for (int c = 0; c < CARRIERS; c++)
+            wait_count(c, first[c] + ARM_COUNT + 6);
+        for (int c = 0; c < CARRIERS; c++)
+            if (c != last)
+                require(find_detection(c, first[c], first[c] + ARM_COUNT - 2) == null && model.unarmed_blocked[c] > blocked[c],
+                        $sformatf("carrier %0d unarmed after a disable between its samples", c));
         drain();
     endtask
 
