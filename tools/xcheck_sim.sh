@@ -1,8 +1,8 @@
 # ============================================================================
-# xcheck_sim.sh: four-state simulator call of the X check
+# xcheck_sim.sh: four-state simulator call of the own bench checks
 # ============================================================================
-# Sourced by tests/xcheck.sh, which gives the file list, the log and the
-# run's plusargs.
+# Sourced by tests/xcheck.sh and tests/gate_check.sh, which give the file
+# list, the log and the run's plusargs.
 
 # four_state_run FILE_LIST LOG PLUSARGS...
 four_state_run() {
