@@ -17,4 +17,4 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(LAYOUT_IMAGE)
+save_image -width 800 {*}$options $::env(LAYOUT_IMAGE)
