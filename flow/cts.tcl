@@ -49,10 +49,12 @@ proc record_timing {label} {
 # Settings
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so no tree cell
-# drives more than 8 sinks. The skew bound leaves half of the 0.6 ns budget
-# to routing and to the repairs that follow.
+# drives more than 8 sinks. The tree builder spends all the skew it is
+# allowed, and at 0.30 ns the memory capture registers came up to 0.31 ns
+# after their memory clock pins, so the bound is set below the local goal of
+# 0.2 ns.
 set cts_cluster_size  8
-set cts_max_skew      0.30
+set cts_max_skew      0.15
 
 # cfg_clk reaches only the register file by the south pins, so its tree comes
 # out far shorter than that of core_clk. Buffers at its root delay it to the
