@@ -468,9 +468,17 @@ module bdp_contexts #(
         check_lag_error == '0;
     endproperty
 
+    // With PRETRIG at most 117 the first sample of a window is still in the
+    // ring when its context is claimed, so no window starts truncated.
+    property first_sample_kept;
+        @(posedge clk) disable iff (core_hold !== 1'b0)
+        (|claim_now) |-> (first_lag <= 8'd128);
+    endproperty
+
     assert_no_beat_after_check: assert property (no_beat_after_check);
     assert_read_after_write: assert property (read_after_write);
     assert_read_before_overwrite: assert property (read_before_overwrite);
     assert_lag_matches_pointer: assert property (lag_matches_pointer);
+    assert_first_sample_kept: assert property (first_sample_kept);
 
 endmodule
