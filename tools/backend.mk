@@ -9,10 +9,11 @@ BACKEND_DIR     := build/backend
 BACKEND_LOGS    := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 4
-BACKEND_COMMON  := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc
+BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl constraints/func.sdc constraints/shift.sdc
 
-# The layout that the checks and sign-off judge: the ECO's once it exists.
-BACKEND_LAYOUT  ?= $(BACKEND_DIR)/final
+# The layout that the checks and sign-off judge: the ECO stage's, which is
+# the finished layout itself where nothing fails.
+BACKEND_LAYOUT  ?= $(BACKEND_DIR)/eco
 
 CLOCK_MODES     := func shift
 CLOCK_CORNERS   := slow typical fast
@@ -75,7 +76,7 @@ $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco.def $(BACKEND_DIR)/eco.v $(BACKEND_DIR
         $(BACKEND_DIR)/eco.stamp | $(BACKEND_DIR)/final.odb
 	$(call run_backend,flow/eco.tcl,$(BACKEND_LOGS)/eco.log)
 
-backend: finish check-clocks scan-shift layout-image
+backend: eco check-clocks scan-shift layout-image
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
