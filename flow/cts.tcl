@@ -6,6 +6,7 @@ source flow/settings.tcl
 set thread_count 4
 set stage_input build/flow/detail_place.odb
 source flow/load.tcl
+source flow/test_nets.tcl
 
 set backend_dir build/backend
 set backend_reports $backend_dir/reports
@@ -132,7 +133,7 @@ record_timing cts
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_all_nets $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

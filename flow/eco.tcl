@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl: timing repair on the finished layout, rerouted in place
+# eco.tcl: timing, slew and load repair of the routed layout
 # ============================================================================
 
 source flow/settings.tcl
@@ -7,6 +7,7 @@ set thread_count 4
 set ::clock_tree_built 1
 set stage_input build/backend/final.odb
 source flow/load.tcl
+source flow/test_nets.tcl
 
 set backend_dir build/backend
 set backend_reports $backend_dir/reports
@@ -52,8 +53,9 @@ foreach {layer adjustment} $grt_adjustment {
 }
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell   sg13g2_antennanp
-set setup_margin 0.03
-set hold_margin  0.05
+set setup_margin  0.03
+set hold_margin   0.05
+set design_margin 20
 set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
 
 # The slow corner is timed with the capacitance of the kit's max extraction
@@ -94,6 +96,8 @@ set failing 0
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { incr failing }
 }
+set electrical [electrical_misses]
+if {$electrical} { incr failing }
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -109,6 +113,7 @@ if {$failing} {
 
     remove_fillers
     global_route -start_incremental
+    repair_all_nets $design_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
@@ -161,6 +166,7 @@ if {$failing} {
 
     set summary [open $backend_reports/eco.txt w]
     puts $summary [format "%-28s %8d" "scenes failing before" $failing]
+    puts $summary [format "%-28s %8d" "slew and load misses" $electrical]
     puts $summary [format "%-28s %8d" "cells added or changed" [llength $changed]]
     puts $summary [format "%-28s %8d" "nets rerouted" [dict size $touched]]
     puts $summary [format "%-28s %8d" "router violations" $drc_count]
@@ -168,7 +174,7 @@ if {$failing} {
     close $summary
 } else {
     set summary [open $backend_reports/eco.txt w]
-    puts $summary "No scene fails setup or hold: the layout is left as it is."
+    puts $summary "No scene fails setup, hold, slew or load: the layout is left as it is."
     close $summary
 }
 

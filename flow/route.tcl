@@ -7,6 +7,7 @@ set thread_count 4
 set ::clock_tree_built 1
 set stage_input build/backend/cts.odb
 source flow/load.tcl
+source flow/test_nets.tcl
 
 set backend_dir build/backend
 set backend_reports $backend_dir/reports
@@ -80,7 +81,7 @@ record_timing global_route
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_all_nets $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
