@@ -20,7 +20,7 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 and 12
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 15
 with 24.
 
 ============================  ==================  ========  ========  =========  ========  ===  =========
@@ -38,16 +38,24 @@ Run                           Stage reached       WNS (ns)  TNS (ns)  Hold (ns) 
 ``10_eco_trial``              ECO round (trial)   0.000     0.000     0.087      n/a       0    2.58
 ``11_whole_signoff``          whole sign-off      0.000     0.000     0.032      887       0    2.78
 ``12_memory_clock_buffers``   GDS (rejected)      0.000     0.000     0.031      773       0    2.78
+``13_gate_check``             own check           n/a       n/a       n/a        n/a       n/a  n/a
+``14_skew_bound``             GDS                 0.000     0.000     0.018      716       0    2.78
+``15_recorded_signoff``       whole sign-off      0.000     0.000     0.091      667       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WNS is 0 where every endpoint meets setup. The worst setup slack of run 03
 is +0.474 ns after placement and +0.663 ns on global-route wires, that of
-run 08 +0.887 ns and that of run 11 +0.636 ns at sign-off.
+run 08 +0.887 ns, that of run 11 +0.636 ns and that of run 15 +0.424 ns at
+sign-off.
+
+``signoff.csv`` holds the main figures of run 15, and ``15_signoff_summary.txt``
+the lines that its sign-off run printed. The sign-off command wrote the
+figures with ``--record``, and each later whole run is held within 2% of them.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of run 11 from the checkout, and ``make
+``make`` rebuilds every result of run 15 from the checkout, and ``make
 signoff`` adds the whole sign-off run. The placement reports are in
 ``build/flow/reports``: ``floorplan.txt``, ``macros.txt``, ``pins.txt``,
 ``pdn.txt``, ``scan_chains.txt``, ``timing.txt``, ``density.txt``,
