@@ -38,7 +38,8 @@ Modes           ``func``, and ``shift`` at 25 MHz
 NUM_CONTEXTS is 24. The first synthesis at 16 contexts gave 24,951 cells and
 the one at 24 gave 28,915 (about 500 cells a context, most of them in the
 contexts and the packetizer), so 24, the largest value allowed, brings the
-count nearest 32,000. ``m_axis_tid`` then has 5 bits. All other sizes in this
+count nearest 32,000. The RTL as frozen synthesizes to 28,724 cells, 27,298
+of them without buffers (implementation run 15). ``m_axis_tid`` then has 5 bits. All other sizes in this
 specification are fixed.
 
 The ports, the registers, the packet format and the outcome wherever two
