@@ -22,9 +22,12 @@ filler cells and the supply grid hidden. `make layout-image` draws it
 
 The figures below come from run 15 (`runs/15_recorded_signoff.rst`), a whole
 sign-off run on the routed layout that `make` builds from commit bbef421, in
-both modes at the slow, typical and fast corners. Its verdict was
-SIGNOFF PASS, with 29 checks passed and 5 not applicable (frozen, rebuilt, levels and faults, and record, which this run wrote). The RTL is frozen at commit 41735ad: a later RTL change needs a
-reason from a report, a review finding or a failing test.
+both modes at the slow, typical and fast corners. Its verdict was SIGNOFF
+PASS, with 29 checks passed and 5 not applicable: frozen, rebuilt, levels and
+faults, which the design does not use, and record, which this run wrote.
+
+The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 The targets of the statement of work and the plan are listed below with the
 measured figures.
@@ -41,7 +44,7 @@ measured figures.
 | Static IR drop per rail | <= 3% | 0.060% (0.71 mV) | yes |
 | DRC (kit deck, no waiver) and router violations | 0 | 0 and 0 | yes |
 | LVS | clean | clean, memories as black boxes | yes |
-| Routing layers | signals Metal1 to Metal5, supply pins TopMetal1 | as required | yes |
+| Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
 | Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control) | yes |
 | Cells, with `NUM_CONTEXTS` 12 to 24 set nearest 32,000 | about 32,000 | 28,724 at synthesis (27,298 without buffers), 39,425 placed | 24, nearest possible |
@@ -116,8 +119,13 @@ table shows.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls after installing what it
-needs). `make` rebuilds every result from the committed files into `build/`,
-and `make signoff` runs the whole sign-off.
+needs): the sign-off command's lock, design, bench and mutant checks, the
+four-state and clock gate checks, the flow through placement with its
+checks, the equivalence proof and the early sign-off on the placed design.
+`make` rebuilds every result from the committed files into `build/`, from
+synthesis to the GDS of the ECO stage with the clock and scan shift checks,
+and `make signoff` adds the four-state and gate checks and the whole
+sign-off run.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
