@@ -270,7 +270,8 @@ write of sample i+128. From the next edge it counts as lost, so a sample is
 never replaced by a newer one. A window cut to length 0 still sends H0 to H3,
 a trailer with count 0 and the CRC, and a context whose first sample is lost
 before any sample word is granted sends the trailer with the truncation flag
-and count 0. ``PRETRIG`` is limited to 117, which leaves the window's first
+and count 0. A loss never cuts the header: header words still to be sent when
+the first sample is lost are sent before that trailer. ``PRETRIG`` is limited to 117, which leaves the window's first
 sample in the ring until at least 9 samples of the carrier after the decision,
 so that with the stream ready a context reads it even when all 24 contexts
 are requesting.

@@ -1267,8 +1267,90 @@ module tb_rooibos_bdp;
     endtask
 
     // ========================================================================
-    // overrun: largest pre-trigger, and a lag built with backpressure
+    // overrun: largest pre-trigger, lag built with backpressure, steered cases
     // ========================================================================
+
+    // Port register, skid register and seven FIFO entries
+    localparam int OUTPUT_PATH_WORDS = 9;
+
+    int steered_one_short = 0;
+    int steered_in_header [4] = '{default: 0};
+
+    // The board is read a quarter period after the edge, so a change of
+    // ready_mode made here already acts at the next edge.
+    task automatic wait_next_word(bdp_detection d, int words, int limit);
+        repeat (limit) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+            if (d.finished)
+                return;
+            if (d.started && board.tids[d.tid].packet == d && board.tids[d.tid].words >= words)
+                return;
+        end
+    endtask
+
+    function automatic int packet_words(bdp_detection d);
+        if (!d.started || d.finished || board.tids[d.tid].packet != d)
+            return -1;
+        return board.tids[d.tid].words;
+    endfunction
+
+    // Steered truncation of one carrier's packet. The other 15 carriers burst
+    // as well, and their contexts stay backlogged, so each grant to the
+    // target is followed by 15 grants to them. The stream stops right after
+    // the port takes the target's word number stop_words (0 or less counts
+    // back from the trailer), the output path fills with their words, and
+    // the target's next word waits until its next sample is overwritten.
+    // With leads set the target's mark is 8 samples ahead of theirs, so that
+    // their windows outlast its own; otherwise it is 2 behind, so that they
+    // are already requesting during its header.
+    task automatic steered_overrun(int target, bit leads, int stop_words,
+                                   output bdp_detection d, output int stopped_words, output longint next_offset);
+        int     base;
+        int     mark;
+        int     stop;
+        int     pending;
+        longint released;
+
+        base = 0;
+        for (int c = 0; c < CARRIERS; c++) begin
+            if (model.count[c] + 80 > base)
+                base = model.count[c] + 80;
+            if (model.holdoff_until[c] + 4 > base)
+                base = model.holdoff_until[c] + 4;
+        end
+        mark = leads ? base : base + 2;
+        for (int c = 0; c < CARRIERS; c++)
+            source.add_burst(c, (c == target) ? mark : (leads ? base + 8 : base), 0);
+        d = find_detection(target, mark - 2, mark + 2);
+        while (d == null) begin
+            @(negedge core_clk);
+            d = find_detection(target, mark - 2, mark + 2);
+        end
+
+        // Stall right after the chosen word
+        stop = (stop_words > 0) ? stop_words : 4 + d.length + stop_words;
+        pending = d.first + ((stop > 4) ? stop - 4 : 0);
+        wait_next_word(d, stop, 16 * (d.length + 200));
+        ready_mode = READY_OFF;
+        stopped_words = packet_words(d);
+
+        // Ready again once sample pending + 128 has been accepted
+        wait_count(target, pending + RING_WORDS + 1);
+        cycles(8);
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        ready_mode = READY_ON;
+        released = board.position;
+        next_offset = -1;
+        if (stopped_words > 0) begin
+            wait_next_word(d, stopped_words + 1, 2000);
+            next_offset = board.position - released;
+        end
+        drain();
+        $display("BENCH INFO steered carrier %0d: stopped after word %0d of %0d, next word %0d transfers after the stall, sent %0d of %0d, truncated %0d",
+                 target, stopped_words, 4 + d.length + 2, next_offset, d.sent, d.length, d.truncated);
+    endtask
 
     task automatic test_overrun();
         bdp_detection d;
@@ -1297,6 +1379,36 @@ module tb_rooibos_bdp;
         drain();
         count_truncations();
         require(truncated_partial > 0, "overrun by a lag after some samples were sent");
+
+        // Last sample lost, with the target cut through behind its carrier.
+        // Every word granted before the release leaves within the first
+        // OUTPUT_PATH_WORDS after it, so a later next word shows that the
+        // target was still waiting for that word's grant when the slot went.
+        configure_quiet(100, 256, 16'hFFFF, 64, source.pattern);
+        begin
+            int     stopped_words;
+            longint next_offset;
+            steered_overrun(rng.below(CARRIERS), 1, -1, d, stopped_words, next_offset);
+            if (stopped_words == d.length + 3 && next_offset > OUTPUT_PATH_WORDS &&
+                d.finished && d.truncated && d.sent == d.length - 1)
+                steered_one_short++;
+            require(steered_one_short == 1, "truncation one sample short");
+        end
+
+        // First sample lost while the header is still being granted
+        write_quiet(ADDR_BURST_LEN, 150);
+        for (int h = 0; h < 4; h++) begin
+            int     stopped_words;
+            longint next_offset;
+            write_quiet(ADDR_CARRIER_EN, 16'hFFFF);
+            steered_overrun(rng.below(CARRIERS), 0, h + 1, d, stopped_words, next_offset);
+            if (stopped_words == h + 1 && next_offset > OUTPUT_PATH_WORDS && d.finished && d.truncated && d.sent == 0)
+                steered_in_header[h]++;
+            require(steered_in_header[h] == 1, $sformatf("truncation with the stream stalled after H%0d", h));
+        end
+        $display("BENCH INFO steered truncations: one sample short %0d, stalled after H0 %0d, H1 %0d, H2 %0d, H3 %0d",
+                 steered_one_short, steered_in_header[0], steered_in_header[1], steered_in_header[2],
+                 steered_in_header[3]);
     endtask
 
     // ========================================================================
