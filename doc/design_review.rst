@@ -116,5 +116,11 @@ S3    high    PRETRIG 126. At the decision the carrier has    PRETRIG limited to
 =========
 
 Each finding stays open until the test or run that covers it has landed and
-passes. None of them has landed for this revision, so all thirteen findings
-are open. Each of them has a fix in the specification.
+passes. All thirteen have a fix in the specification and in the RTL, and the
+tests and runs named above pass: the bench runs and RTL assertions in the
+sign-off bench, the four-state check, and the timing, clock, floorplan and
+congestion reports of the implementation runs. The whole sign-off of
+implementation run 15 passed on the layout with these fixes. R8 rests on the
+placement runs 03 and 04 and on routing without overflow, and R9 on the
+clock check of run 15, in which the capture registers lie within 0.167 ns of
+their memory clock pins.
