@@ -85,7 +85,16 @@ whose reset leaves ``m_axis_tvalid`` unknown, and failed::
     BENCH ERROR at core edge 10: stream control output unknown: tvalid x tlast 0 tid 00000000
     XCHECK FAIL (log build/xcheck_bad/out/xcheck.log)
 
-5. Not run
+5. Rebuild
+==========
+
+``make signoff`` was then run in a clean clone of commit 45b19b9, outside
+this checkout. It rebuilt the ECO layout byte for byte, passed the
+project's own checks, and its whole sign-off run ended in SIGNOFF PASS, with
+``record`` passing 20 of 20 items against ``runs/signoff.csv`` (``lock`` was
+not applicable in that folder).
+
+6. Not run
 ==========
 
 Metal density was not checked (the sign-off density rules are off and the

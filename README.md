@@ -26,6 +26,10 @@ both modes at the slow, typical and fast corners. Its verdict was SIGNOFF
 PASS, with 29 checks passed and 5 not applicable: frozen, rebuilt, levels and
 faults, which the design does not use, and record, which this run wrote.
 
+`make signoff` in a clean clone of commit 45b19b9 rebuilt the same layout
+byte for byte and ended in SIGNOFF PASS as well, with its figures within the
+recorded ones.
+
 The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
 report, a review finding or a failing test.
 
