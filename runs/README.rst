@@ -20,8 +20,8 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 15
-with 24.
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 16
+with 24. The DRC count of run 16 counts density rules only.
 
 ============================  ==================  ========  ========  =========  ========  ===  =========
 Run                           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
@@ -41,6 +41,7 @@ Run                           Stage reached       WNS (ns)  TNS (ns)  Hold (ns) 
 ``13_gate_check``             own check           n/a       n/a       n/a        n/a       n/a  n/a
 ``14_skew_bound``             GDS                 0.000     0.000     0.018      716       0    2.78
 ``15_recorded_signoff``       whole sign-off      0.000     0.000     0.091      667       0    2.78
+``16_density_probe``          density rules       n/a       n/a       n/a        n/a       12   2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WNS is 0 where every endpoint meets setup. The worst setup slack of run 03

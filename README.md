@@ -90,12 +90,15 @@ These items are open, each with a row in `signoff/pending`:
   clock gate more often and change no port. The project's gate check
   (`make gate-check`) fails on both, but the sign-off bench may not reach
   inside the block.
+- The layout has no metal or Activ fill. With the kit's density rules
+  switched on (run 16), 12 density rules fail. TopMetal2 belongs to the chip,
+  so fill and the density check are left to chip integration, and the
+  committed sign-off configuration keeps the density rules off.
 
-Not checked: metal density (the sign-off density rules are off and the
-layout has no metal fill), and the inside of the memory macros in DRC and LVS
-(black boxes). The equivalence and RTL checks compare with `scan_en` at 0, and
-156 of 26,977 compare points of the RTL check rest on random cycles rather
-than a proof.
+Not checked: the inside of the memory macros in DRC and LVS (black boxes).
+The equivalence and RTL checks compare with `scan_en` at 0, and 156 of
+26,977 compare points of the RTL check rest on random cycles rather than a
+proof.
 
 ## Own checks
 
