@@ -77,3 +77,11 @@ max = 0
 figure = "grant_wait_excess"
 value = "bench_max_grant_wait - bench_contexts + 1"
 max = 0
+
+# Outline at RTL freeze: the frozen netlist with scan flops and the six macros at
+# 53% starting utilization gives a 1.5:1 core of 2016.00 x 1345.68 um in whole
+# sites and rows; with the 10.08 um margin the die is 2036.16 x 1365.84 um
+# (2,781,067 um2). The bound allows one more row of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 2790000
