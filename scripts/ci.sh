@@ -26,8 +26,8 @@ step() {
     fi
 }
 
-# Function: lock, design rules, bench and mutants
-step signoff-function signoff run signoff/rooibos_bdp.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+# Function: lock, design rules, bench, coverage and mutants
+step signoff-function signoff run signoff/rooibos_bdp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
 # Four-state check after reset
 step x-after-reset make -s xcheck

@@ -126,9 +126,10 @@ table shows.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls after installing what it
-needs): the sign-off command's lock, design, bench and mutant checks, the
-four-state and clock gate checks, the flow through placement with its
-checks, the equivalence proof and the early sign-off on the placed design.
+needs): the sign-off command's lock, design, bench, coverage and mutant
+checks, the four-state and clock gate checks, the flow through placement
+with its checks, the equivalence proof and the early sign-off on the placed
+design.
 `make` rebuilds every result from the committed files into `build/`, from
 synthesis to the GDS of the ECO stage with the clock and scan shift checks,
 and `make signoff` adds the four-state and gate checks and the whole
