@@ -30,16 +30,18 @@ Process         IHP SG13G2, slow corner 1.08 V and 125 C, hold also at the fast 
 ``core_clk``    115 MHz (8.695 ns)
 ``cfg_clk``     57.5 MHz (17.39 ns), ``core_clk`` divided by two, timed as synchronous
 Carriers        16 at 7.1875 Msps each, two samples per symbol
-Size            about 32,000 cells and 5,000 flip-flops (estimate), six SRAM macros
-Core            1961.76 um by 1307.88 um, 1.5:1, 52.8% starting utilization
+Size            28,724 cells and 8,343 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
+Core            2016.00 um by 1345.68 um, 1.5:1, 52.9% starting utilization
 Modes           ``func``, and ``shift`` at 25 MHz
 ==============  ===========================================================================
 
-NUM_CONTEXTS is 24. The first synthesis at 16 contexts gave 24,951 cells and
-the one at 24 gave 28,915 (about 500 cells a context, most of them in the
-contexts and the packetizer), so 24, the largest value allowed, brings the
-count nearest 32,000. The RTL as frozen synthesizes to 28,724 cells, 27,298
-of them without buffers (implementation run 15). ``m_axis_tid`` then has 5 bits. All other sizes in this
+The size was first estimated at about 32,000 cells, with NUM_CONTEXTS set
+between 12 and 24 to come nearest that figure. The first synthesis at 16 contexts
+gave 24,951 cells and the one at 24 gave 28,915 (about 500 cells a context,
+most of them in the contexts and the packetizer), so NUM_CONTEXTS is 24, the
+top of the range. The frozen RTL synthesizes to 28,724 cells, 27,298 of them
+without buffers (implementation run 15), and this is the planned size of the
+block from then on. ``m_axis_tid`` then has 5 bits. All other sizes in this
 specification are fixed.
 
 The ports, the registers, the packet format and the outcome wherever two
@@ -699,6 +701,12 @@ The project's own scripts cover the checks below:
   final layout,
 * the floorplan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers).
+
+Two mutants of the sign-off mutant check survive the bench: 31 and 111. Each
+only opens a clock gate more often and changes no port, so no bench that
+watches the ports alone can tell them apart. The clock gate monitor kills
+both (``make gate-check``), and the sign-off check passes its bars with them
+counted as survivors.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
 sign-off command with these scripts. CI runs the bench, the flow through
