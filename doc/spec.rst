@@ -479,33 +479,51 @@ Liberty data of the kit are taken at 0.1 ns to 0.2 ns of clock slew and 5 fF
 to 10 fF of load. The ring macro gives 6.62 ns from CLK to DOUT (6.95 ns with
 the 5% derate) and the history macro 5.22 ns (5.48 ns derated). The scan
 flip-flop has 0.45 ns from clock to Q and 0.31 ns of setup. A remainder that
-holds logic is divided by 1.05 and given at nominal delay.
+holds logic is divided by 1.05 and given at nominal delay. The last column is
+the measured worst setup slack of each path in ns, at the slow corner in mode
+``func``, on the layout of run 15 with the parasitics that sign-off extracted
+for that run (run 19). ``scripts/budget_slack.tcl`` reads it with the
+timer's path search between the named start and end points, and the same
+search over all paths gives sign-off's worst slack (+0.424 ns setup and
++0.222 ns hold at the slow corner).
 
-=========================================  ==========================================  =========  ==============
-Path                                       Derivation (ns)                             Budget     Basis
-=========================================  ==========================================  =========  ==============
-ring DOUT to capture register              8.695 - 0.261 - 6.95 - 0.31                 1.17 ns    kit's Liberty
-history DOUT to capture register           8.695 - 0.261 - 5.48 - 0.31                 2.64 ns    kit's Liberty
-history DOUT through the shift to DIN      8.695 - 0.261 - 5.48                        2.95 ns    kit's Liberty
-grant loop, request register to itself     (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
-grant to ring B_ADDR                       (8.695 - 0.261 - 0.45) / 1.05               7.60 ns    kit's Liberty
-between ``cfg_clk`` and ``core_clk``       (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
-capture register to ``bist_rdata``         (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty
-``smp_*`` pins to port register            8.695 - 0.261 - 3.5                         4.93 ns    targets
-port register to ``m_axis_*`` pins         8.695 - 0.261 - 4.35                        4.08 ns    targets
-``m_axis_tready`` to hold select           8.695 - 0.261 - 4.35                        4.08 ns    targets
-``tmr_*`` and ``bist_*`` pins              8.695 - 0.261 - 3.9                         4.53 ns    targets
-``s_axil_*`` pins                          17.39 - 0.522 - 7.8                         9.07 ns    targets
-=========================================  ==========================================  =========  ==============
+=========================================  ==========================================  =========  ==============  ======
+Path                                       Derivation (ns)                             Budget     Basis           Slack
+=========================================  ==========================================  =========  ==============  ======
+ring DOUT to capture register              8.695 - 0.261 - 6.95 - 0.31                 1.17 ns    kit's Liberty   +0.639
+history DOUT to capture register           8.695 - 0.261 - 5.48 - 0.31                 2.64 ns    kit's Liberty   +1.155
+history DOUT through the shift to DIN      8.695 - 0.261 - 5.48                        2.95 ns    kit's Liberty   +3.676
+ring capture and select to multiplier      (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty   +0.424
+grant loop, request register to itself     (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty   +3.420
+packetizer context to CRC register         (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty   +0.780
+grant to ring B_ADDR                       (8.695 - 0.261 - 0.45) / 1.05               7.60 ns    kit's Liberty   +1.860
+between ``cfg_clk`` and ``core_clk``       (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty   +0.757
+capture register to ``bist_rdata``         (8.695 - 0.261 - 0.45 - 0.31) / 1.05        7.31 ns    kit's Liberty   +3.565
+``smp_*`` pins to port register            8.695 - 0.261 - 3.5                         4.93 ns    targets         +3.494
+port register to ``m_axis_*`` pins         8.695 - 0.261 - 4.35                        4.08 ns    targets         +3.364
+``m_axis_tready`` to hold select           8.695 - 0.261 - 4.35                        4.08 ns    targets         +1.528
+``tmr_*`` and ``bist_*`` pins              8.695 - 0.261 - 3.9                         4.53 ns    targets         +2.690
+``s_axil_*`` pins                          17.39 - 0.522 - 7.8                         9.07 ns    targets         +7.978
+=========================================  ==========================================  =========  ==============  ======
+
+The worst path of the block runs from the register that selects the ring of
+the sample x[n-2] through the capture multiplexer and the partial products of
+``bdp_diffmul`` (33 stages), and the ring read follows it. The measured clock
+to DOUT of the ring macro on that read is 6.91 ns with the derate, against
+the 6.95 ns above. The crossing row gives the ``cfg_clk`` to ``core_clk``
+direction, and the paths from ``core_clk`` to ``cfg_clk`` leave +5.771 ns.
+The ``tmr_*`` and ``bist_*`` row is bound by the ``bist_rdata`` outputs, and
+the inputs of that row leave +3.200 ns.
 
 The ring read leaves 1.17 ns for wire and local skew, and about 0.57 ns if the
 full 0.6 ns of skew fell on it. The capture registers therefore sit under the
-DOUT pins, on the clock leaf of the macro. The same path to ``bist_rdata`` at
-the south pins would need about 1.55 mm of route and a 10-way select in
-1.17 ns and misses by about 0.3 ns, which is why the test read takes a second
-cycle from the capture registers. The DIN and address setup of both macros is
-negative in the Liberty data (about -0.6 ns to -0.9 ns), and the budgets do
-not count it.
+DOUT pins, on the clock leaf of the macro, where they are clocked -0.008 ns
+to +0.167 ns from the macro's clock pin over the three corners on the layout
+of run 15. The same path to ``bist_rdata`` at the south pins would need about
+1.55 mm of route and a 10-way select in 1.17 ns and misses by about 0.3 ns,
+which is why the test read takes a second cycle from the capture registers.
+The DIN and address setup of both macros is negative in the Liberty data
+(about -0.6 ns to -0.9 ns), and the budgets do not count it.
 
 The port budgets run to or from the port register, setup and clock to Q
 included, with the port register's clock at the mean arrival of its tree. Any
@@ -514,8 +532,13 @@ delays are 0 ns.
 
 The macro inputs need hold repair. Their address and data hold is about 0.8 ns
 to 1.05 ns at the slow corner and about 0.3 ns at the fast corner (Liberty
-data of the kit), and about 1,500 delay cells are allowed for. Placed timing
-must come within 5% of the period (0.43 ns) before routing.
+data of the kit), and about 1,500 delay cells were allowed for. The layout of
+run 15 holds 1,174 hold buffers, of which 610 end at memory inputs, 296 at
+other data inputs, 235 at scan inputs and 33 at output ports, and hold repair
+sized 175 of the 302 input port buffers to delay cells, which makes 1,349 in
+all. Placed timing must come within 5% of the period (0.43 ns) before
+routing. On the netlist of run 15 it met setup at placement, with a worst
+slack of +0.425 ns.
 
 12. Floorplan
 =============
@@ -525,60 +548,75 @@ must come within 5% of the period (0.43 ns) before routing.
 
 The outline is a 1.5:1 rectangle, wide along the west-to-east data flow.
 Utilization is the cell area of the netlist at floorplan, scan flip-flops
-included, plus the macro area, over the core area. The core size follows from
-the steps below.
+included, plus the macro area, over the core area. The floorplan script
+sizes the core from the frozen netlist by the steps below (floorplan report
+of run 15).
 
-* The macros take 4 x 150,650 + 2 x 50,489 = 703,580 um2, from the LEF sizes
+* The macros take 4 x 150,650 + 2 x 50,489 = 703,579 um2, from the LEF sizes
   of 685.49 um by 219.77 um (rings) and 784.48 um by 64.36 um (history).
-* With about 650,000 um2 of cells (estimate for 32,000 cells), the core needs
-  1,353,580 / 0.53 = 2,553,920 um2.
-* A 1.5:1 rectangle of that area is 1304.84 um high, or 345.2 rows of 3.78 um.
-  The core is made 346 rows high (1307.88 um).
-* The width of 1.5 x 1307.88 = 1961.82 um is rounded to 4087 sites of 0.48 um
-  (1961.76 um).
-* The core area is then 2,565,747 um2, and the starting utilization 52.8%.
+* The netlist has 732,183 um2 of cells, with each of its 8,343 flip-flops
+  counted at the area of its scan twin, so the core needs
+  1,435,762 / 0.53 = 2,708,985 um2.
+* A 1.5:1 rectangle of that area is 2015.81 um wide and 1343.87 um high. The
+  height is 355.5 rows of 3.78 um, rounded to 356 rows (1345.68 um), and the
+  width is 4199.6 sites of 0.48 um, rounded to 4200 sites (2016.00 um).
+* The core area is then 2,712,891 um2, the starting utilization 52.9%
+  (within the 0.5 points that the script allows) and the ratio 1.498:1.
 
-The outline is fixed from the frozen netlist by the same steps.
+A margin of 10.08 um on every side, a whole number of track pitches in both
+directions (21 x 0.48 um and 24 x 0.42 um), gives a die of 2036.16 um by
+1365.84 um (2.78 mm2). After routing, the cells without fill take 838,661 um2,
+56.8% of the core with the macros (run 15).
 
 12.2 Macro placement
 --------------------
 
 The macros form two facing rows of rings around a central channel, with the
-history memories below them. Their first placement is listed below, in core
-coordinates in um. In R0 the signal pins are on the macro's south edge, and
-the bottom ring row is mirrored (MX) so that its pins face north into the
-channel.
+history memories below them. In R0 the signal pins are on the macro's south
+edge, and the bottom ring row is mirrored (MX) so that its pins face north
+into the channel. The floorplan script finds each macro by query and places
+it from the core edges, with each offset rounded down to whole sites and
+rows:
 
-===========  ===========  ==========================================================
-Instance     Orientation  Lower-left corner
-===========  ===========  ==========================================================
-``u_ring0``  R0           (263, core top - 219.77), at this outline (263, 1088.11)
-``u_ring1``  R0           (1008, core top - 219.77), at this outline (1008, 1088.11)
-``u_ring2``  MX           (263, 418)
-``u_ring3``  MX           (1008, 418)
-``u_hist0``  R0           (174, 324)
-``u_hist1``  R0           (998, 324)
-===========  ===========  ==========================================================
+* each pair is centred on the core's middle line across its column gap of
+  60 um (rings) or 40 um (history),
+* the top ring row lies at the core top less the ring height,
+* the lower ring row lies 450 um of channel and one ring height below it,
+* the history row lies 30 um and one history height below the lower rings.
 
-The floorplan script finds each macro by query and places it from the core
-edges, snapped to the site and manufacturing grids, and the positions follow
-the outline.
+The positions in the final DEF of run 15 are listed below. Its UNITS line
+gives 1000 database units per micron. The DIEAREA runs from (0, 1.26) to
+(2036.16, 1367.10) um and the first ROW starts at (10.08, 11.34) um, so a core
+coordinate is the DEF coordinate less (10.08, 11.34) um. The DEF writes R0 as
+N and MX as FS.
+
+=======================================  ===========  ====================  ====================
+Instance                                 Orientation  Core lower left (um)  DEF lower left (um)
+=======================================  ===========  ====================  ====================
+``u_ring.u_ring0.u_macro``               R0           (292.32, 1122.66)     (302.40, 1134.00)
+``u_ring.u_ring1.u_macro``               R0           (1038.24, 1122.66)    (1048.32, 1134.00)
+``u_ring.u_ring2.u_macro``               MX           (292.32, 449.82)      (302.40, 461.16)
+``u_ring.u_ring3.u_macro``               MX           (1038.24, 449.82)     (1048.32, 461.16)
+``u_history.u_hist0.u_macro``            R0           (203.52, 355.32)      (213.60, 366.66)
+``u_history.u_hist1.u_macro``            R0           (1028.16, 355.32)     (1038.24, 366.66)
+=======================================  ===========  ====================  ====================
 
 12.3 Channels and regions
 -------------------------
 
-The gaps between the macros are listed below.
+The gaps between the macros at this outline are listed below.
 
 =========================================  ====================  ===============================================
 Gap                                        Width                 Use
 =========================================  ====================  ===============================================
-central channel, between the ring rows     450.34 um             capture registers, contexts, arbiter, ingress
-column gap between the rings               59.51 um              clock trunk, detector to contexts
-column gap between the history memories    39.52 um              clock trunk, detector to contexts
-history row to bottom ring row             29.64 um              no cells (no pins on either side)
-west strip (beside rings, history)         263 um, 174 um        sample pins, clock and detector signals
-east strip (beside rings, history)         268.27 um, 179.28 um  packetizer, output FIFO, stream pins
-south band, below the history memories     324 um                detector, registers, timer, memory test
+central channel, between the ring rows     453.07 um             capture registers, contexts, arbiter, ingress
+column gap between the rings               60.43 um              clock trunk, detector to contexts
+column gap between the history memories    40.16 um              clock trunk, detector to contexts
+history row to bottom ring row             30.14 um              buffers (no pins on either side)
+top ring row to core top                   3.25 um               none (less than a row)
+west strip (beside rings, history)         292.32 um, 203.52 um  sample pins, clock and detector signals
+east strip (beside rings, history)         292.27 um, 203.36 um  packetizer, output FIFO, stream pins
+south band, below the history memories     355.32 um             detector, registers, timer, memory test
 =========================================  ====================  ===============================================
 
 The channel is 450 um wide because it lies between two rows of 1,504 ring pins
@@ -586,25 +624,54 @@ and holds most of the flip-flops. At 300 um it would have held about 14,500 of
 the 27,300 unit cells and 3,500 of the 5,000 flip-flops, starting near 60% to
 66% and reaching 70% to 80% after the clock tree and repair, while the south
 band sat near 30%. At 450 um, with the packetizer and the output FIFO in the
-east strip, the channel and the south band both start near 45% (estimates).
-Ingress sits at the west end of the channel, under the sample pins. The
+east strip, the channel and the south band were both estimated to start near
+45%. Ingress sits at the west end of the channel, under the sample pins. The
 history pins face the south band, where the registers, timer and memory test
 logic sit beside their south pins. Macro halos keep cells out of gaps without
 pins.
 
+The measured cell density of each region is listed below. It is the area of
+the cells inside the region, fill excluded, over the row area inside it, on
+the detailed placement and on the final layout of run 15, as
+``scripts/region_density.py`` computes it from the DEF. The regions together
+cover every row of the core.
+
+=========================================  ==============  ======  ======  ===============
+Region                                     Row area (um2)  Placed  Routed  Plan (estimate)
+=========================================  ==============  ======  ======  ===============
+central channel                            638,858         57.3%   60.7%   45%
+column gap between the upper rings         12,237          0.0%    0.0%
+column gap between the lower rings         12,237          1.3%    2.6%
+column gap between the history memories    2,286           2.6%    5.1%
+west strip                                 282,208         19.4%   19.9%
+east strip                                 282,185         33.3%   35.2%
+south band                                 710,359         38.1%   41.4%   45%
+history row to bottom ring row             32,806          0.8%    1.4%
+all rows of the core                       1,973,356       39.8%   42.5%
+=========================================  ==============  ======  ======  ===============
+
+The channel came out about 12 points above the plan's estimate and the south
+band about 7 points below it, with the peak 100 um bin of the placement at
+67%. Placement met setup with +0.425 ns at these densities, and routing left
+no violations. The column gaps and the band under the lower ring row hold
+mostly clock and repair buffers and a few logic cells, which their soft
+blockages let in.
+
 12.4 Pins
 ---------
 
-The pin sides are listed below, with the pin counts for 16 contexts.
+The pin sides are listed below, with the pin counts for 24 contexts, as
+counted in the final DEF of run 15 (462 signal pins).
 
-=======  =================================================================  ====
-Side     Interfaces                                                         Pins
-=======  =================================================================  ====
-west     samples                                                            37
-east     stream (``m_axis_*``)                                              39
-south    clocks at the centre, resets, registers (106), timer (49), memory  385
-         test (208), scan (18)
-=======  =================================================================  ====
+=======  =======  =================================================================  ====
+Side     Layer    Interfaces                                                         Pins
+=======  =======  =================================================================  ====
+west     Metal3   samples                                                            37
+east     Metal3   stream (``m_axis_*``, with a 5-bit ``m_axis_tid``)                 40
+south    Metal2   clocks at the centre (2), resets (2), registers (106), timer       385
+                  (49), memory test (208), scan (18)
+north             none, the top ring row lies along it                               0
+=======  =======  =================================================================  ====
 
 Each switching port has a buffer and a port register at the pin, with no logic
 between them except for the three ready inputs ``m_axis_tready`` (section 7.3),

@@ -24,30 +24,32 @@ the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 16
 with 24. The DRC count of run 16 counts density rules only.
 
 ============================  ==================  ========  ========  =========  ========  ===  =========
-Run                           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
+Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
 ============================  ==================  ========  ========  =========  ========  ===  =========
 ``01_power_grid``             power grid          n/a       n/a       n/a        n/a       n/a  2.09
 ``02_checks_fail``            each check          n/a       n/a       n/a        n/a       n/a  2.58
-``03_first_placement``        detailed placement  0.000     0.000     -0.651     729       n/a  2.58
-``04_wider_column_gaps``      detailed placement  0.000     0.000     -0.606     4272      n/a  2.58
+``03_first_placement``        detailed placement  0.474     0.000     -0.651     729       n/a  2.58
+``04_wider_column_gaps``      detailed placement  0.472     0.000     -0.606     4272      n/a  2.58
 ``05_early_signoff``          early sign-off      n/a       n/a       n/a        n/a       n/a  2.58
 ``06_clock_tree_root``        clock tree          n/a       n/a       n/a        n/a       n/a  2.58
 ``07_clock_balance``          clock tree          n/a       n/a       n/a        n/a       n/a  2.58
-``08_first_route``            GDS, sign-off part  0.000     0.000     0.027      968       0    2.58
+``08_first_route``            GDS, sign-off part  0.887     0.000     0.027      968       0    2.58
 ``09_own_checks``             own checks          n/a       n/a       n/a        n/a       n/a  2.58
-``10_eco_trial``              ECO round (trial)   0.000     0.000     0.087      n/a       0    2.58
-``11_whole_signoff``          whole sign-off      0.000     0.000     0.032      887       0    2.78
-``12_memory_clock_buffers``   GDS (rejected)      0.000     0.000     0.031      773       0    2.78
+``10_eco_trial``              ECO round (trial)   1.010     0.000     0.087      n/a       0    2.58
+``11_whole_signoff``          whole sign-off      0.636     0.000     0.032      887       0    2.78
+``12_memory_clock_buffers``   GDS (rejected)      0.517     0.000     0.031      773       0    2.78
 ``13_gate_check``             own check           n/a       n/a       n/a        n/a       n/a  n/a
-``14_skew_bound``             GDS                 0.000     0.000     0.018      716       0    2.78
-``15_recorded_signoff``       whole sign-off      0.000     0.000     0.091      667       0    2.78
+``14_skew_bound``             GDS                 0.731     0.000     0.018      716       0    2.78
+``15_recorded_signoff``       whole sign-off      0.424     0.000     0.091      667       0    2.78
 ``16_density_probe``          density rules       n/a       n/a       n/a        n/a       12   2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
-WNS is 0 where every endpoint meets setup. The worst setup slack of run 03
-is +0.474 ns after placement and +0.663 ns on global-route wires, that of
-run 08 +0.887 ns, that of run 11 +0.636 ns and that of run 15 +0.424 ns at
-sign-off.
+WS is the worst setup slack, and TNS the total of the negative setup
+slacks, so a TNS of 0 means that every endpoint meets setup. Runs 03 and 04
+give the slack after detailed placement (+0.663 ns and +0.684 ns on
+global-route wires), runs 12 and 14 the flow's routed timing on extracted
+wires, and run 10 the figure after the trial repair round (+0.887 ns
+before it).
 
 ``signoff.csv`` holds the main figures of run 15, and ``15_signoff_summary.txt``
 the lines that its sign-off run printed. The sign-off command wrote the
