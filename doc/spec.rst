@@ -128,8 +128,9 @@ wrappers              ``bdp_sram_ring``, ``bdp_sram_hist``, ``bdp_clock_gate``, 
 Total                 before synthesis buffers                                                        27,300
 ====================  ==============================================================================  ======
 
-Synthesis buffers bring the total to about 32,000 cells, of which about 5,000
-are flip-flops. Hold repair adds about 1,500 delay cells (section 11).
+These are the estimates made before synthesis. The frozen RTL synthesizes to
+28,724 cells with its buffers, 8,343 of them flip-flops, and hold repair
+added 1,349 cells against the 1,500 allowed for (section 11).
 
 4. Detector pipeline
 ====================
@@ -681,7 +682,8 @@ the edge where it happens.
 12.5 Layers and power grid
 --------------------------
 
-Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4 and
+Signals may use Metal1 to Metal5, and the router took Metal2 to Metal5, with
+Metal1 left to the cells' pins and rails. The macros block Metal1 to Metal4 and
 Metal5 runs horizontally, and no route can cross a macro from north to south.
 The clock therefore enters at the south centre and climbs through the column
 gaps and the strips.
