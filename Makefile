@@ -30,7 +30,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: report image check-floorplan check-constraints ci-equivalence backend
+all: report image check-floorplan check-constraints ci-equivalence backend views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,9 +110,9 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of the routed layout, after the project's own checks: clock
-# trees, scan shift, four-state reset, clock gates, floorplan rules and
-# equivalence.
-signoff: all xcheck gate-check
+# trees, scan shift, four-state reset, clock gates, floorplan rules,
+# equivalence and the views against the block.
+signoff: all xcheck gate-check check-views
 	signoff run signoff/rooibos_bdp.toml
 
 # Four-state run of the reset sequence: no control output unknown after reset
@@ -135,3 +135,5 @@ clean-flow:
 FORCE:
 
 include tools/backend.mk
+include tools/views.mk
+include tools/viewcheck.mk

@@ -80,3 +80,15 @@ from   = ["cfg_rst_n"]
 to     = ["u_cfg_reset.stage1_n"]
 modes  = ["func"]
 reason = "register reset port into its two-stage synchronizer on cfg_clk, both edges synchronous (specification, section 9.2)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# LEF abstract and Liberty models, committed and rebuilt by 'make views'
+[[rebuilt]]
+committed = "views/rooibos_bdp.lef"
+built     = "build/views/rooibos_bdp.lef"
+
+[[rebuilt]]
+committed = "views/rooibos_bdp_*.lib"
+built     = "build/views/rooibos_bdp_*.lib"
