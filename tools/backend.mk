@@ -20,6 +20,10 @@ CLOCK_CORNERS   := slow typical fast
 CLOCK_REPORTS   := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BACKEND_DIR)/clocks/$(mode)_$(corner).txt))
 
 SCAN_DIR        := $(BACKEND_DIR)/scan
+SCAN_CORNERS    := slow typical fast
+SCAN_LOGS       := $(foreach corner,$(SCAN_CORNERS),$(SCAN_DIR)/shift_$(corner).log)
+SCAN_INPUTS     := scripts/scan_chains.tcl flow/settings.tcl constraints/shift.sdc
+SCAN_BENCH      := tests/scan/tb_scan_shift.sv
 SRAM_VERILOG    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_MODELS     := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
@@ -92,18 +96,54 @@ $(BACKEND_DIR)/clocks/%.txt: $(BACKEND_LAYOUT).def scripts/check_clocks.tcl $(BA
 # ----------------------------------------------------------------------------
 # Scan shift simulation on the final netlist
 # ----------------------------------------------------------------------------
-scan-shift: $(SCAN_DIR)/shift.log
+# Every corner runs, also after one has failed, and any failure fails the
+# target. The layout is made first, so that the inner make only judges it.
+scan-shift: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v
+	@$(MAKE) --no-print-directory -k $(SCAN_LOGS); status=$$?; \
+	for corner in $(SCAN_CORNERS); do \
+	    if [ -f $(SCAN_DIR)/shift_$$corner.log ]; then \
+	        grep -E '^(chain|scan shift)' $(SCAN_DIR)/shift_$$corner.log | sed "s/^/$$corner /"; \
+	    else \
+	        echo "$$corner scan shift: FAIL"; \
+	    fi; \
+	done; \
+	exit $$status
 
-$(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_typical.sdf &: $(BACKEND_LAYOUT).def scripts/scan_chains.tcl
-	$(call run_openroad,scripts/scan_chains.tcl,$(BACKEND_LOGS)/scan_chains.log,\
-	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SCAN_DIR=$(SCAN_DIR))
+# The typical session also traces the chains, which are the same at every
+# corner.
+$(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_typical.sdf &: $(BACKEND_LAYOUT).def $(SCAN_INPUTS)
+	$(call run_openroad,scripts/scan_chains.tcl,$(BACKEND_LOGS)/scan_chains_typical.log,\
+	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SCAN_DIR=$(SCAN_DIR) SCAN_CORNER=typical)
 
-$(SCAN_DIR)/shift.log: $(BACKEND_LAYOUT).v $(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_typical.sdf tests/scan/tb_scan_shift.sv
-	printf '%s\n' $(SCAN_MODELS) $(BACKEND_LAYOUT).v tests/scan/tb_scan_shift.sv > $(SCAN_DIR)/files.f
-	poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.args +sdf=$(SCAN_DIR)/shift_typical.sdf \
-	    --top tb_scan_shift --seed 1 > $@.run 2>&1 || { grep -v 'timing check' $@.run | tail -n 30; exit 1; }
+$(SCAN_DIR)/shift_slow.sdf $(SCAN_DIR)/shift_fast.sdf: $(SCAN_DIR)/shift_%.sdf: $(BACKEND_LAYOUT).def $(SCAN_INPUTS)
+	$(call run_openroad,scripts/scan_chains.tcl,$(BACKEND_LOGS)/scan_chains_$*.log,\
+	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SCAN_DIR=$(SCAN_DIR) SCAN_CORNER=$*)
+
+$(SCAN_DIR)/files.f: $(BACKEND_LAYOUT).v $(SCAN_BENCH)
+	@mkdir -p $(SCAN_DIR)
+	printf '%s\n' $(SCAN_MODELS) $(BACKEND_LAYOUT).v $(SCAN_BENCH) > $@
+
+# Hold is judged on the early delays at the fast corner, setup on the late
+# ones elsewhere.
+scan_values = $(if $(filter fast,$(1)),MINIMUM,MAXIMUM)
+
+# poppy reports a failed timing check and an SDF entry that matches no cell
+# as warnings and still exits 0, so the log is searched for both. It prints
+# at most 100 warnings of one check in one cell, so the count is a floor.
+# The bench's closing line must be there too.
+$(SCAN_DIR)/shift_%.log: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_%.sdf
+	@rm -f $@ $@.run
+	poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.args +sdf=$(SCAN_DIR)/shift_$*.sdf \
+	    +sdf_values=$(call scan_values,$*) --top tb_scan_shift --seed 1 --threads $(BACKEND_THREADS) \
+	    > $@.run 2>&1; status=$$?; \
+	violations=$$(grep -c 'warning: timing check .* failed' $@.run); \
+	unapplied=$$(grep -c 'entries were not applied' $@.run); \
+	if [ $$status -ne 0 ] || [ $$violations -ne 0 ] || [ $$unapplied -ne 0 ] || ! grep -q '^scan shift: ' $@.run; then \
+	    grep -m 10 -E 'timing check .* failed|not applied' $@.run; \
+	    tail -n 15 $@.run; \
+	    echo "scan shift $*: exit $$status, $$violations timing checks failed, $$unapplied SDF warnings"; exit 1; \
+	fi
 	@mv $@.run $@
-	@grep -E '^(chain|scan shift)' $@
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off timing of the routed layout
