@@ -1,8 +1,6 @@
 // ============================================================================
 // tb_scan_shift.sv: flushes a pattern through every scan chain
 // ============================================================================
-// Plusargs: +sdf=FILE, and for each chain N +chain_length_N=FLOPS and
-// +chain_inverts_N=0|1.
 
 `timescale 1ns/10ps
 
@@ -10,6 +8,8 @@ module tb_scan_shift;
 
     localparam int CHAINS     = 8;
     localparam int PERIOD_NS  = 40;
+    localparam int DRIVE_NS   = 16;
+    localparam int STROBE_NS  = 24;
 
     // ------------------------------------------------------------------------
     // Ports
@@ -84,6 +84,7 @@ module tb_scan_shift;
     int    errors [CHAINS];
     int    compared [CHAINS];
     string sdf_file;
+    string sdf_values;
 
     // Serial bits from a 16-bit LFSR, seeded per chain so that no two chains
     // carry the same stream.
@@ -95,8 +96,13 @@ module tb_scan_shift;
         bit [15:0] state [CHAINS];
         logic      expected;
 
+        // The SDF carries each delay as (min::max), with no typical value.
+        if (!$value$plusargs("sdf_values=%s", sdf_values))
+            sdf_values = "MAXIMUM";
+        if (sdf_values != "MINIMUM" && sdf_values != "MAXIMUM")
+            $fatal(1, "+sdf_values=%s is neither MINIMUM nor MAXIMUM", sdf_values);
         if ($value$plusargs("sdf=%s", sdf_file)) begin
-            $sdf_annotate(sdf_file, dut);
+            $sdf_annotate(sdf_file, dut, , , sdf_values);
         end else begin
             $fatal(1, "no +sdf= file given");
         end
@@ -118,12 +124,22 @@ module tb_scan_shift;
         // that each chain shows a whole stream of known bits at its output.
         shifts = 2 * longest + 32;
 
-        // The tester works at the falling edge, mid-cycle: it first samples
-        // what the last rising edge shifted out, then drives the next bit.
+        // The tester drives each input 16 ns after a rising edge and
+        // samples each output 24 ns after it, as the shift constraints
+        // assume.
         // After rising edge number p, the last flop of a chain of L holds
-        // the bit driven before edge p - L + 1.
+        // the bit driven after edge p - L.
         for (int edge_count = 0; edge_count <= shifts; edge_count++) begin
-            @(negedge core_clk);
+            @(posedge core_clk);
+            #(DRIVE_NS);
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                if (edge_count < shifts) begin
+                    state[chain] = lfsr_next(state[chain]);
+                    scan_in[chain] = state[chain][0];
+                    pattern[chain].push_back(state[chain][0]);
+                end
+            end
+            #(STROBE_NS - DRIVE_NS);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (edge_count >= length[chain]) begin
                     compared[chain]++;
@@ -134,11 +150,6 @@ module tb_scan_shift;
                                      scan_out[chain], expected);
                         errors[chain]++;
                     end
-                end
-                if (edge_count < shifts) begin
-                    state[chain] = lfsr_next(state[chain]);
-                    scan_in[chain] = state[chain][0];
-                    pattern[chain].push_back(state[chain][0]);
                 end
             end
         end
