@@ -711,7 +711,8 @@ Run                     Content
 ======================  ============================================================================
 ``test=workload``       all contexts busy, every carrier bursting, stream ready in most cycles
 ``test=backpressure``   all toggling patterns of ready, short and long stalls, lag built until overrun
-``test=overrun``        overrun at ``PRETRIG`` 117, truncation one sample short and at each header word
+``test=overrun``        overrun at ``PRETRIG`` 117, truncation one sample short and at each header word,
+                        both sides of the lost-slot edge with the stream always ready
 ``test=exhaustion``     more detections than contexts, drops, reuse of a context after its CRC grant
 ``test=registers``      all registers, access rules, strobes and responses, ``PRETRIG`` and ``BURST_LEN`` limits
 ``test=timing``         timer loads, rotation errors and valid gaps inside and outside a window
@@ -722,6 +723,17 @@ Run                     Content
 ``test=resets``         both resets at their minimum length together from a random state
 ``test=detector``       largest of three, ties, hold-off, arming, pattern and products
 ======================  ============================================================================
+
+The overrun run also holds the lost-slot rule of section 7.2 to its edge.
+From an empty output path with ``m_axis_tready`` high in every cycle, no word
+waits in the FIFO, and each word is transferred five edges after the edge
+that latched its grant (section 7.3). A sample read must then be latched in
+the window of section 7.1, from the third edge after its own sample is
+registered to the edge after its overwriting sample is registered, and a
+truncation trailer no earlier than the edge after that. Valid gaps place the
+overwriting sample one or two edges before the predicted grant of a waiting
+context, and the run fails as not reached unless it shows both a read and a
+trailer at those edges.
 
 The gating rule of section 10 changes no port, so it is checked by a monitor
 bound to every clock gate cell. The monitor is compiled only into the

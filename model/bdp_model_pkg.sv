@@ -535,6 +535,25 @@ package bdp_model_pkg;
             return number >= 0 && number < count[carrier] && count[carrier] - number <= SAMPLE_RECORD;
         endfunction
 
+        // Read window of a ring slot: a grant can latch the address of sample
+        // number from the third edge after it was presented, and no later
+        // than the edge after sample number + 128 was presented, from which
+        // the slot counts as lost. Either bound is -1 while its sample has
+        // not been accepted.
+        function void read_window(int carrier, int number, output longint earliest, output longint latest);
+            sample_t s;
+            earliest = -1;
+            latest = -1;
+            if (sample_held(carrier, number)) begin
+                s = sample_of(carrier, number);
+                earliest = s.presented + 3;
+            end
+            if (sample_held(carrier, number + RING_WORDS)) begin
+                s = sample_of(carrier, number + RING_WORDS);
+                latest = s.presented + 1;
+            end
+        endfunction
+
         // One core_clk edge with the values presented at it.
         function void core_edge(bit rst_port_n, bit valid, shortint sample_i, shortint sample_q,
                                 bit [3:0] sample_carrier, bit timer_load, bit [47:0] timer_value,

@@ -428,6 +428,10 @@ package bdp_bench_pkg;
     // Stream scoreboard
     // ========================================================================
 
+    // Edges from the one that latches a grant to the word's transfer, with
+    // the output FIFO empty
+    localparam int GRANT_TO_TRANSFER = 5;
+
     localparam int WORD_BAD       = 0;
     localparam int WORD_HEADER    = 1;
     localparam int WORD_SAMPLE    = 2;
@@ -444,6 +448,7 @@ package bdp_bench_pkg;
         bit [31:0]    crc;
         longint       last_position;
         longint       last_edge;
+        longint       previous_edge;
         bit           lost;
 
         function new();
@@ -456,6 +461,7 @@ package bdp_bench_pkg;
             crc = CRC_INIT;
             last_position = 0;
             last_edge = 0;
+            previous_edge = 0;
         endfunction
     endclass
 
@@ -492,6 +498,16 @@ package bdp_bench_pkg;
         int            max_open;
         int            alternatives_taken;
 
+        // Grant edges, known while the stream has been ready in every cycle
+        // since the output path was empty
+        bit            exact_edges;
+        int            edge_checks;
+        int            kept_at_edge;
+        int            stopped_at_edge;
+        int            granted_tid [longint];
+        string         kept_report;
+        string         stopped_report;
+
         function new(bdp_core_model core_model, int contexts);
             model = core_model;
             num_contexts = contexts;
@@ -517,6 +533,12 @@ package bdp_bench_pkg;
             lowest_free_checked = 0;
             max_open = 0;
             alternatives_taken = 0;
+            exact_edges = 0;
+            edge_checks = 0;
+            kept_at_edge = 0;
+            stopped_at_edge = 0;
+            kept_report = "";
+            stopped_report = "";
         endfunction
 
         function void fail(string message);
@@ -611,6 +633,8 @@ package bdp_bench_pkg;
         // its H0 on the port, since the model cannot tell a claim from a drop
         // before that.
         function void cycle(longint edge_number, bit ready, bit transfer, bit counting);
+            if (!ready)
+                exact_edges = 0;
             if (ready && !transfer && counting) begin
                 foreach (tids[t]) begin
                     bit known;
@@ -759,6 +783,9 @@ package bdp_bench_pkg;
                 return;
             end
 
+            if (exact_edges)
+                check_read_edge(st, d, kind, edge_number);
+
             case (kind)
                 WORD_SAMPLE: begin
                     st.samples++;
@@ -863,10 +890,59 @@ package bdp_bench_pkg;
             return WORD_TRUNCATED;
         endfunction
 
+        // With the stream ready in every cycle since the output path was
+        // empty, no word waits in the FIFO, so each word is transferred five
+        // edges after the edge that latched its grant. A sample word must then
+        // lie in its slot's read window, and a truncation trailer must come
+        // after the window of the first sample not sent has closed.
+        function void check_read_edge(bdp_tid_state st, bdp_detection d, int kind, longint edge_number);
+            int     number;
+            longint granted;
+            longint earliest;
+            longint latest;
+            string  where;
+            granted = edge_number - GRANT_TO_TRANSFER;
+            granted_tid[granted] = d.tid;
+            if (kind != WORD_SAMPLE && kind != WORD_TRUNCATED)
+                return;
+            number = d.first + st.samples;
+            model.read_window(d.carrier, number, earliest, latest);
+            where = $sformatf("carrier %0d sample %0d (TID %0d)", d.carrier, number, d.tid);
+            edge_checks++;
+            if (kind == WORD_SAMPLE) begin
+                if (earliest < 0 || granted < earliest)
+                    fail($sformatf("%s read at edge %0d, before edge %0d of its slot", where, granted, earliest));
+                if (latest >= 0 && granted > latest)
+                    fail($sformatf("%s read at edge %0d, after edge %0d, the last before its slot was lost",
+                                   where, granted, latest));
+                if (latest >= 0 && granted == latest) begin
+                    if (kept_at_edge == 0)
+                        kept_report = $sformatf("%s read at edge %0d, sample %0d presented at edge %0d",
+                                                where, granted, number + RING_WORDS, latest - 1);
+                    kept_at_edge++;
+                end
+            end
+            else begin
+                if (latest < 0)
+                    fail($sformatf("%s: trailer at edge %0d before sample %0d was accepted",
+                                   where, granted, number + RING_WORDS));
+                else if (granted <= latest)
+                    fail($sformatf("%s: trailer at edge %0d, while the slot could still be read at edge %0d",
+                                   where, granted, latest));
+                else if (granted == latest + 1) begin
+                    if (stopped_at_edge == 0)
+                        stopped_report = $sformatf("%s lost, trailer at edge %0d, sample %0d presented at edge %0d",
+                                                   where, granted, number + RING_WORDS, latest - 1);
+                    stopped_at_edge++;
+                end
+            end
+        endfunction
+
         function void advance(bdp_tid_state st, longint edge_number, bit [31:0] data);
             st.crc = crc32_word(st.crc, data);
             st.words++;
             st.last_position = position;
+            st.previous_edge = st.last_edge;
             st.last_edge = edge_number;
         endfunction
 

@@ -219,6 +219,8 @@ module tb_rooibos_bdp;
         bit [31:0] random_word;
         int carrier;
         random_word = drive_rng.word();
+        if (edge_steering && samples_on && !samples_paused && !model.expect_any && steer_gap())
+            inject_gap = 1;
         if (!samples_on || samples_paused || inject_gap || drive_rng.chance(gap_per_mille)) begin
             inject_gap = 0;
             smp_valid = 0;
@@ -248,6 +250,87 @@ module tb_rooibos_bdp;
         smp_carrier = 4'(carrier);
         smp_i = value_i;
         smp_q = value_q;
+    endfunction
+
+    // Lost-slot edge steering
+    // Valid gaps hold back the sample that will overwrite a context's next
+    // slot until it is presented exactly edge_goal edges before the
+    // context's next grant, predicted from the spacing of its last two.
+    bit edge_steering = 0;
+    int edge_goal = 1;
+    int edge_gaps = 0;
+    int edge_aims = 0;
+
+    // A context that left the rotation or joined it since the target's last
+    // grant moves the target's next grant. The latest context seen in both
+    // rounds gives the shift.
+    function automatic longint round_shift(longint previous_grant, longint last_grant, longint seen);
+        for (longint g = seen; g > last_grant; g--) begin
+            if (!board.granted_tid.exists(g))
+                continue;
+            for (longint h = previous_grant + 1; h < last_grant; h++)
+                if (board.granted_tid.exists(h) && board.granted_tid[h] == board.granted_tid[g])
+                    return (g - last_grant) - (h - previous_grant);
+        end
+        return 0;
+    endfunction
+
+    function automatic bit steer_gap();
+        longint next_edge;
+        int     carrier;
+        next_edge = model.now + 1;
+        carrier = model.expected_carrier;
+        if (board.kept_at_edge == 0)
+            edge_goal = 1;
+        else if (board.stopped_at_edge == 0)
+            edge_goal = 2;
+        else
+            return 0;
+        foreach (board.tids[t]) begin
+            bdp_tid_state st;
+            bdp_detection d;
+            longint period;
+            longint slot;
+            int     word;
+            int     number;
+            st = board.tids[t];
+            d = st.packet;
+            if (d == null || st.lost || st.trailer_seen || st.words < 2 || d.carrier != carrier)
+                continue;
+            // Only a context that falls behind its carrier
+            period = st.last_edge - st.previous_edge;
+            if (period <= CARRIERS || period > 2 * num_contexts)
+                continue;
+
+            // Its next grant at or after the coming edge, and the word it takes
+            slot = st.last_edge - GRANT_TO_TRANSFER + period;
+            word = st.words;
+            if (slot > next_edge)
+                slot += round_shift(st.previous_edge - GRANT_TO_TRANSFER, st.last_edge - GRANT_TO_TRANSFER,
+                                    next_edge - 1 - GRANT_TO_TRANSFER);
+            while (slot <= next_edge) begin
+                slot += period;
+                word++;
+            end
+            if (word < 4 || word >= 4 + d.length)
+                continue;
+
+            // The coming sample of the carrier overwrites that word's slot
+            number = d.first + word - 4;
+            if (model.count[carrier] != number + RING_WORDS)
+                continue;
+            if (slot == next_edge + edge_goal) begin
+                edge_aims++;
+                if ($test$plusargs("list"))
+                    $display("BENCH INFO aim %0d: carrier %0d sample %0d presented at edge %0d, grant expected at edge %0d",
+                             edge_goal, carrier, number + RING_WORDS, next_edge, slot);
+            end
+            if (slot > next_edge + edge_goal && slot <= next_edge + edge_goal + period) begin
+                edge_gaps++;
+                return 1;
+            end
+        end
+        return 0;
     endfunction
 
     function automatic void drive_ready();
@@ -1354,7 +1437,7 @@ module tb_rooibos_bdp;
 
     task automatic test_overrun();
         bdp_detection d;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 100000;
         configure(PRETRIG_MAX, 400, 16'hFFFF, 64, random_pattern());
         ready_mode = READY_RANDOM;
         ready_per_mille = 600;
@@ -1409,6 +1492,50 @@ module tb_rooibos_bdp;
         $display("BENCH INFO steered truncations: one sample short %0d, stalled after H0 %0d, H1 %0d, H2 %0d, H3 %0d",
                  steered_one_short, steered_in_header[0], steered_in_header[1], steered_in_header[2],
                  steered_in_header[3]);
+
+        steered_lost_edge();
+    endtask
+
+    // Both sides of the lost-slot edge. The stream stays ready from an empty
+    // output path on, so the bench knows the edge of every grant. A zero
+    // threshold makes each carrier detect again right after its hold-off,
+    // and every window of 16 samples lies 117 samples back, so the contexts
+    // request in every cycle and their lag passes the ring size a few
+    // samples in. The carriers are enabled one at a time to keep their
+    // detections from coming in waves.
+    task automatic steered_lost_edge();
+        int     waited;
+        longint start;
+        configure_quiet(PRETRIG_MAX, 16, 16'h0001, 0, source.pattern);
+        source.clear_plan();
+        require(board.open_packets() == 0 && m_axis_tvalid !== 1'b1, "output path empty before the lost-slot edge case");
+        ready_mode = READY_ON;
+        samples_on = 1;
+        board.exact_edges = 1;
+        edge_steering = 1;
+        edge_gaps = 0;
+        edge_aims = 0;
+        start = model.now;
+        for (int c = 1; c < CARRIERS; c++) begin
+            cycles(rng.between(20, 60));
+            write_quiet(ADDR_CARRIER_EN, 16'((1 << (c + 1)) - 1));
+        end
+        waited = 0;
+        while ((board.kept_at_edge == 0 || board.stopped_at_edge == 0) && waited < 30000) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        edge_steering = 0;
+        $display("BENCH INFO lost-slot edge after %0d cycles, %0d steering gaps, %0d aims",
+                 model.now - start, edge_gaps, edge_aims);
+        drain();
+        $display("BENCH INFO %0d reads and trailers judged by their grant edge", board.edge_checks);
+        $display("BENCH INFO slot kept at the edge %0d times, first: %s", board.kept_at_edge, board.kept_report);
+        $display("BENCH INFO slot lost at the edge %0d times, first: %s", board.stopped_at_edge, board.stopped_report);
+        require(board.exact_edges, "stream ready in every cycle of the lost-slot edge case");
+        require(board.kept_at_edge > 0, "slot read at the last edge before it is lost");
+        require(board.stopped_at_edge > 0, "trailer at the first edge after the slot is lost");
+        board.exact_edges = 0;
     endtask
 
     // ========================================================================
