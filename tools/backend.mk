@@ -11,9 +11,9 @@ BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 4
 BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl constraints/func.sdc constraints/shift.sdc
 
-# The layout that the checks and sign-off judge: the ECO stage's, which is
-# the finished layout itself where nothing fails.
-BACKEND_LAYOUT  ?= $(BACKEND_DIR)/eco
+# The layout that the checks and sign-off judge: the ECO stage's with the
+# block's own metal and Activ fill.
+BACKEND_LAYOUT  ?= $(BACKEND_DIR)/fill
 
 CLOCK_MODES     := func shift
 CLOCK_CORNERS   := slow typical fast
@@ -32,7 +32,7 @@ SCAN_MODELS     := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
                    $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                    $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: cts route finish eco backend check-clocks scan-shift layout-image signoff-slack
+.PHONY: cts route finish eco fill backend check-clocks scan-shift layout-image signoff-slack
 
 # $(call run_backend,SCRIPT,LOG[,VARIABLES])
 define run_backend
@@ -80,7 +80,16 @@ $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco.def $(BACKEND_DIR)/eco.v $(BACKEND_DIR
         $(BACKEND_DIR)/eco.stamp | $(BACKEND_DIR)/final.odb
 	$(call run_backend,flow/eco.tcl,$(BACKEND_LOGS)/eco.log)
 
-backend: eco check-clocks scan-shift layout-image
+fill: $(BACKEND_DIR)/fill.gds
+
+$(BACKEND_DIR)/fill.stamp: FORCE $(BACKEND_DIR)/eco.stamp
+	@$(STAMP) $@ flow/fill.tcl flow/fill_rules.json flow/fill_activ.py flow/gds_merge.py $(BACKEND_COMMON) $(BACKEND_DIR)/eco.stamp
+
+$(BACKEND_DIR)/fill.odb $(BACKEND_DIR)/fill.def $(BACKEND_DIR)/fill.v $(BACKEND_DIR)/fill.gds &: \
+        $(BACKEND_DIR)/fill.stamp | $(BACKEND_DIR)/eco.odb
+	$(call run_backend,flow/fill.tcl,$(BACKEND_LOGS)/fill.log)
+
+backend: fill check-clocks scan-shift layout-image
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
@@ -150,9 +159,11 @@ $(SCAN_DIR)/shift_%.log: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)
 # ----------------------------------------------------------------------------
 layout-image: $(BACKEND_DIR)/layout.png
 
-$(BACKEND_DIR)/layout.png: $(BACKEND_LAYOUT).def flow/final_image.tcl
+# The picture shows the routed layout before fill, whose shapes would hide
+# the wiring.
+$(BACKEND_DIR)/layout.png: $(BACKEND_DIR)/eco.def flow/final_image.tcl
 	$(call run_openroad,flow/final_image.tcl,$(BACKEND_LOGS)/layout_image.log,\
-	    QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BACKEND_LAYOUT).def LAYOUT_IMAGE=$@)
+	    QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BACKEND_DIR)/eco.def LAYOUT_IMAGE=$@)
 
 signoff-slack: $(BACKEND_LAYOUT).def
 	signoff run signoff/rooibos_bdp.toml --only slack --out build/signoff/only-slack

@@ -1,7 +1,7 @@
 # ============================================================================
-# views.mk: hand-off views of the ECO layout
+# views.mk: hand-off views of the filled layout
 # ============================================================================
-# Included at the end of the top Makefile. Every stage reads the ECO layout
+# Included at the end of the top Makefile. Every stage reads the filled layout
 # of build/backend and writes into build/views only. Stamps hold the
 # checksums of each stage's inputs, as in the other stages.
 
@@ -10,7 +10,7 @@ VIEWS_LOGS    := $(VIEWS_DIR)/logs
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func shift
-VIEWS_LAYOUT  := $(BACKEND_DIR)/eco
+VIEWS_LAYOUT  := $(BACKEND_LAYOUT)
 
 KIT_LEFS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
