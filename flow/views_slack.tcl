@@ -24,7 +24,7 @@ read_liberty [string map [list slow_1p08V_125C $cell_corner] $cell_lib_slow]
 foreach lib $macro_libs_slow {
     read_liberty [string map [list slow_1p08V_125C $macro_corner] $lib]
 }
-read_def build/backend/eco.def
+read_def build/backend/fill.def
 read_spef build/views/${design_top}_$corner.spef
 
 set ::clock_tree_built 1

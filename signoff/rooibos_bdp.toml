@@ -10,8 +10,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/synth/rooibos_bdp.v"
-def   = "build/backend/eco.def"
-gds   = "build/backend/eco.gds"
+def   = "build/backend/fill.def"
+gds   = "build/backend/fill.gds"
 
 [[mode]]
 name = "func"
