@@ -1,0 +1,496 @@
+.. ============================================================================
+.. integration.rst: Rooibos-BDP integration notes for the chip
+.. ============================================================================
+
+==============================
+Rooibos-BDP integration notes
+==============================
+
+1. Outline and pins
+===================
+
+Rooibos-BDP (``rooibos_bdp``) is a flat hard macro on IHP SG13G2 that turns
+the channelizer's 16 carriers into timestamped burst packets on a 32-bit
+AXI4-Stream, with its registers on AXI4-Lite. It is built with
+``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 39,425 placed cells. Its
+ports, registers and packet format are given in the Rooibos-BDP interface
+specification, and its design in the Rooibos-BDP block specification. Every
+figure below comes from run 15, the whole sign-off run that passed on the
+layout that ``make`` builds, unless another run is named.
+
+The outline is listed below in the coordinates of the block's DEF and GDS.
+
+======================  ================================================================
+Item                    Value
+======================  ================================================================
+Die                     2036.16 um by 1365.84 um (2.78 mm2), from (0, 1.26) to
+                        (2036.16, 1367.10)
+Core (rows)             2016.00 um by 1345.68 um, from (10.08, 11.34) to (2026.08, 1357.02)
+Die to core             10.08 um on every side
+Placement point         lower left corner of the die (ORIGIN 0 -1.26 in the LEF view)
+Orientation             R0 in every view
+Layers of the block     signals on Metal2 to Metal5, supply straps on TopMetal1
+Layers of the chip      TopMetal2 over the whole outline
+======================  ================================================================
+
+Note that the die starts 1.26 um above the origin of the block's own
+coordinates. The LEF view accounts for this, and a tool that places the GDS
+by itself must apply the same offset. Metal1 to Metal5 are obstructed over
+the whole outline in the LEF view, and TopMetal1 holds only the supply straps
+of section 2. The views and sign-off cover R0 only, in which the west edge
+faces the channelizer and the east edge the framer.
+
+The signal pins are listed below by side, as counted in the PINS section of
+the final DEF, with the side taken from each pin's position and the layer
+from its LAYER statement.
+
+=====  ======  ================================================================  ====  ======================
+Side   Layer   Ports                                                             Pins  Span (um)
+=====  ======  ================================================================  ====  ======================
+west   Metal3  ``smp_*``                                                         37    y 277.20 to 997.08
+east   Metal3  ``m_axis_*`` (``m_axis_tid`` has 5 bits)                          40    y 590.52 to 719.04
+south  Metal2  ``s_axil_*`` (106), ``tmr_*`` (49), ``bist_*`` (208), scan (18),  385   x 40.80 to 1995.36
+               ``core_rst_n``, ``cfg_rst_n``, ``core_clk``, ``cfg_clk``
+north          none                                                              0
+total                                                                            462
+=====  ======  ================================================================  ====  ======================
+
+Each pin is a shape of 0.72 um by 0.2 um on Metal3 or 0.2 um by 0.72 um on
+Metal2 at the die edge. The pin pitch is at least 0.84 um on the west and
+east edges and 0.96 um on the south edge. ``core_clk`` is at
+x = 1038.24 um and ``cfg_clk`` at x = 1047.84 um, under the column gap that
+the block's clock trunks climb.
+
+2. Supply
+=========
+
+The block's supply pins are its vertical TopMetal1 straps, 4 um wide, which
+run over the full core height. They take the Metal1 rails of every row by via
+stacks and the Metal5 straps laid over each memory (2 um wide at a 30 um
+pitch), which cross the memories' Metal4 supply pins. ``VDDARRAY!`` of the
+memories is on ``VDD``. The straps are listed below.
+
+=====  ======  ===============================================  ==================
+Net    Straps  Centre x (um)                                    y (um)
+=====  ======  ===============================================  ==================
+VDD    25      70.08 + 80 k, for k = 0 to 24                    11.12 to 1357.24
+VSS    25      30.08 + 80 k, for k = 0 to 24                    10.71 to 1357.65
+VSS    3       1018.34, and 1020.62 twice (in the column gaps)  77 um and 228 um
+=====  ======  ===============================================  ==================
+
+The two nets therefore alternate every 40 um, and each net has a pitch of
+80 um. The short VSS pieces lie in the three column gaps between the
+memories, at y = 358.47 to 435.33, 456.75 to 684.81 and 1129.59 to
+1357.65 um.
+
+TopMetal2 belongs to the chip and carries no shape of the block. The chip's
+horizontal TopMetal2 straps join the block with TopVia2 arrays where they
+cross its straps of the same net. A strap that spans the block crosses all 25
+straps of its net, so no alignment in x is needed. On a TopMetal2 strap at
+least 4 um wide, each crossing holds 2 x 2 TopVia2 cuts (0.9 um cuts at a
+1.96 um pitch), which is 0.55 ohm at the kit's 2.2 ohm a cut.
+
+Static IR drop must stay within 3% on each rail over the chip and the block
+together, since their drops add. Sign-off's static analysis held every
+TopMetal1 strap at the ideal supply over its whole length, at the typical
+corner (1.2 V) with the power of each instance in the workload run
+(43.7 mW), and measured the drops listed below. The block's share of the 3%
+is its measured drop, and the chip's supply path down to the straps has the
+rest.
+
+==============  =================  ======================================
+Rail            Worst static drop  Location
+==============  =================  ======================================
+VDD             0.057% (0.68 mV)   ``rebuffer5063``, (826.67, 763.23) um
+VSS             0.060% (0.71 mV)   ``output9961``, (2024.61, 608.37) um
+chip's share    2.94%              down to the block's TopMetal1 straps
+==============  =================  ======================================
+
+The drop along a TopMetal1 strap between two crossings of the chip's straps
+is not in that figure and falls on the chip's share. TopMetal1 has
+0.021 ohm a square (technology LEF), which is 5.25 mohm/um on a 4 um strap,
+and each strap is 1346 um long. The workload draws 36.4 mA on each rail,
+1.46 mA a strap on average, and the most loaded VDD strap (x = 230.08 um)
+carries about 2.65 mA. That figure is an estimate, made by giving the
+sign-off power of each cell to its nearest VDD strap and that of each memory
+in equal parts to the straps above it. With n chip straps of a net across the
+block at a pitch P = 1346 / (n - 1) um, a segment fed at both ends drops
+I r P^2 / (8 L) at its middle, where I is the strap's current, r its
+resistance per um and L its length. Each crossing passes about I / n through
+its vias. The added drop on the most loaded strap is listed below.
+
+=============================  ==========  ===============  =========  ===============
+Chip straps of a net           Pitch (um)  Along TM1 (mV)   Vias (mV)  Added drop
+=============================  ==========  ===============  =========  ===============
+1, at one end of the block     n/a         9.36             1.46       10.8 mV (0.90%)
+2, at both ends                1346        2.34             0.73       3.1 mV (0.26%)
+3                              673         0.59             0.49       1.1 mV (0.09%)
+5                              337         0.15             0.29       0.44 mV (0.04%)
+7                              224         0.07             0.21       0.27 mV (0.02%)
+=============================  ==========  ===============  =========  ===============
+
+The chip must therefore bring at least two TopMetal2 straps of each net
+across the block, one near its north and one near its south edge. Five or
+more, at a pitch of 340 um or less, keep the added drop under 0.04% and leave
+the chip's share almost whole. These figures are estimates, because the drop
+has not been computed with the chip's grid in place, and the analysis ran at
+the typical corner only.
+
+3. Clocks
+=========
+
+``cfg_clk`` must be ``core_clk`` divided by two outside the block, with
+every rising edge of ``cfg_clk`` on a rising edge of ``core_clk``
+(Rooibos-BDP interface specification, section 3.1). The two clocks are timed
+as one synchronous system, and no synchronizer lies between them. In scan
+shift both run at 25 MHz with aligned rising edges.
+
+The insertion delay of both trees is listed below in ns, from the project's
+clock check on the final layout (``make check-clocks``) in mode ``func``
+(mode ``shift`` reads the same). Each figure is the mean of the early and
+late arrival of the rising edge at a register or memory clock pin, with the
+kit's extraction rules at 1.12, 1.00 and 0.88 times their capacitance. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C, memories at -55 C).
+
+=======  ========  ========  ========  ========  ========  ========  =========
+Corner   core_clk  core_clk  core_clk  cfg_clk   cfg_clk   cfg_clk   Skew over
+         earliest  mean      latest    earliest  mean      latest    both
+=======  ========  ========  ========  ========  ========  ========  =========
+slow     1.909     2.059     2.192     2.078     2.112     2.140     0.283
+typical  1.211     1.305     1.390     1.286     1.309     1.329     0.179
+fast     0.814     0.877     0.959     0.848     0.864     0.878     0.145
+=======  ========  ========  ========  ========  ========  ========  =========
+
+The port budgets of section 4 count from the mean arrival of each tree,
+because the channelizer and the framer exchange data with the block on
+unretimed registers. The chip's tree must therefore treat each clock pin of
+the block as a sink with the mean insertion of its clock at that corner, so
+that the chip's registers on these interfaces are clocked at the block's
+mean arrival. Sign-off read the same means and found every port register
+within 0.075 ns of its tree's mean.
+
+The paths between the two domains are timed in one ``core_clk`` period, so
+the two clocks must also reach the block's pins together. If ``cfg_clk``
+arrives d later than ``core_clk``, every crossing moves by d. The offset
+comes off the setup slack of the paths from ``cfg_clk`` to ``core_clk`` and
+off the hold slack of the paths from ``core_clk`` to ``cfg_clk``, and adds to
+the other two. The worst slack of each kind in mode ``func`` is listed below
+in ns, from ``scripts/budget_slack.tcl`` on the final layout with sign-off's
+extraction (run 19). The last two columns follow from it. A
+source latency of 0.1 ns put on ``cfg_clk`` at the fast corner moved all four
+figures by exactly 0.1 ns, as the rule above expects.
+
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+Corner   cfg to core  cfg to core  core to cfg  core to cfg  cfg_clk may  cfg_clk may
+         setup        hold         setup        hold         be late by   be early by
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+slow     0.757        0.582        5.771        0.587        0.587        0.582
+typical  3.833        0.316        6.718        0.381        0.381        0.316
+fast     5.501        0.163        7.252        0.243        0.243        0.163
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+
+At every corner, ``cfg_clk`` may therefore reach its pin from 0.163 ns before
+to 0.243 ns after ``core_clk`` reaches its own. Hold at the fast corner binds
+in both directions. The window comes on top of the clock uncertainties that
+the constraints already take off (3% of the period for setup, 0.05 ns for
+hold). In mode ``shift`` only the scan chains capture, and no chain mixes
+the two clocks, so the window is a rule of mode ``func``.
+
+4. Port budgets and handshakes
+==============================
+
+Every input is registered at its pin and every output comes from a register,
+except for the three ready inputs below. The budgets are the chip's part of
+each path in mode ``func``, counted from the mean arrival of the port's clock
+at the block's registers (section 3). An input budget is the latest arrival
+of the input after that clock. An output budget is the time that the chip's
+path from the pin to its capturing register may take, setup included. The
+minimum delays are 0 ns both ways, so an input may change from the clock
+edge on, and an output holds until the edge. The block's constraints assume
+an ``sg13g2_buf_2`` driving each input and 15 fF on each port. The budgets
+are listed below, with the block's own worst slack behind each group, setup
+at the slow corner and hold at the fast corner, read on the final layout
+with sign-off's extraction. That slack is the margin inside the block and
+gives the chip nothing beyond its budget.
+
+==============================  =====  ==========================  ======  =======  =======
+Ports                           Dir    Clock                       Budget  Setup    Hold
+                                                                   (ns)    slack    slack
+==============================  =====  ==========================  ======  =======  =======
+``smp_*``                       in     ``core_clk``                3.50    +3.494   +0.120
+``m_axis_tready``               in     ``core_clk``                4.35    +1.528   +0.136
+``m_axis_*`` outputs            out    ``core_clk``                4.35    +3.364   +0.155
+``tmr_*``                       in     ``core_clk``                3.90    +3.268   +0.114
+``bist_*`` inputs               in     ``core_clk``                3.90    +3.200   +0.111
+``bist_rdata``                  out    ``core_clk``                3.90    +2.690   +0.173
+``s_axil_*`` inputs             in     ``cfg_clk``                 7.80    +7.978   +0.101
+``s_axil_*`` outputs            out    ``cfg_clk``                 7.80    +8.457   +0.149
+``scan_in``                     in     ``cfg_clk`` for chain 0,    3.90    +3.249   +0.096
+                                       ``core_clk`` for 1 to 7
+``scan_out``                    out    as ``scan_in``              3.90    +2.786   +0.252
+``core_rst_n``, ``cfg_rst_n``   in     none (asynchronous)         none    +8.104   none
+==============================  =====  ==========================  ======  =======  =======
+
+The reset ports have no budget. Inside the block each reaches the first stage
+of its synchronizer within one ``core_clk`` period (8.695 ns, checked from
+the pin with no clock latency), and no hold check applies. In mode ``shift``
+every port has 16 ns both ways at the 40 ns period.
+
+The stream follows AXI4-Stream and the register port AXI4-Lite with one
+access at a time (interface specification, sections 7.3 and 8.1). Three
+ready inputs act on their handshake at the edge where it happens (block
+specification, section 12.4):
+
+* ``m_axis_tready`` selects hold or load of the stream's port register and
+  its skid register, one multiplexer level with about 40 loads,
+* ``s_axil_bready`` selects hold or clear of the ``bvalid`` register,
+* ``s_axil_rready`` selects hold or clear of the ``rvalid`` register.
+
+They reach nothing else, and no output depends on an input in the same cycle
+(``m_axis_tvalid`` does not depend on ``m_axis_tready``). ``m_axis_tready``
+leaves the smallest margin of any port, +1.528 ns at the slow corner, and the
+chip's ready path must meet the 4.35 ns budget like the rest of the stream.
+
+5. Resets
+=========
+
+Each reset port is active low and passes a two-stage synchronizer in its own
+clock domain, which asserts and releases the domain's internal reset
+synchronously (block specification, section 9.2). A port may change at any
+time with respect to the clocks. The reset rules at the boundary are listed
+below (interface specification, sections 3.2 to 3.4, and block
+specification, section 9.3).
+
+==============  ============  ==================================  ===================================================
+Port            Clock         Minimum length                      Effect when asserted alone
+==============  ============  ==================================  ===================================================
+``core_rst_n``  ``core_clk``  3 consecutive ``core_clk`` edges    clears the core and keeps the configuration,
+                              with the port low                   samples are dropped, ``m_axis_tvalid`` is 0 and
+                                                                  open packets end without trailer, CRC or TLAST
+``cfg_rst_n``   ``cfg_clk``   3 consecutive ``cfg_clk`` edges     registers return to their defaults, all carriers
+                              with the port low                   are disabled and the contexts in flight finish,
+                                                                  the register port takes nothing and an open
+                                                                  access ends without a response
+==============  ============  ==================================  ===================================================
+
+Both clocks must run during either reset, because no flip-flop resets
+without an edge, and the register domain must see a core reset through its
+copy of the core's state. If a port is first sampled low at edge k of its
+clock, the domain is in reset from edge k+2. If it is first sampled high
+again at edge j, edge j+2 is the first functional edge, at which the first
+sample can be accepted or the first AXI4-Lite phase can complete. The two
+resets may be asserted alone, together or overlapping, in any order. While
+the core is in reset or memory test, the register port answers accesses to
+the counters and ``CNT_CLEAR`` with SLVERR and keeps the configuration
+registers accessible. At power-up both resets must be applied, with both
+clocks running, before the first sample or access.
+
+The bench runs ``test=core_reset``, ``test=cfg_reset`` and ``test=resets``
+apply each reset alone in mid-traffic and mid-transfer, and both together
+from a random state, at these minimum lengths (block specification,
+section 13.1). With ``scan_mode`` high each synchronizer passes its port
+straight through, and the tester then drives the internal resets directly.
+
+6. Scan and memory test
+=======================
+
+Every flip-flop is a scan flip-flop, on eight chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains are listed below as the scan shift check
+(``make scan-shift``) traced them on the final DEF.
+
+=======  ============  =====  =========
+Chain    Clock         Flops  Inverting
+=======  ============  =====  =========
+0        ``cfg_clk``   356    no
+1 to 7   ``core_clk``  1,141  no
+total                  8,343
+=======  ============  =====  =========
+
+Shift runs at 25 MHz (40 ns) on both clocks, with aligned rising edges and
+``scan_mode`` and ``scan_en`` both at 1. The shift constraints give every
+port 16 ns both ways (40% of the period). In functional operation both
+controls are 0. No chain mixes the two clocks, and no lockup latch is needed.
+The order of each chain is in the scan netlist and the chain description
+(section 9). The scan shift simulation of the final netlist
+(``make scan-shift``) ran with the extracted delays of the slow, typical and
+fast corners, the fast one on its minimum delays, and passed on all eight
+chains at each corner with every compared bit right and no timing check
+failed (run 17).
+
+Memory test is a functional state on ``core_clk`` and is timed in mode
+``func`` with the 3.9 ns budgets of section 4. The protocol of the ``bist_*``
+port is given in the interface specification, section 10. ``bist_en``
+registered high holds the core as in reset and hands all six macros to the
+test bus, and ``bist_sel`` selects one of the four ring memories
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``, two ports) or the two history memories
+(``RM_IHPSG13_1P_64x64_c2_bm_bist``). The data of a read presented at edge k
+is registered on ``bist_rdata`` at edge k+3 and sampled at edge k+4, one
+cycle later than a direct read, because it passes through the capture
+registers at the macro pins. On leaving memory
+test the core starts as after a core reset.
+
+7. Fill, density and antennas
+=============================
+
+The block is delivered filled on the layers that it owns. The fill stage
+after the ECO round places square metal fill of 1.5 um to 5 um on Metal1 to
+Metal5, 10 um by 5 um fill on TopMetal1, and Activ tiles in the free area
+beside the cells. Metal1 to Metal4 and TopMetal1 carry no fill over the
+memories and their 2 um halo. Metal5 is filled over them too, since the
+memories draw no Metal5. Every density rule of the block passes with it, as
+listed below from the kit's density deck on the filled GDS (run 18).
+
+==================================  ===========  =========  =======
+Rule                                Limit (%)    Unfilled   Filled
+==================================  ===========  =========  =======
+AFil.g, global Activ                at least 35  34.58      35.78
+GFil.g, global GatPoly              at least 15  23.97      23.97
+M1.j to M4.j, Metal1 to Metal4      35 to 60     15 to 27   36 to 40
+M5.j, Metal5                        35 to 60     10.21      47.28
+TM1.c, TopMetal1                    25 to 70     9.76       37.29
+M2Fil.h to M5Fil.h, 800 um windows  at least 25  52 fail    pass
+TM2.c, TopMetal2                    at least 25  0          0
+==================================  ===========  =========  =======
+
+TopMetal2 belongs to the chip, so TM2.c can only be met at the top, and the
+chip's TopMetal2 fill may cover the block freely. The chip must place no fill
+inside the block's outline on any other layer: the LEF obstructs Metal1 to
+Metal5 over the whole die, and Activ and GatPoly are the block's. The Activ
+density passes by 0.78 points only, because every row is filled with cells.
+
+Sign-off's extraction does not see fill, so the slack of this datasheet is
+that of the unfilled wiring. Two readings that do see it were taken (run 18).
+With every fill shape drawn as grounded metal, which is the pessimistic
+reading, setup at the slow corner falls from +0.424 ns to +0.086 ns, and the
+output budgets lose up to 0.23 ns (the worst output from +2.720 ns to
++2.491 ns). The router's own extraction moves setup by 0.077 ns. Hold does
+not move in either. The Liberty views are written from the unfilled
+extraction, and their clock-to-output arcs can therefore be up to 0.23 ns
+optimistic in the grounded reading.
+
+The LEF view gives each signal pin the antenna areas that the chip's router
+needs to judge the nets that cross the block's edge: the gate area that an
+input drives inside the block (ANTENNAGATEAREA), the diffusion area behind an
+output (ANTENNADIFFAREA) and the partial metal and cut areas of the block's
+own wire to the pin. In the LEF that ``make views`` wrote from the final
+layout, 306 inputs carry a gate area and 152 outputs a diffusion area. The
+largest are 0.7254 um2 of gate on ``core_clk`` and 0.7086 um2 of diffusion
+on ``bist_rdata[0]``. The four address bits that the block ignores
+(``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``) reach no cell and carry
+no gate area. Inside the block, sign-off's antenna check passed with no net
+over a rule, and the router's own check found none.
+
+8. Power
+========
+
+Sign-off's power check computed the power of the workload run of the bench
+(``test=workload``, all contexts busy, 27,613 core cycles), with the
+switching activity of every pin annotated, at the typical corner in mode
+``func``. The result is listed below.
+
+=====================================  ========
+Part                                   Power
+=====================================  ========
+total                                  43.68 mW
+internal                               33.61 mW
+switching                              10.05 mW
+leakage                                12.2 uW
+clock tree                             7.80 mW
+sequential cells                       14.07 mW
+combinational cells                    7.42 mW
+memories                               14.39 mW
+=====================================  ========
+
+The leakage is 10.8 uW in the cells and 1.4 uW in the memories, from the
+Liberty data at 25 C. The activity comes from a simulation without cell
+delays, so glitch power is left out. Power and leakage at the slow and fast
+corners were not measured.
+
+9. Views
+========
+
+``make`` rebuilds the layout from synthesis to the GDS of the ECO stage, with
+the clock and scan shift checks. ``make views`` then writes the hand-off views
+from that layout into ``build/views/``, and ``make signoff`` rebuilds
+everything and adds the four-state and clock gate checks and the whole
+sign-off run. The views are listed below. Netlists, SPEF and GDS are never
+committed, and the text views are kept in ``views/`` as generated copies.
+
+==================================  =====================================================  ====================  =========
+View                                File                                                   Corners or modes      Committed
+==================================  =====================================================  ====================  =========
+layout, memories merged             ``build/views/rooibos_bdp.gds``                        n/a                   no
+abstract with antenna areas         ``build/views/rooibos_bdp.lef``                        n/a                   yes
+timing model                        ``build/views/rooibos_bdp_{slow,typical,fast}.lib``    three corners, func   yes
+parasitics                          ``build/views/rooibos_bdp_{slow,typical,fast}.spef``   three corners         no
+constraints, stand-alone            ``build/views/rooibos_bdp_{func,shift}.sdc``           both modes            no
+routed netlist with scan            ``build/views/rooibos_bdp_scan.v``                     n/a                   no
+scan chain description              ``build/views/scan_chains.txt``                        n/a                   no
+==================================  =====================================================  ====================  =========
+
+The committed LEF and Liberty copies in ``views/`` are listed as rebuilt
+views in the sign-off configuration, so that every whole sign-off run proves
+them equal to what the layout gives. The stand-alone constraints name each
+clock's reference register literally, in place of the sign-off helper that
+the project's constraints call, and give the same worst setup and hold
+slack as the originals within 1 ps at the slow and fast corners.
+
+``make check-views`` reads the LEF and each Liberty view as a black box in a
+small wrapper with the port budgets of section 4 and compares the setup and
+hold slack of every port with the block's own timing at that corner. The
+views agreed within 6.7 ps at all three corners (tolerance 20 ps), and a
+copy with one clock-to-output arc made 2% slower fails the check. The views
+must be used as follows:
+
+* Clocks must be propagated at the top, since the models hold the block's
+  insertion delay as clock tree arcs.
+* The setup and hold arcs already carry the block's 5% derate, and the
+  clock-to-output arcs do not. The top must derate this macro's cell delays
+  by 5%, as the block's own constraints do, and put no further derate on its
+  check arcs.
+* The reset inputs carry setup arcs only. Their bound of one ``core_clk``
+  period is met inside the block with more than 8 ns to spare, and a top
+  that bounds the reset wire should do so up to the pin.
+* ``scan_en`` and ``scan_mode`` have no arcs, since the models describe mode
+  ``func``. Shift timing rests on the block's own sign-off in mode
+  ``shift``.
+
+The timing models describe mode ``func`` only, at the three corners of
+section 3.
+
+10. What was not checked
+========================
+
+The points below were not checked or are open, and the chip should plan
+for them.
+
+* The memory macros are black boxes in DRC and LVS and were not checked
+  inside.
+* The equivalence check and sign-off's RTL check compare the netlist with the
+  RTL with ``scan_en`` at 0, and the scan outputs are not compared. Scan
+  shift is covered by the shift simulation alone.
+* 156 of the 26,977 compare points of the RTL check rest on 20,000 random
+  cycles rather than a proof (``u_correlator.mismatch_cross_iq[0]`` and
+  155 more).
+* Sign-off's extraction does not see the fill, and its timing is that of
+  the unfilled wiring (section 7). Its density rules are off, because TM2.c
+  belongs to the chip, and the density figures of section 7 come from the
+  kit's deck run on the filled GDS in run 18.
+* Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
+  with them (96.7% and 95%). Both only open a clock gate more often and
+  change no port, and the project's clock gate check fails on both.
+* No capture mode is timed. The constraints cover ``func`` (``scan_mode``
+  and ``scan_en`` at 0) and ``shift`` (both at 1), and a capture cycle with
+  ``scan_mode`` at 1 and ``scan_en`` at 0 has no mode of its own. The change
+  of ``scan_en`` between shift and capture is therefore neither timed nor
+  simulated, and the tester must allow it a whole shift period.
+* Power and IR drop were computed at the typical corner only, with ideal
+  supplies on the whole TopMetal1 straps. The chip's grid and the drop along
+  the straps are estimated in section 2, not computed.
+* Sign-off's crossing check did not search mode ``shift``, and it checks
+  structure only.
+* Antenna checks cover the block's own nets. Nets that cross the edge depend
+  on the chip's wiring and on the LEF view's areas.
+* The clock window of section 3 and the slack of section 4 were read on the
+  block alone. Timing of the chip with the block in place was not run.
