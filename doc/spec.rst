@@ -695,6 +695,11 @@ pins, which the chip's TopMetal2 grid reaches. TopMetal2 belongs to the chip
 and carries no shape of the block. Static IR drop must be at most 3% on each
 rail.
 
+The fill stage after the ECO round places metal fill on Metal1 to Metal5 and
+TopMetal1 and Activ fill beside the cells, so that every density rule of the
+layers that the block owns passes (implementation run 18). Metal1 to Metal4
+and TopMetal1 carry no fill over the memories and their halo.
+
 13. Verification and sign-off
 =============================
 
@@ -774,14 +779,17 @@ The RTL carries the assertions below, active in all runs:
 
 The project's own scripts cover the checks below:
 
-* a scan shift simulation through each chain,
+* a scan shift simulation through each chain, with the delays of the slow,
+  typical and fast corners,
 * a four-state simulation in which no control output is unknown after reset,
   with the block configured before samples start,
 * the 12 bench runs with the clock gate monitor bound (section 13.1),
 * insertion delay, skew and the local skew at the capture registers, on the
   final layout,
 * the floorplan check in CI (utilization, keep-outs, pin sides, macro
-  orientation, chains and routing layers).
+  orientation, chains and routing layers),
+* the Liberty and LEF views timed as a black box against the block at each
+  corner, and the stand-alone constraints against the project's own.
 
 Two mutants of the sign-off mutant check survive the bench: 31 and 111. Each
 only opens a clock gate more often and changes no port, so no bench that
