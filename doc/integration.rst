@@ -16,7 +16,9 @@ AXI4-Stream, with its registers on AXI4-Lite. It is built with
 ports, registers and packet format are given in the Rooibos-BDP interface
 specification, and its design in the Rooibos-BDP block specification. Every
 figure below comes from run 15, the whole sign-off run that passed on the
-layout that ``make`` builds, unless another run is named.
+routed layout before fill, unless another run is named. Run 21 signed off the
+delivered layout, which adds the fill of section 7, and gave the same
+figures, since sign-off's extraction skips the fill.
 
 The outline is listed below in the coordinates of the block's DEF and GDS.
 

@@ -12,23 +12,57 @@ AXI4-Lite. The core runs at 115 MHz (`core_clk`), the registers at 57.5 MHz
 
 ![Routed layout of rooibos_bdp](runs/layout.png)
 
-The picture shows the routed layout of run 15: the four ring memories in two
-rows at the top and in the middle, the two history memories below them, and
-the logic in the channel between the ring rows and in the south band, with
-filler cells and the supply grid hidden. `make layout-image` draws it
-(`flow/final_image.tcl`), and it is copied to `runs/`.
+The picture shows the routed layout before fill: the four ring memories in
+two rows at the top and in the middle, the two history memories below them,
+and the logic in the channel between the ring rows and in the south band,
+with filler cells and the supply grid hidden. The delivered layout adds metal
+and Activ fill on the block's own layers (run 18), which would hide the
+wiring. `make layout-image` draws it (`flow/final_image.tcl`), and it is
+copied to `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit a8cc2ba. From a clean clone of it, `make signoff`
+built every view and passed every own check, and its whole sign-off run
+ended in SIGNOFF PASS (30 passed; lock, frozen, levels and faults not
+applicable). `signoff run signoff/rooibos_bdp.toml --release` on the same
+clone ended in SIGNOFF PASS as well, with the kit's extra DRC rules left out,
+as the command does for a release of over 10,000 cells; the recorded run
+in the working checkout ran them and passed. The lock check is not
+applicable in a clone outside the folder that holds the locked limits. A
+release run in the working checkout at commit c057152, which adds only
+documents and a line of the tool table, passed it too and ended in SIGNOFF PASS with 31 checks passed
+(run 21, `runs/21_release_signoff.rst`).
+
+`make` writes the hand-off views into `build/views/`:
+
+| View | File | Corners or modes |
+|---|---|---|
+| GDS, memories merged, with fill | `rooibos_bdp.gds` | |
+| LEF abstract with antenna areas | `rooibos_bdp.lef` (copy in `views/`) | |
+| Liberty timing models | `rooibos_bdp_{slow,typical,fast}.lib` (copies in `views/`) | three corners, mode `func` |
+| Parasitics as sign-off extracts them | `rooibos_bdp_{slow,typical,fast}.spef` | three corners |
+| Stand-alone constraints | `rooibos_bdp_{func,shift}.sdc` | both modes |
+| Scan netlist and chain description | `rooibos_bdp_scan.v`, `scan_chains.txt` | eight chains |
+
+Closed in this release: the frozen outline as a goal, coverage in CI, the
+scan shift at three corners with the run-12 failure traced, the lost-slot
+edge in the bench, the worst paths on record, the fill of the block's own
+layers, and the views with their check and the integration notes
+(`doc/integration.rst`). Open: the items below.
 
 ## Status
 
-The figures below come from run 15 (`runs/15_recorded_signoff.rst`), a whole
-sign-off run on the routed layout that `make` builds from commit bbef421, in
-both modes at the slow, typical and fast corners. Its verdict was SIGNOFF
-PASS, with 29 checks passed and 5 not applicable: frozen, rebuilt, levels and
-faults, which the design does not use, and record, which this run wrote.
-
-`make signoff` in a clean clone of commit 45b19b9 rebuilt the same layout
-byte for byte and ended in SIGNOFF PASS as well, with its figures within the
-recorded ones.
+The figures below come from run 21 (`runs/21_release_signoff.rst`), a whole
+sign-off run with `--record` on the filled layout that `make` builds from
+commit 55a8857, in both modes at the slow, typical and fast corners. Its
+verdict was SIGNOFF PASS, with 30 checks passed and 4 not applicable:
+frozen, levels and faults, which the design does not use, and record, which
+this run wrote. The layout is that of run 15 with the fill stage of run 18
+added, and every figure that sign-off measures came out equal to run 15's.
+A clean clone of commit a8cc2ba, which adds only a run record, rebuilt the
+same layout byte for byte with `make signoff` and ended in SIGNOFF PASS too,
+and the release run on it (`--release`) ended in SIGNOFF PASS.
 
 The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
 report, a review finding or a failing test.
@@ -36,7 +70,7 @@ report, a review finding or a failing test.
 The targets of the statement of work and the plan are listed below with the
 measured figures.
 
-| Target | Required | Measured (run 15) | Met |
+| Target | Required | Measured (run 21) | Met |
 |---|---|---|---|
 | core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.424 ns | yes |
 | Hold at every corner in both modes | slack >= 0 | +0.091 ns (fast) | yes |
@@ -46,11 +80,13 @@ measured figures.
 | Stream idle beats in the sustained workload | 0 | 0 | yes |
 | Largest grant wait in the sustained workload | <= contexts - 1 = 23 | 23 | yes |
 | Static IR drop per rail | <= 3% | 0.060% (0.71 mV) | yes |
-| DRC (kit deck, no waiver) and router violations | 0 | 0 and 0 | yes |
+| DRC (kit deck, no waiver) and router violations | 0 | 0 and 0, with the fill in | yes |
+| Density rules of the layers the block owns (kit deck, run 18) | pass | pass, Activ 35.78%, Metal1 to Metal5 36 to 47%, TopMetal1 37%; TM2.c is the chip's | yes |
 | LVS | clean | clean, memories as black boxes | yes |
 | Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
 | Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control) | yes |
+| Die outline goal of the frozen netlist | <= 2,790,000 um2 | 2,781,069 um2 | yes |
 | Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis (27,298 without buffers), 39,425 placed | yes |
 | Starting utilization | 53% | 52.9% at floorplan, 56.8% routed with macros | yes |
 | Core outline | 1.5:1, whole rows | 2016.00 x 1345.68 um (1.498:1), die 2036.16 x 1365.84 um, 2.78 mm2 | yes |
@@ -69,6 +105,12 @@ wires with 5% OCV and the clock uncertainties:
 | shift | typical | +21.202 | +0.140 |
 | shift | fast | +21.754 | +0.091 |
 
+Sign-off's extraction skips the fill, so these are the slacks of the
+unfilled wiring. With every fill shape drawn as grounded metal, the
+pessimistic reading of run 18, setup at the slow corner is +0.086 ns and hold
+at the fast corner +0.092 ns, and the router's own extraction, which sees
+the fill, moves setup by -0.077 ns.
+
 Insertion delay and skew per corner from the project's clock check on the
 same layout (mode `func`; mode `shift` reads the same), in ns:
 
@@ -80,21 +122,32 @@ same layout (mode `func`; mode `shift` reads the same), in ns:
 
 ### Open items
 
-The sign-off pending list (`signoff/pending`) holds the fill item alone.
-These points are written down here and in the specification:
+One item stands in the sign-off pending list (`signoff/pending`):
+
+- `own:fill_parasitics`, a limit of the sign-off command: its extraction
+  skips the fill, so its timing of the filled layout is that of the unfilled
+  one. The readings of run 18 that see the fill stand in for it (above).
+
+These points are written down here and in the specification or the
+integration notes:
 
 - Mutants 31 and 111 survive the sign-off mutant check, which passes its
   bars with them (96.7% and 95%). Both only open a clock gate more often and
   change no port. The project's gate check (`make gate-check`) fails on both.
-- The layout has no metal or Activ fill. With the kit's density rules
-  switched on (run 16), 12 density rules fail. TopMetal2 belongs to the chip,
-  so fill and the density check are left to chip integration, and the
-  committed sign-off configuration keeps the density rules off.
+- The change of `scan_en` between shift and capture is timed in no mode and
+  not simulated, and no capture cycle is timed (run 17).
+- The Liberty views describe mode `func` only, carry the block's 5% derate in
+  their check arcs but not in their clock-to-output arcs, and model the
+  reset inputs as setup arcs (run 20). They come from the extraction that
+  skips the fill.
+- No ECO round was run on an extraction that sees the fill, so the margin
+  that the grounded reading takes off was not won back.
 
 Not checked: the inside of the memory macros in DRC and LVS (black boxes).
 The equivalence and RTL checks compare with `scan_en` at 0, and 156 of
 26,977 compare points of the RTL check rest on random cycles rather than a
-proof.
+proof. IR drop and power were computed at the typical corner only, and the
+drop with the chip's grid in place was estimated, not computed.
 
 ## Own checks
 
@@ -102,20 +155,28 @@ The project's own scripts cover what the sign-off command does not measure.
 Each was seen to fail once on a bad input, as the run record named in the
 table shows.
 
-| Check | Command | Result (run 15 layout) | Seen to fail |
+| Check | Command | Result (run 21 layout) | Seen to fail |
 |---|---|---|---|
-| Scan shift through all eight chains of the final netlist | `make scan-shift` | pass, 0 wrong bits | `runs/09_own_checks.rst` |
+| Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner, 0 wrong bits, no timing check failed | `runs/17_scan_shift.rst` |
 | No control output unknown after reset (four-state) | `make xcheck` | pass | `runs/15_recorded_signoff.rst` |
 | Clock gates pulse only with their enable (12 runs) | `make gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
 | Insertion delay, skew and local skew per mode and corner | `make check-clocks` | pass | `runs/09_own_checks.rst` |
+| Liberty and LEF views against the block, per port and corner | `make check-views` | pass, within 6.7 ps (tolerance 20 ps) | `runs/20_views.rst` |
+| Stand-alone SDC against the project's constraints | `make views` | pass, within 1 ps | `runs/20_views.rst` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | 24 of 24 pass | `runs/02_checks_fail.rst` |
 | Constraints match and cover every endpoint | `make check-constraints` | pass | `runs/02_checks_fail.rst` |
 | Equivalence of the stitched netlist with the RTL | `make ci-equivalence` | equivalent | `runs/02_checks_fail.rst` |
+
+The worst paths of the layout by class and the hold repair cells are listed
+in `runs/19_worst_paths.rst` (`scripts/worst_paths.tcl`), and the measured
+slack of each budget row of the specification comes from
+`scripts/budget_slack.tcl`.
 
 ## Documents
 
 - `doc/spec.rst`: the specification (units, pipeline, memories, clocks, budgets, floorplan)
 - `doc/interface.rst`: ports, registers, packet format and the outcome of every meeting of requests
+- `doc/integration.rst`: integration notes for the chip (outline, pins, supply, clocks, budgets, resets, scan, fill, views)
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `runs/`: the table of implementation runs and a record of each run that decided something
 
@@ -126,10 +187,11 @@ needs): the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state and clock gate checks, the flow through placement
 with its checks, the equivalence proof and the early sign-off on the placed
 design.
-`make` rebuilds every result from the committed files into `build/`, from
-synthesis to the GDS of the ECO stage with the clock and scan shift checks,
-and `make signoff` adds the four-state and gate checks and the whole
-sign-off run.
+`make` rebuilds every result from the committed files into `build/`: from
+synthesis through placement, clock trees, routing, the ECO round and the fill
+stage to the GDS, with the clock and scan shift checks, and the hand-off
+views (`make views`, into `build/views/`). `make signoff` adds the
+four-state, clock gate and view checks and the whole sign-off run.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
