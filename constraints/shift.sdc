@@ -21,8 +21,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Test mode: each reset synchronizer passes its port straight through.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: every scan flop loads SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times both the shift cycles
+# (scan_en high: every scan flop loads SCD and every clock gate is open) and
+# the capture cycle (scan_en low: the flops load D through the functional
+# logic), and the change of scan_en itself at every SCE pin and clock gate.
 
 # ----------------------------------------------------------------------------
 # Variation and design rules
@@ -65,18 +67,18 @@ set_input_delay  {*}$core_outside -min 0.00 $core_inputs
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.00 $core_outputs
 
+# scan_en reaches flops of both clocks, which are aligned in this mode.
+set_input_delay  {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0.00 [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# With scan_mode high, core_rst_n bypasses its synchronizer and reaches the
-# synchronous reset logic of the core domain directly. The tester holds it
-# steady while the chains shift, so it is bounded to one shift period and its
-# asynchronous edge gets no hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
-# Hold is not checked on an asynchronous input (see the bound above).
-set_false_path -hold -from [get_ports core_rst_n]
-
-# cfg_rst_n likewise reaches the register domain's reset logic directly.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# Hold is not checked on an asynchronous input (see the bound above).
-set_false_path -hold -from [get_ports cfg_rst_n]
+# With scan_mode high each reset port bypasses its synchronizer and acts on
+# every register of its domain through their synchronous reset logic. The
+# tester drives it like any other input, so both edges get the budget of
+# the other ports, with setup and hold checks, in shift and in capture.
+set_input_delay  {*}$core_outside -max 16.0 [get_ports core_rst_n]
+set_input_delay  {*}$core_outside -min 0.00 [get_ports core_rst_n]
+set_input_delay  {*}$cfg_outside  -max 16.0 [get_ports cfg_rst_n]
+set_input_delay  {*}$cfg_outside  -min 0.00 [get_ports cfg_rst_n]

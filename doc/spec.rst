@@ -448,8 +448,19 @@ with SLVERR, and the configuration registers stay accessible.
 ---------
 
 There are two timing modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0
-by case analysis. In ``shift`` both are 1 and both clocks run at 40 ns
-(25 MHz). Memory test is a functional state and is timed in ``func``.
+by case analysis. Memory test is a functional state and is timed in ``func``.
+
+In ``shift``, ``scan_mode`` is 1 by case analysis and both clocks run at
+40 ns (25 MHz) with aligned edges. ``scan_en`` is left free, so the mode
+times the shift cycles (``scan_en`` high), the capture cycle (``scan_en``
+low, both clocks pulsing once) and the change of ``scan_en`` itself at every
+SCE pin and clock gate test pin. One mode serves both, because shift and
+capture run on the same tester clocks and a separate capture mode would
+time the same paths again. With ``scan_mode`` at 1 each reset port bypasses
+its synchronizer and acts on every register of its domain, so
+``core_rst_n`` and ``cfg_rst_n`` get the tester's input budget in this mode
+like any other input, with setup and hold checks. The budgets of the test
+ports are given in the integration notes, section 4.
 
 10. Clock gating and scan
 =========================
@@ -540,6 +551,33 @@ sized 175 of the 302 input port buffers to delay cells, which makes 1,349 in
 all. Placed timing must come within 5% of the period (0.43 ns) before
 routing. On the netlist of run 15 it met setup at placement, with a worst
 slack of +0.425 ns.
+
+11.1 Transition limits
+----------------------
+
+Every layout stage, check and sign-off mode reads ``constraints/limits.sdc``
+after the mode's own constraints. Synthesis does not read it, so the netlist
+and the outline that is sized from its area stay those of release 1.0. The
+limits below hold at every corner, and the slow corner binds.
+
+=============  =======  =====================================================================
+Nets           Limit    Reason
+=============  =======  =====================================================================
+data           1.0 ns   20% under the 1.263 ns point of the slow Liberty's tables, so that no
+                        delay or check is read from the last step of 1.24 ns up to 2.507 ns
+clock          0.3 ns   the sign-off limit of 150 ps at the typical corner, scaled by the
+                        slow corner's factor of about 2 on the tree's buffers
+=============  =======  =====================================================================
+
+The data limit is 11.5% of the ``core_clk`` period. Its delay cost is small,
+because the nets that reach it are long wires that the repairs buffer. The
+clock limit bounds the part of the skew that comes from edge rates. Between
+0.1 ns and 0.3 ns of clock slew, the scan flip-flop's clock to Q changes by
+about 0.08 ns at the slow corner (``sg13g2_sdfrbpq_1``, 23 fF), against the
+tree's skew bound of 0.15 ns and the local goal of 0.2 ns at the capture
+registers (section 11). The placement, clock tree and routing stages repair to
+both limits, each with a fifth of the limit in hand, and the ECO rounds repair
+what the extraction with fill still shows over them.
 
 12. Floorplan
 =============

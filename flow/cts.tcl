@@ -30,6 +30,7 @@ foreach lib $fast_libs {
 foreach mode {func shift} {
     set_mode $mode
     read_sdc constraints/$mode.sdc
+    read_sdc constraints/limits.sdc
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
@@ -57,6 +58,13 @@ proc record_timing {label} {
 set cts_cluster_size  8
 set cts_max_skew      0.15
 
+# A sink cluster spans at most 120 um and no tree wire runs over 300 um
+# between cells. Without them the tree hung sinks from both sides of a
+# memory on one net, which the router took 2.6 mm round the macros, and the
+# slow corner saw 0.59 ns of clock slew with the fill.
+set cts_cluster_span  120
+set cts_wire_span     300
+
 # cfg_clk reaches only the register file by the south pins, so its tree comes
 # out far shorter than that of core_clk. Buffers at its root delay it to the
 # mean of core_clk, because cfg-to-core paths are timed in one core cycle.
@@ -76,8 +84,8 @@ set hold_margin       0.10
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-set_cts_config -sink_clustering_size $cts_cluster_size
-clock_tree_synthesis -max_skew $cts_max_skew
+set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
+clock_tree_synthesis -max_skew $cts_max_skew -distance_between_buffers $cts_wire_span
 report_cts -out_file $backend_reports/cts.txt
 
 # Port budgets count from the mean register arrival once the tree exists.
@@ -85,6 +93,7 @@ set ::clock_tree_built 1
 foreach mode {func shift} {
     set_mode $mode
     read_sdc constraints/$mode.sdc
+    read_sdc constraints/limits.sdc
 }
 set_mode func
 estimate_parasitics -placement

@@ -27,8 +27,9 @@ foreach port {scan_mode scan_en} {
 # ----------------------------------------------------------------------------
 # Slew, load and the fanout limit of 8, also on the nets of the ports under
 # case analysis, so that scan_en reaches its thousands of SCE pins through a
-# buffer tree.
-repair_design -case_ports
+# buffer tree. Slews aim a fifth under the limit of limits.sdc, since the
+# wires here are only estimated.
+repair_design -case_ports -slew_margin 20
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -33,5 +33,6 @@ if {[file extension $stage_input] eq ".v"} {
 
 # Constraints and wires
 read_sdc constraints/func.sdc
+read_sdc constraints/limits.sdc
 source $rc_script
 set_dont_use $layout_dont_use

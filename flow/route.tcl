@@ -28,6 +28,7 @@ foreach lib $fast_libs {
 foreach mode {func shift} {
     set_mode $mode
     read_sdc constraints/$mode.sdc
+    read_sdc constraints/limits.sdc
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }

@@ -2,24 +2,29 @@
 # test_nets.tcl: case analysis of the test ports, lifted for repair
 # ============================================================================
 
-# scan_en and scan_mode are held constant in both modes, and the timer gives
-# a constant net no slew, so their buffer trees are neither checked nor
-# repaired while the case analysis stands.
-set test_ports {scan_en scan_mode}
-set test_port_values {func 0 shift 1}
+# The timer gives a constant net no slew, so the buffer trees of the test
+# ports under case analysis are neither checked nor repaired while it
+# stands. Mode func holds scan_en and scan_mode, mode shift only scan_mode;
+# scan_en is free there.
+set test_port_values {
+    func  {scan_en 0 scan_mode 0}
+    shift {scan_mode 1}
+}
 
 proc free_test_ports {} {
-    foreach {mode value} $::test_port_values {
+    dict for {mode held} $::test_port_values {
         set_mode $mode
-        unset_case_analysis [get_ports $::test_ports]
+        unset_case_analysis [get_ports [dict keys $held]]
     }
     set_mode func
 }
 
 proc hold_test_ports {} {
-    foreach {mode value} $::test_port_values {
+    dict for {mode held} $::test_port_values {
         set_mode $mode
-        set_case_analysis $value [get_ports $::test_ports]
+        dict for {port value} $held {
+            set_case_analysis $value [get_ports $port]
+        }
     }
     set_mode func
 }
@@ -35,7 +40,7 @@ proc repair_all_nets {margin} {
 proc electrical_misses {} {
     free_test_ports
     set misses 0
-    foreach {mode value} $::test_port_values {
+    dict for {mode held} $::test_port_values {
         set_mode $mode
         incr misses [sta::max_slew_violation_count]
         incr misses [sta::max_capacitance_violation_count]

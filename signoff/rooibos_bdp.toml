@@ -15,11 +15,11 @@ gds   = "build/backend/fill.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/limits.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/limits.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -35,6 +35,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Transition limit of data nets, as limits.sdc sets it in both modes
+[timing]
+max_slew_ns = 1.0
 
 # ----------------------------------------------------------------------------
 # Port budgets the specification leaves to the project
