@@ -1,22 +1,33 @@
 # ============================================================================
-# eco.tcl: timing, slew and load repair of the routed layout
+# eco.tcl: one ECO round on the routed layout, timed with its fill
 # ============================================================================
+# ECO_INPUT names the round's database and ECO_RC the prefix of its
+# parasitics, which flow/rc_extract.tcl made at three corners: PREFIX_filled_*
+# from the copy with the fill stage's fill drawn as ground wires, PREFIX_bare_*
+# from the layout alone. ECO_OUTPUT is the prefix of the round's database,
+# DEF, netlist and GDS, and ECO_LABEL names its reports.
 
 source flow/settings.tcl
 set thread_count 4
 set ::clock_tree_built 1
-set stage_input build/backend/final.odb
+set stage_input $::env(ECO_INPUT)
 source flow/load.tcl
 source flow/test_nets.tcl
 
+set eco_rc     $::env(ECO_RC)
+set eco_output $::env(ECO_OUTPUT)
+set eco_label  $::env(ECO_LABEL)
 set backend_dir build/backend
 set backend_reports $backend_dir/reports
 file mkdir $backend_reports
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Modes and corners
+# Modes, corners and readings
 # ----------------------------------------------------------------------------
+# Setup, slew and load are repaired on the filled reading, the bounding one
+# for setup. Hold is judged on both, since the fill also slows clock nets
+# and the grounded reading can be the optimistic one for hold.
 set slow_libs [concat [list $cell_lib_slow] $macro_libs_slow]
 set fast_libs [list $cell_lib_fast]
 foreach lib $macro_libs_slow {
@@ -25,19 +36,27 @@ foreach lib $macro_libs_slow {
 foreach lib $fast_libs {
     read_liberty $lib
 }
+foreach reading {filled bare} {
+    foreach corner {slow fast} {
+        read_spef -name ${reading}_$corner ${eco_rc}_${reading}_$corner.spef
+    }
+}
 foreach mode {func shift} {
     set_mode $mode
     read_sdc constraints/$mode.sdc
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_sdc constraints/limits.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef filled_slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef filled_fast
+    define_scene ${mode}_slow_bare -mode $mode -liberty $slow_libs -spef bare_slow
+    define_scene ${mode}_fast_bare -mode $mode -liberty $fast_libs -spef bare_fast
 }
 set_mode func
 
 proc record_timing {label} {
     set file [open $::backend_reports/timing_$label.txt w]
-    puts $file [format "%-12s %10s %10s %10s %10s" scene "setup WS" "setup TNS" "hold WS" "hold TNS"]
+    puts $file [format "%-16s %10s %10s %10s %10s" scene "setup WS" "setup TNS" "hold WS" "hold TNS"]
     foreach scene [lmap scene [get_scenes] { get_name $scene }] {
-        puts $file [format "%-12s %10.3f %10.3f %10.3f %10.3f" $scene \
+        puts $file [format "%-16s %10.3f %10.3f %10.3f %10.3f" $scene \
             [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
@@ -53,48 +72,24 @@ foreach {layer adjustment} $grt_adjustment {
 }
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell   sg13g2_antennanp
-set setup_margin  0.03
 set hold_margin   0.05
 set design_margin 20
-set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
 
-# The slow corner is timed with the capacitance of the kit's max extraction
-# rules and the fast corner with that of its min rules, 12% either side of
-# the nominal rules.
-set capacitance_scale {slow 1.12 fast 0.88}
-
-proc read_extracted {label} {
-    set nominal $::backend_dir/eco_$label.spef
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $nominal
-    set handle [open $nominal]
-    set text [read $handle]
-    close $handle
-    foreach {corner scale} $::capacitance_scale {
-        set scaled $::backend_dir/eco_${label}_$corner.spef
-        set handle [open $scaled w]
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled_text]} {
-            error "no *C_UNIT 1 PF line in $nominal"
-        }
-        puts -nonewline $handle $scaled_text
-        close $handle
-        foreach mode {func shift} {
-            read_spef -corner ${mode}_$corner $scaled
-        }
-        file delete $scaled
-    }
-    file delete $nominal
-}
+# Setup is repaired up to the margin that the unfilled layout of the first
+# release kept at the slow corner, now on the filled reading.
+set setup_margin  0.45
 
 # ----------------------------------------------------------------------------
-# Timing of the finished layout
+# Timing of the round's input
 # ----------------------------------------------------------------------------
-read_extracted before
-record_timing eco_before
+record_timing ${eco_label}_before
 
 set failing 0
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { incr failing }
+    if {[worst_slack -min -scene $scene] < $hold_margin} { incr failing }
+}
+foreach scene {func_slow shift_slow} {
+    if {[worst_slack -max -scene $scene] < $setup_margin} { incr failing }
 }
 set electrical [electrical_misses]
 if {$electrical} { incr failing }
@@ -147,24 +142,24 @@ if {$failing} {
     }
     global_route -end_incremental
     repair_antennas $diode_cell
-    detailed_route -output_drc $backend_reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $backend_reports/${eco_label}_drc.rpt -verbose 1
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
     set drc_count 0
-    if {[file exists $backend_reports/eco_drc.rpt]} {
-        set drc_file [open $backend_reports/eco_drc.rpt]
+    if {[file exists $backend_reports/${eco_label}_drc.rpt]} {
+        set drc_file [open $backend_reports/${eco_label}_drc.rpt]
         foreach line [split [read $drc_file] \n] {
             if {[string match "violation type:*" [string trim $line]]} { incr drc_count }
         }
         close $drc_file
-        if {$drc_count == 0 && [file size $backend_reports/eco_drc.rpt] > 0} {
-            error "cannot read the router's report $backend_reports/eco_drc.rpt"
+        if {$drc_count == 0 && [file size $backend_reports/${eco_label}_drc.rpt] > 0} {
+            error "cannot read the router's report $backend_reports/${eco_label}_drc.rpt"
         }
     }
 
-    set summary [open $backend_reports/eco.txt w]
+    set summary [open $backend_reports/$eco_label.txt w]
     puts $summary [format "%-28s %8d" "scenes failing before" $failing]
     puts $summary [format "%-28s %8d" "slew and load misses" $electrical]
     puts $summary [format "%-28s %8d" "cells added or changed" [llength $changed]]
@@ -173,29 +168,24 @@ if {$failing} {
     puts $summary [format "%-28s %8d" "antenna violations" [check_antennas]]
     close $summary
 } else {
-    set summary [open $backend_reports/eco.txt w]
-    puts $summary "No scene fails setup, hold, slew or load: the layout is left as it is."
+    set summary [open $backend_reports/$eco_label.txt w]
+    puts $summary "Every scene meets its margins and limits: the layout is left as it is."
     close $summary
 }
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_db      $backend_dir/eco.odb
-write_def     $backend_dir/eco.def
-write_verilog -remove_cells $fill_cells $backend_dir/eco.v
+write_db      $eco_output.odb
+write_def     $eco_output.def
+write_verilog -remove_cells $fill_cells $eco_output.v
 
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds \
     $sram_dir/gds/$ring_macro.gds $sram_dir/gds/$hist_macro.gds]
 exec klayout -b -r flow/gds_merge.py \
-    -rd def_file=$backend_dir/eco.def \
-    -rd gds_out=$backend_dir/eco.gds \
+    -rd def_file=$eco_output.def \
+    -rd gds_out=$eco_output.gds \
     -rd lyt=$platform_dir/sg13g2.lyt \
     -rd layer_map=$platform_dir/sg13g2.map \
     -rd lefs=[join [concat [list $tech_lef $cell_lef] $macro_lefs] ,] \
     -rd cells=[join $cell_gds ,] >@ stdout 2>@ stderr
-
-if {$failing} {
-    read_extracted after
-    record_timing eco_after
-}

@@ -16,43 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
-# The whole die is filled, core margin included, since the density rules
-# count the die's area. TopMetal2 belongs to the chip and gets none.
+source flow/fill_shapes.tcl
 set die [$block getDieArea]
-density_fill -rules flow/fill_rules.json -area [list \
-    [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-
-# Fill over a memory and its halo is taken out, except on Metal5. The
-# memories are characterized without metal above them, and their own layout
-# sets the density of Metal1 to Metal4 there. They draw no Metal5, and
-# without fill over them four 800 um windows of Metal5 stay near 22%
-# (M5Fil.h asks for 25%).
-set memory_fill_layers {Metal5}
-set halo [expr {round($macro_halo * $dbu)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
-if {[llength $keepouts] != 6} { error "expected 6 memories, found [llength $keepouts]" }
-
-set removed 0
-foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] in $memory_fill_layers} continue
-    set rect [$fill getRect]
-    foreach keepout $keepouts {
-        lassign $keepout x0 y0 x1 y1
-        if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
-            odb::dbFill_destroy $fill
-            incr removed
-            break
-        }
-    }
-}
+set removed [add_block_fill]
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -108,3 +74,7 @@ exec klayout -b -r flow/fill_activ.py \
     -rd gds_out=$fill_dir/fill.gds \
     -rd summary=$fill_dir/reports/fill_activ.txt >@ stdout 2>@ stderr
 file delete $fill_dir/fill_metal.gds
+
+# Grounded copy, which the fill reading extracts
+ground_fill
+write_def $fill_dir/fill_grounded.def
