@@ -9,7 +9,7 @@ BACKEND_DIR     := build/backend
 BACKEND_LOGS    := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 4
-BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl constraints/func.sdc constraints/shift.sdc
+BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl constraints/func.sdc constraints/shift.sdc constraints/limits.sdc
 
 # The layout that the checks and sign-off judge: the ECO stage's with the
 # block's own metal and Activ fill.
@@ -31,6 +31,7 @@ SCAN_MODELS     := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
                    $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                    $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                    $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
 
 .PHONY: cts route finish eco fill backend check-clocks scan-shift layout-image signoff-slack
 
@@ -73,23 +74,126 @@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKE
         $(BACKEND_DIR)/finish.stamp | $(BACKEND_DIR)/route.odb
 	$(call run_backend,flow/finish.tcl,$(BACKEND_LOGS)/finish.log)
 
-$(BACKEND_DIR)/eco.stamp: FORCE $(BACKEND_DIR)/finish.stamp
-	@$(STAMP) $@ flow/eco.tcl flow/gds_merge.py $(BACKEND_COMMON) $(BACKEND_DIR)/finish.stamp
+# Three ECO rounds, each timed with the fill stage's fill drawn as ground
+# wires: the fill is drawn on a copy (laypnr), both readings are extracted
+# (openroad, as sign-off extracts), and the round repairs on them (laypnr).
+ECO_DIR    := $(BACKEND_DIR)/eco_rounds
+ECO_INPUTS := flow/eco.tcl flow/eco_fill.tcl flow/fill_shapes.tcl flow/fill_rules.json \
+              flow/rc_extract.tcl flow/gds_merge.py $(BACKEND_COMMON)
+
+# $(call eco_round,LABEL,INPUT_PREFIX,OUTPUT_PREFIX)
+define eco_round
+@mkdir -p $(ECO_DIR) $(BACKEND_LOGS)
+$(call run_backend,flow/eco_fill.tcl,$(BACKEND_LOGS)/$(1)_fill.log,\
+    ECO_INPUT=$(2).odb ECO_GROUNDED=$(ECO_DIR)/$(1)_grounded.def)
+$(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/$(1)_rc_filled.log,\
+    LAYOUT_DEF=$(ECO_DIR)/$(1)_grounded.def SPEF_PREFIX=$(ECO_DIR)/$(1)_filled)
+$(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/$(1)_rc_bare.log,\
+    LAYOUT_DEF=$(2).def SPEF_PREFIX=$(ECO_DIR)/$(1)_bare)
+$(call run_backend,flow/eco.tcl,$(BACKEND_LOGS)/$(1).log,\
+    ECO_INPUT=$(2).odb ECO_RC=$(ECO_DIR)/$(1) ECO_OUTPUT=$(3) ECO_LABEL=$(1))
+rm -f $(ECO_DIR)/$(1)_*.spef $(ECO_DIR)/$(1)_grounded.def
+endef
+
+$(BACKEND_DIR)/eco1.stamp: FORCE $(BACKEND_DIR)/finish.stamp
+	@$(STAMP) $@ $(ECO_INPUTS) $(BACKEND_DIR)/finish.stamp
+
+$(BACKEND_DIR)/eco1.odb $(BACKEND_DIR)/eco1.def $(BACKEND_DIR)/eco1.v $(BACKEND_DIR)/eco1.gds &: \
+        $(BACKEND_DIR)/eco1.stamp | $(BACKEND_DIR)/final.odb
+	$(call eco_round,eco1,$(BACKEND_DIR)/final,$(BACKEND_DIR)/eco1)
+
+$(BACKEND_DIR)/eco2.stamp: FORCE $(BACKEND_DIR)/eco1.stamp
+	@$(STAMP) $@ $(ECO_INPUTS) $(BACKEND_DIR)/eco1.stamp
+
+$(BACKEND_DIR)/eco2.odb $(BACKEND_DIR)/eco2.def $(BACKEND_DIR)/eco2.v $(BACKEND_DIR)/eco2.gds &: \
+        $(BACKEND_DIR)/eco2.stamp | $(BACKEND_DIR)/eco1.odb
+	$(call eco_round,eco2,$(BACKEND_DIR)/eco1,$(BACKEND_DIR)/eco2)
+
+$(BACKEND_DIR)/eco.stamp: FORCE $(BACKEND_DIR)/eco2.stamp
+	@$(STAMP) $@ $(ECO_INPUTS) $(BACKEND_DIR)/eco2.stamp
 
 $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco.def $(BACKEND_DIR)/eco.v $(BACKEND_DIR)/eco.gds &: \
-        $(BACKEND_DIR)/eco.stamp | $(BACKEND_DIR)/final.odb
-	$(call run_backend,flow/eco.tcl,$(BACKEND_LOGS)/eco.log)
+        $(BACKEND_DIR)/eco.stamp | $(BACKEND_DIR)/eco2.odb
+	$(call eco_round,eco3,$(BACKEND_DIR)/eco2,$(BACKEND_DIR)/eco)
 
 fill: $(BACKEND_DIR)/fill.gds
 
 $(BACKEND_DIR)/fill.stamp: FORCE $(BACKEND_DIR)/eco.stamp
 	@$(STAMP) $@ flow/fill.tcl flow/fill_rules.json flow/fill_activ.py flow/gds_merge.py $(BACKEND_COMMON) $(BACKEND_DIR)/eco.stamp
 
-$(BACKEND_DIR)/fill.odb $(BACKEND_DIR)/fill.def $(BACKEND_DIR)/fill.v $(BACKEND_DIR)/fill.gds &: \
+$(BACKEND_DIR)/fill.odb $(BACKEND_DIR)/fill.def $(BACKEND_DIR)/fill.v $(BACKEND_DIR)/fill.gds $(BACKEND_DIR)/fill_grounded.def &: \
         $(BACKEND_DIR)/fill.stamp | $(BACKEND_DIR)/eco.odb
 	$(call run_backend,flow/fill.tcl,$(BACKEND_LOGS)/fill.log)
 
-backend: fill check-clocks scan-shift layout-image
+# ----------------------------------------------------------------------------
+# Fill reading: the filled layout timed on both extractions
+# ----------------------------------------------------------------------------
+# filled: the fill stage's grounded copy, extracted as sign-off extracts
+# (openroad); bare: the layout itself, whose fill that extraction skips.
+# Every mode, corner and reading is timed in a session of its own (laypnr),
+# each runs also after another has failed, and any failure fails the target.
+READING_DIR      := $(BACKEND_DIR)/reading
+READING_MODES    := func shift
+READING_CORNERS  := slow typical fast
+READING_KINDS    := filled bare
+READING_REPORTS  := $(foreach m,$(READING_MODES),$(foreach c,$(READING_CORNERS),$(foreach r,$(READING_KINDS),$(READING_DIR)/$(m)_$(c)_$(r).txt)))
+READING_SPEFS    := $(foreach r,$(READING_KINDS),$(foreach c,$(READING_CORNERS),$(READING_DIR)/$(r)_$(c).spef))
+
+.PHONY: fill-reading fill-reading-damaged reading-parasitics
+
+reading-parasitics: $(READING_SPEFS)
+
+$(READING_DIR)/filled_slow.spef $(READING_DIR)/filled_typical.spef $(READING_DIR)/filled_fast.spef &: \
+        $(BACKEND_LAYOUT)_grounded.def flow/rc_extract.tcl flow/settings.tcl
+	@mkdir -p $(READING_DIR)
+	$(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/reading_rc_filled.log,\
+	    LAYOUT_DEF=$(BACKEND_LAYOUT)_grounded.def SPEF_PREFIX=$(READING_DIR)/filled)
+
+$(READING_DIR)/bare_slow.spef $(READING_DIR)/bare_typical.spef $(READING_DIR)/bare_fast.spef &: \
+        $(BACKEND_LAYOUT).def flow/rc_extract.tcl flow/settings.tcl
+	@mkdir -p $(READING_DIR)
+	$(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/reading_rc_bare.log,\
+	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF_PREFIX=$(READING_DIR)/bare)
+
+# The report is written before the session judges, so a failed session
+# leaves its line; the log says why.
+# $(call reading_session,MODE,CORNER,READING)
+define reading_session
+$(READING_DIR)/$(1)_$(2)_$(3).txt: $(READING_DIR)/$(3)_$(2).spef $(BACKEND_LAYOUT).def scripts/fill_reading.tcl \
+        flow/settings.tcl constraints/$(1).sdc constraints/limits.sdc
+	@rm -f $$@ $$@.run
+	MODE=$(1) CORNER=$(2) READING=$(3) LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF=$$< REPORT=$$@.run \
+	    laypnr -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
+	    > $(READING_DIR)/$(1)_$(2)_$(3).log 2>&1; status=$$$$?; \
+	    if [ $$$$status -ne 0 ] || ! grep -q ' PASS$$$$' $$@.run; then tail -n 5 $(READING_DIR)/$(1)_$(2)_$(3).log; exit 1; fi
+	@mv $$@.run $$@
+endef
+$(foreach m,$(READING_MODES),$(foreach c,$(READING_CORNERS),$(foreach r,$(READING_KINDS),$(eval $(call reading_session,$(m),$(c),$(r))))))
+
+fill-reading: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT)_grounded.def
+	@$(MAKE) --no-print-directory -k $(READING_REPORTS); status=$$?; \
+	for report in $(READING_REPORTS); do \
+	    if [ -f $$report ]; then cat $$report; \
+	    elif [ -f $$report.run ]; then cat $$report.run; \
+	    else echo "$$(basename $$report .txt): no result, FAIL"; fi; \
+	done; \
+	exit $$status
+
+# A copy of the slow filled parasitics with 2.5 times the capacitance must
+# fail the reading.
+fill-reading-damaged: $(READING_DIR)/filled_slow.spef $(BACKEND_LAYOUT).def
+	@mkdir -p $(READING_DIR)/damaged
+	sed 's/^\*C_UNIT 1.12 PF/*C_UNIT 2.8 PF/' $(READING_DIR)/filled_slow.spef > $(READING_DIR)/damaged/filled_slow.spef
+	grep -q '^\*C_UNIT 2.8 PF' $(READING_DIR)/damaged/filled_slow.spef
+	MODE=func CORNER=slow READING=filled LAYOUT_DEF=$(BACKEND_LAYOUT).def \
+	    SPEF=$(READING_DIR)/damaged/filled_slow.spef REPORT=$(READING_DIR)/damaged/func_slow_filled.txt \
+	    laypnr -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
+	    > $(READING_DIR)/damaged/func_slow_filled.log 2>&1; status=$$?; \
+	cat $(READING_DIR)/damaged/func_slow_filled.txt; \
+	if [ $$status -eq 0 ]; then echo "fill reading passed a damaged input"; exit 1; fi; \
+	grep -q ' FAIL$$' $(READING_DIR)/damaged/func_slow_filled.txt && echo "fill reading failed the damaged input, as it must"
+
+backend: fill check-clocks scan-shift layout-image fill-reading
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
