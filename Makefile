@@ -18,7 +18,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 STAMP      := scripts/stamp.sh
 NETLIST    := $(SYNTH_DIR)/rooibos_bdp.v
 
-COMMON     := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/limits.sdc
+COMMON     := flow/settings.tcl flow/load.tcl flow/tie_nets.tcl constraints/func.sdc constraints/limits.sdc
 
 EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \

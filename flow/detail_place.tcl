@@ -31,6 +31,11 @@ foreach port {scan_mode scan_en} {
 # wires here are only estimated.
 repair_design -case_ports -slew_margin 20
 
+# Trees behind tie cells, which the repair does not see
+source flow/tie_nets.tcl
+estimate_parasitics -placement
+size_constant_trees
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 set stage_input $::env(ECO_INPUT)
 source flow/load.tcl
 source flow/test_nets.tcl
+source flow/tie_nets.tcl
 
 set eco_rc     $::env(ECO_RC)
 set eco_output $::env(ECO_OUTPUT)
@@ -91,7 +92,7 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
 foreach scene {func_slow shift_slow} {
     if {[worst_slack -max -scene $scene] < $setup_margin} { incr failing }
 }
-set electrical [electrical_misses]
+set electrical [expr {[electrical_misses] + [llength [weak_constant_cells]]}]
 if {$electrical} { incr failing }
 
 # ----------------------------------------------------------------------------
@@ -109,6 +110,7 @@ if {$failing} {
     remove_fillers
     global_route -start_incremental
     repair_all_nets $design_margin
+    size_constant_trees
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 

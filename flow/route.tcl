@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set stage_input build/backend/cts.odb
 source flow/load.tcl
 source flow/test_nets.tcl
+source flow/tie_nets.tcl
 
 set backend_dir build/backend
 set backend_reports $backend_dir/reports
@@ -83,6 +84,7 @@ record_timing global_route
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_all_nets $design_margin
+size_constant_trees
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

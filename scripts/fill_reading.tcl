@@ -49,16 +49,20 @@ close $handle
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "cannot read the annotation report $annotation_file"
 }
-# A driver with no load (the ignored address bits) has no wire to extract.
+# An input port with no load (the ignored address bits) has no wire to
+# extract.
+set block [ord::get_db_block]
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
-    set object [get_ports -quiet $name]
-    if {$object eq ""} { set object [get_pins -quiet $name] }
-    if {$object eq ""} { error "cannot read the line '$name' of $annotation_file" }
-    set net [get_nets -quiet -of_objects $object]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0 && [get_property $object direction] eq "input"} {
-        incr unannotated -1
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+        set net [$port getNet]
+        if {[$port getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            incr unannotated -1
+        }
+    } elseif {[get_pins -quiet $name] eq ""} {
+        error "cannot read the line '$name' of $annotation_file"
     }
 }
 
@@ -67,9 +71,22 @@ set setup [worst_slack -max]
 set hold  [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns  [total_negative_slack -min]
-set slews    [sta::max_slew_violation_count]
-set loads    [sta::max_capacitance_violation_count]
-set fanouts  [sta::max_fanout_violation_count]
+
+# Limit violations, counted from the timer's own report of each kind
+proc violations {kind} {
+    set file [file rootname $::report].$kind
+    report_check_types -$kind -violators > $file
+    set handle [open $file]
+    set count 0
+    foreach line [split [read $handle] \n] {
+        if {[string match "*(VIOLATED)*" $line]} { incr count }
+    }
+    close $handle
+    return $count
+}
+set slews   [violations max_slew]
+set loads   [violations max_capacitance]
+set fanouts [violations max_fanout]
 foreach figure {setup hold setup_tns hold_tns} {
     if {![string is double -strict [set $figure]]} { error "no $figure figure" }
 }
@@ -97,5 +114,4 @@ puts $handle [format "%-6s %-8s %-7s setup %7.3f hold %7.3f tns %7.3f %7.3f slew
 close $handle
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$failed} { exit 1 }
