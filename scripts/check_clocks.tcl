@@ -1,10 +1,10 @@
 # ============================================================================
 # check_clocks.tcl: insertion delay, skew and slew of both clock trees
 # ============================================================================
-# One session for each mode and corner, on the final DEF with extracted
-# wires: MODE (func or shift), CORNER (slow, typical or fast), LAYOUT_DEF and
-# CLOCKS_DIR name them. The session exits with 1 when a limit is broken or a
-# measurement cannot be made.
+# One session for each mode and corner, on the final DEF with the filled
+# reading of that corner: MODE (func or shift), CORNER (slow, typical or
+# fast), LAYOUT_DEF, SPEF_FILE and CLOCKS_DIR name them. The session exits
+# with 1 when a limit is broken or a measurement cannot be made.
 
 source flow/settings.tcl
 set mode   $::env(MODE)
@@ -23,14 +23,13 @@ set max_insertion 2.7
 set max_skew      0.6
 set local_skew_goal 0.2
 
-# Corner views. Capacitance follows the spread of the kit's max and min
-# extraction rule sets about its nominal one.
+# Corner views
 set corner_views {
-    slow    {slow_1p08V_125C fast_1p32V_m55C 1.12}
-    typical {typ_1p20V_25C   typ_1p20V_25C   1.00}
-    fast    {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+    slow    {slow_1p08V_125C fast_1p32V_m55C}
+    typical {typ_1p20V_25C   typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
 }
-lassign [dict get $corner_views $corner] cell_corner macro_corner capacitance_scale
+lassign [dict get $corner_views $corner] cell_corner macro_corner
 if {$corner eq "slow"} { set macro_corner slow_1p08V_125C }
 if {$corner eq "typical"} { set macro_corner typ_1p20V_25C }
 
@@ -55,19 +54,7 @@ source $rc_script
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-set spef $out_dir/${mode}_${corner}.spef
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $spef
-set handle [open $spef]
-set text [read $handle]
-close $handle
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
-    error "no *C_UNIT 1 PF line in $spef"
-}
-set handle [open $spef w]
-puts -nonewline $handle $text
-close $handle
-unset text
+set spef $::env(SPEF_FILE)
 read_spef $spef
 
 # ----------------------------------------------------------------------------
@@ -268,7 +255,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Report
 # ----------------------------------------------------------------------------
 set report [open $report_file w]
-puts $report "Clock trees of $layout_def, mode $mode, corner $corner ($cell_corner, capacitance x$capacitance_scale)."
+puts $report "Clock trees of $layout_def, mode $mode, corner $corner ($cell_corner, [file tail $spef])."
 puts $report "Latency is the mean of early and late arrival of the rising edge at each sink, in ns; slew in ps."
 puts $report ""
 puts $report [format "%-9s %6s %6s %6s %9s %9s %9s %9s %9s" clock sinks macro pins earliest mean latest skew "max slew"]
@@ -296,7 +283,6 @@ foreach failure $failures {
 }
 puts $report [expr {[llength $failures] ? "FAIL" : "PASS"}]
 close $report
-file delete $spef
 
 if {[llength $failures]} {
     puts "check_clocks: FAIL ($mode, $corner), see $report_file"
