@@ -9,7 +9,7 @@ BACKEND_DIR     := build/backend
 BACKEND_LOGS    := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 4
-BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl constraints/func.sdc constraints/shift.sdc constraints/limits.sdc
+BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/test_nets.tcl flow/tie_nets.tcl constraints/func.sdc constraints/shift.sdc constraints/limits.sdc
 
 # The layout that the checks and sign-off judge: the ECO stage's with the
 # block's own metal and Activ fill.
@@ -19,21 +19,7 @@ CLOCK_MODES     := func shift
 CLOCK_CORNERS   := slow typical fast
 CLOCK_REPORTS   := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BACKEND_DIR)/clocks/$(mode)_$(corner).txt))
 
-SCAN_DIR        := $(BACKEND_DIR)/scan
-SCAN_CORNERS    := slow typical fast
-SCAN_LOGS       := $(foreach corner,$(SCAN_CORNERS),$(SCAN_DIR)/shift_$(corner).log)
-SCAN_INPUTS     := scripts/scan_chains.tcl flow/settings.tcl constraints/shift.sdc
-SCAN_BENCH      := tests/scan/tb_scan_shift.sv
-SRAM_VERILOG    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_VERILOG    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SCAN_MODELS     := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
-                   $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-                   $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                   $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-                   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-
-
-.PHONY: cts route finish eco fill backend check-clocks scan-shift layout-image signoff-slack
+.PHONY: cts route finish eco fill backend check-clocks layout-image signoff-slack
 
 # $(call run_backend,SCRIPT,LOG[,VARIABLES])
 define run_backend
@@ -130,8 +116,11 @@ $(BACKEND_DIR)/fill.odb $(BACKEND_DIR)/fill.def $(BACKEND_DIR)/fill.v $(BACKEND_
 # ----------------------------------------------------------------------------
 # filled: the fill stage's grounded copy, extracted as sign-off extracts
 # (openroad); bare: the layout itself, whose fill that extraction skips.
-# Every mode, corner and reading is timed in a session of its own (laypnr),
-# each runs also after another has failed, and any failure fails the target.
+# Every mode, corner and reading is timed in a session of its own, each runs
+# also after another has failed, and any failure fails the target. The
+# sessions run in openroad: laypnr's timer gives a cell whose input is
+# constant no output slew, so the trees behind tie cells break the slew
+# limit unseen there (tools/README.rst).
 READING_DIR      := $(BACKEND_DIR)/reading
 READING_MODES    := func shift
 READING_CORNERS  := slow typical fast
@@ -163,7 +152,7 @@ $(READING_DIR)/$(1)_$(2)_$(3).txt: $(READING_DIR)/$(3)_$(2).spef $(BACKEND_LAYOU
         flow/settings.tcl constraints/$(1).sdc constraints/limits.sdc
 	@rm -f $$@ $$@.run
 	MODE=$(1) CORNER=$(2) READING=$(3) LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF=$$< REPORT=$$@.run \
-	    laypnr -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
+	    openroad -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
 	    > $(READING_DIR)/$(1)_$(2)_$(3).log 2>&1; status=$$$$?; \
 	    if [ $$$$status -ne 0 ] || ! grep -q ' PASS$$$$' $$@.run; then tail -n 5 $(READING_DIR)/$(1)_$(2)_$(3).log; exit 1; fi
 	@mv $$@.run $$@
@@ -187,13 +176,13 @@ fill-reading-damaged: $(READING_DIR)/filled_slow.spef $(BACKEND_LAYOUT).def
 	grep -q '^\*C_UNIT 2.8 PF' $(READING_DIR)/damaged/filled_slow.spef
 	MODE=func CORNER=slow READING=filled LAYOUT_DEF=$(BACKEND_LAYOUT).def \
 	    SPEF=$(READING_DIR)/damaged/filled_slow.spef REPORT=$(READING_DIR)/damaged/func_slow_filled.txt \
-	    laypnr -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
+	    openroad -threads $(BACKEND_THREADS) -no_splash -exit scripts/fill_reading.tcl \
 	    > $(READING_DIR)/damaged/func_slow_filled.log 2>&1; status=$$?; \
 	cat $(READING_DIR)/damaged/func_slow_filled.txt; \
 	if [ $$status -eq 0 ]; then echo "fill reading passed a damaged input"; exit 1; fi; \
 	grep -q ' FAIL$$' $(READING_DIR)/damaged/func_slow_filled.txt && echo "fill reading failed the damaged input, as it must"
 
-backend: fill check-clocks scan-shift layout-image fill-reading
+backend: fill check-clocks scan-shift scan-capture layout-image fill-reading
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
@@ -201,62 +190,16 @@ backend: fill check-clocks scan-shift layout-image fill-reading
 check-clocks: $(CLOCK_REPORTS)
 	@cat $(CLOCK_REPORTS) | grep -E '^(core_clk|cfg_clk|both|FAIL|PASS)|mode'
 
-$(BACKEND_DIR)/clocks/%.txt: $(BACKEND_LAYOUT).def scripts/check_clocks.tcl $(BACKEND_COMMON)
-	$(call run_openroad,scripts/check_clocks.tcl,$(BACKEND_LOGS)/clocks_$*.log,\
-	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    LAYOUT_DEF=$(BACKEND_LAYOUT).def CLOCKS_DIR=$(BACKEND_DIR)/clocks)
-
-# ----------------------------------------------------------------------------
-# Scan shift simulation on the final netlist
-# ----------------------------------------------------------------------------
-# Every corner runs, also after one has failed, and any failure fails the
-# target. The layout is made first, so that the inner make only judges it.
-scan-shift: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v
-	@$(MAKE) --no-print-directory -k $(SCAN_LOGS); status=$$?; \
-	for corner in $(SCAN_CORNERS); do \
-	    if [ -f $(SCAN_DIR)/shift_$$corner.log ]; then \
-	        grep -E '^(chain|scan shift)' $(SCAN_DIR)/shift_$$corner.log | sed "s/^/$$corner /"; \
-	    else \
-	        echo "$$corner scan shift: FAIL"; \
-	    fi; \
-	done; \
-	exit $$status
-
-# The typical session also traces the chains, which are the same at every
-# corner.
-$(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_typical.sdf &: $(BACKEND_LAYOUT).def $(SCAN_INPUTS)
-	$(call run_openroad,scripts/scan_chains.tcl,$(BACKEND_LOGS)/scan_chains_typical.log,\
-	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SCAN_DIR=$(SCAN_DIR) SCAN_CORNER=typical)
-
-$(SCAN_DIR)/shift_slow.sdf $(SCAN_DIR)/shift_fast.sdf: $(SCAN_DIR)/shift_%.sdf: $(BACKEND_LAYOUT).def $(SCAN_INPUTS)
-	$(call run_openroad,scripts/scan_chains.tcl,$(BACKEND_LOGS)/scan_chains_$*.log,\
-	    LAYOUT_DEF=$(BACKEND_LAYOUT).def SCAN_DIR=$(SCAN_DIR) SCAN_CORNER=$*)
-
-$(SCAN_DIR)/files.f: $(BACKEND_LAYOUT).v $(SCAN_BENCH)
-	@mkdir -p $(SCAN_DIR)
-	printf '%s\n' $(SCAN_MODELS) $(BACKEND_LAYOUT).v $(SCAN_BENCH) > $@
-
-# Hold is judged on the early delays at the fast corner, setup on the late
-# ones elsewhere.
-scan_values = $(if $(filter fast,$(1)),MINIMUM,MAXIMUM)
-
-# poppy reports a failed timing check and an SDF entry that matches no cell
-# as warnings and still exits 0, so the log is searched for both. It prints
-# at most 100 warnings of one check in one cell, so the count is a floor.
-# The bench's closing line must be there too.
-$(SCAN_DIR)/shift_%.log: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_%.sdf
-	@rm -f $@ $@.run
-	poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.args +sdf=$(SCAN_DIR)/shift_$*.sdf \
-	    +sdf_values=$(call scan_values,$*) --top tb_scan_shift --seed 1 --threads $(BACKEND_THREADS) \
-	    > $@.run 2>&1; status=$$?; \
-	violations=$$(grep -c 'warning: timing check .* failed' $@.run); \
-	unapplied=$$(grep -c 'entries were not applied' $@.run); \
-	if [ $$status -ne 0 ] || [ $$violations -ne 0 ] || [ $$unapplied -ne 0 ] || ! grep -q '^scan shift: ' $@.run; then \
-	    grep -m 10 -E 'timing check .* failed|not applied' $@.run; \
-	    tail -n 15 $@.run; \
-	    echo "scan shift $*: exit $$status, $$violations timing checks failed, $$unapplied SDF warnings"; exit 1; \
-	fi
-	@mv $@.run $@
+# laypnr on the filled reading: its own extraction gives a quarter of
+# openroad's wire resistance on the same rules, so it takes the reading.
+# $(call clock_check,MODE,CORNER)
+define clock_check
+$(BACKEND_DIR)/clocks/$(1)_$(2).txt: $(BACKEND_LAYOUT).def $(READING_DIR)/filled_$(2).spef scripts/check_clocks.tcl $(BACKEND_COMMON)
+	$$(call run_backend,scripts/check_clocks.tcl,$(BACKEND_LOGS)/clocks_$(1)_$(2).log,\
+	    MODE=$(1) CORNER=$(2) LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF_FILE=$(READING_DIR)/filled_$(2).spef \
+	    CLOCKS_DIR=$(BACKEND_DIR)/clocks)
+endef
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_check,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off timing of the routed layout
