@@ -135,5 +135,6 @@ clean-flow:
 FORCE:
 
 include tools/backend.mk
+include tools/scan.mk
 include tools/views.mk
 include tools/viewcheck.mk

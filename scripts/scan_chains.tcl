@@ -210,6 +210,22 @@ set check_pattern {^(\s*\((?:SETUP|HOLD) )\(COND (\w+) (\((?:posedge|negedge) ([
 # with the test port off, so each read delay is copied to the test clock.
 set read_pattern {^(\s*\(IOPATH )([AB])_CLK (\2_DOUT\[\d+\] .*)$}
 
+# The capture simulation compares against the same netlist with no delay
+# but the flops' clock-to-Q, so the typical session also writes that SDF.
+# Its instance names are taken from this SDF, which escapes them as the
+# simulator expects.
+set reference_delay 2.000
+set reference_cells {sg13g2_sdfrbpq_*}
+set reference [expr {$corner eq "typical"}]
+if {$reference} {
+    set reference_sdf $out_dir/capture_reference.sdf
+    set reference_output [open $reference_sdf w]
+    puts $reference_output "(DELAYFILE\n (SDFVERSION \"3.0\")\n (DESIGN \"$design_top\")\n (DIVIDER /)\n (TIMESCALE 1ns)"
+}
+set reference_value "(${reference_delay}::${reference_delay}) (${reference_delay}::${reference_delay})"
+set reference_flops 0
+set cell_type ""
+
 set moved 0
 set copied 0
 set input [open $sdf.raw]
@@ -228,10 +244,28 @@ while {[gets $input line] >= 0} {
         puts $output "$head${port}_BIST_CLK $tail"
         incr copied
     }
+    regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell_type
+    if {$reference && [matches $cell_type $reference_cells] && [regexp {^\s*\(INSTANCE (\S+)\)} $line -> instance]} {
+        puts $reference_output " (CELL\n  (CELLTYPE \"$cell_type\")\n  (INSTANCE $instance)\n  (DELAY\n   (ABSOLUTE"
+        puts $reference_output "    (IOPATH CLK Q $reference_value)"
+        puts $reference_output "    (COND SCE == 1'b0\n     (IOPATH CLK Q $reference_value))"
+        puts $reference_output "    (COND SCE == 1'b1\n     (IOPATH CLK Q $reference_value))"
+        puts $reference_output "   )\n  )\n )"
+        incr reference_flops
+    }
 }
 close $input
 close $output
 file delete $sdf.raw
+
+if {$reference} {
+    puts $reference_output ")"
+    close $reference_output
+    if {$reference_flops != $scan_flops} {
+        error "the reference SDF holds $reference_flops flops, the design has $scan_flops scan flops"
+    }
+    puts "reference SDF: $reference_flops flops with $reference_delay ns from clock to Q, in $reference_sdf"
+}
 
 set memory_count 0
 foreach inst [$block getInsts] {
