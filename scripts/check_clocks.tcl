@@ -49,6 +49,7 @@ read_def $layout_def
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+read_sdc constraints/limits.sdc
 source $rc_script
 
 # ----------------------------------------------------------------------------
@@ -133,9 +134,9 @@ proc is_macro_pin {pin} {
     [master_of $pin] isBlock
 }
 
-# Clock-path transition limit of the SDC, if it sets one
+# Clock-path transition limit of the limits file, which must set one
 set slew_limit ""
-set handle [open constraints/$mode.sdc]
+set handle [open constraints/limits.sdc]
 foreach line [split [read $handle] \n] {
     if {[regexp {^\s*set_max_transition\s+(.*-clock_path.*)$} $line -> words]} {
         foreach word $words {
@@ -145,6 +146,7 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
+if {$slew_limit eq ""} { error "constraints/limits.sdc sets no clock-path transition limit" }
 
 # ----------------------------------------------------------------------------
 # Measure
