@@ -182,7 +182,44 @@ fill-reading-damaged: $(READING_DIR)/filled_slow.spef $(BACKEND_LAYOUT).def
 	if [ $$status -eq 0 ]; then echo "fill reading passed a damaged input"; exit 1; fi; \
 	grep -q ' FAIL$$' $(READING_DIR)/damaged/func_slow_filled.txt && echo "fill reading failed the damaged input, as it must"
 
-backend: fill check-clocks scan-shift scan-capture layout-image fill-reading
+# ----------------------------------------------------------------------------
+# Tester budgets of mode shift
+# ----------------------------------------------------------------------------
+# openroad, since laypnr times the budgets that count from a reference
+# register against the other side of its arrival (tools/README.rst).
+TEST_TIMING_DIR     := $(BACKEND_DIR)/test_timing
+TEST_TIMING_REPORTS := $(foreach c,$(READING_CORNERS),$(foreach r,$(READING_KINDS),$(TEST_TIMING_DIR)/$(c)_$(r).txt))
+
+.PHONY: test-timing test-timing-damaged
+
+# $(call test_timing_session,CORNER,READING)
+define test_timing_session
+$(TEST_TIMING_DIR)/$(1)_$(2).txt: $(READING_DIR)/$(2)_$(1).spef $(BACKEND_LAYOUT).def scripts/test_timing.tcl \
+        flow/settings.tcl constraints/shift.sdc constraints/limits.sdc
+	@mkdir -p $(TEST_TIMING_DIR)
+	$$(call run_openroad,scripts/test_timing.tcl,$(TEST_TIMING_DIR)/$(1)_$(2).log,\
+	    CORNER=$(1) LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF=$(READING_DIR)/$(2)_$(1).spef REPORT=$$@)
+endef
+$(foreach c,$(READING_CORNERS),$(foreach r,$(READING_KINDS),$(eval $(call test_timing_session,$(c),$(r)))))
+
+test-timing: $(TEST_TIMING_REPORTS)
+	@for report in $^; do echo "== $$report"; cat $$report; done
+
+# Constraints that hold scan_en, as release 1.0 did, must fail the session.
+test-timing-damaged: $(READING_DIR)/filled_slow.spef $(BACKEND_LAYOUT).def
+	@mkdir -p $(TEST_TIMING_DIR)/damaged
+	cp constraints/shift.sdc $(TEST_TIMING_DIR)/damaged/shift.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(TEST_TIMING_DIR)/damaged/shift.sdc
+	CORNER=slow LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF=$(READING_DIR)/filled_slow.spef \
+	    SDC_FILE=$(TEST_TIMING_DIR)/damaged/shift.sdc REPORT=$(TEST_TIMING_DIR)/damaged/slow_filled.txt \
+	    openroad -threads $(BACKEND_THREADS) -no_splash -exit scripts/test_timing.tcl \
+	    > $(TEST_TIMING_DIR)/damaged/slow_filled.log 2>&1; status=$$?; \
+	cat $(TEST_TIMING_DIR)/damaged/slow_filled.txt; \
+	if [ $$status -eq 0 ]; then echo "test timing passed constraints that hold scan_en"; exit 1; fi; \
+	grep -q '^FAIL: scan_en: no timed path' $(TEST_TIMING_DIR)/damaged/slow_filled.txt \
+	    && echo "test timing failed the damaged constraints, as it must"
+
+backend: fill check-clocks scan-shift scan-capture layout-image fill-reading test-timing
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
