@@ -58,12 +58,13 @@ proc record_timing {label} {
 set cts_cluster_size  8
 set cts_max_skew      0.15
 
-# A sink cluster spans at most 120 um and no tree wire runs over 300 um
+# A sink cluster spans at most 120 um and no tree wire runs over 600 um
 # between cells. Without them the tree hung sinks from both sides of a
 # memory on one net, which the router took 2.6 mm round the macros, and the
-# slow corner saw 0.59 ns of clock slew with the fill.
+# slow corner saw 0.59 ns of clock slew with the fill. A span of 300 um
+# kept the slew too, but its extra levels took the insertion delay to 3.2 ns.
 set cts_cluster_span  120
-set cts_wire_span     300
+set cts_wire_span     600
 
 # cfg_clk reaches only the register file by the south pins, so its tree comes
 # out far shorter than that of core_clk. Buffers at its root delay it to the
