@@ -44,16 +44,19 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints and ports
 # ----------------------------------------------------------------------------
-# The asynchronous reset ports carry no port delay: they are bounded by
-# set_max_delay alone, so they and the endpoints that only they reach are
-# let through here once that bound is seen to cover them.
+# In mode func the reset ports are asynchronous and carry no port delay:
+# they are bounded by set_max_delay alone, so they and the endpoints that
+# only they reach are let through here once that bound is seen to cover
+# them. In mode shift they bypass their synchronizers and must be
+# constrained like every other input.
 check_setup -verbose > $report_dir/check_setup_$mode.txt
+set async_resets [expr {$mode eq "func" ? $reset_ports : {}}]
 
 set faults {}
 foreach query $unmatched {
     lappend faults "constraint matches nothing: $query"
 }
-foreach port $reset_ports {
+foreach port $async_resets {
     set bounded 0
     foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max] {
         if {[$path_end is_path_delay]} { set bounded 1 }
@@ -69,14 +72,14 @@ foreach line [split [read $file] \n] {
     }
     set item [string trim $line]
     if {$item eq "" || $section eq ""} continue
-    if {[string match "*input ports missing*" $section] && $item in $reset_ports} continue
+    if {[string match "*input ports missing*" $section] && $item in $async_resets} continue
     if {[string match "*unconstrained endpoints*" $section]} {
         set pins [get_pins -quiet $item]
         set starts {}
         foreach start [expr {[llength $pins] ? [get_fanin -to $pins -startpoints_only] : {}}] {
             lappend starts [get_full_name $start]
         }
-        set foreign [lmap start $starts { expr {$start in $reset_ports ? [continue] : $start} }]
+        set foreign [lmap start $starts { expr {$start in $::async_resets ? [continue] : $start} }]
         if {[llength $starts] && ![llength $foreign]} continue
     }
     lappend faults "$section: $item"
