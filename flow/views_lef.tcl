@@ -3,13 +3,14 @@
 # ============================================================================
 
 source flow/settings.tcl
-set views_dir     build/views
+set views_dir     $::env(VIEWS_DIR)
+set layout_db     $::env(LAYOUT_DB)
 set abstract_file $views_dir/abstract.lef
 set lef_file      $views_dir/$design_top.lef
 set report_file   $views_dir/lef_report.txt
 file mkdir $views_dir
 
-read_db build/backend/fill.odb
+read_db $layout_db
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

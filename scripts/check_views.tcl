@@ -2,32 +2,47 @@
 # check_views.tcl: the block's LEF and Liberty views against the block
 # ============================================================================
 
-# Tolerance on each port's slack difference, model minus block, in setup and
-# in hold. The views of the final layout came within 7 ps at all three
-# corners, most of it on the core_clk ports (the s_axil ports on cfg_clk
-# within 2 ps). 20 ps is three times that and 0.23% of the core_clk period,
-# and a 1% error in a clock-to-output arc at the slow corner (2.4 ns to
-# 2.7 ns) already exceeds it.
+# Tolerance on each port's slack difference, model minus block, and on each
+# clock tree arc. The views of the filled layout came within 12 ps of the
+# block timed with the reading of each side, in both modes and at all three
+# corners. smp_valid differs most (11.5 ps pessimistic for setup and 8.8 ps
+# optimistic for hold at the slow corner), every other port within 6.2 ps.
+# 20 ps is 0.23% of the core_clk period, and a 1% error in a clock-to-output
+# arc at the slow corner (3.5 ns to 3.7 ns) already exceeds it.
 set tolerance 0.020
 
-# One session for each corner, after check_views_block.tcl has timed the
-# flat block at that corner. CORNER, VIEWS_DIR, NETLIST and CHECK_DIR name
-# the inputs. The table goes to CHECK_DIR/CORNER.txt, and the session exits
-# with 1 on any difference over the tolerance, on a port that either side
-# lacks, and on any line of its inputs that it cannot read.
+# One session for each mode, corner and side, after check_views_block.tcl
+# has timed the flat block with the parasitics that bound that side: the
+# filled reading for the late side (setup, late clock-to-output, maximum
+# clock tree), the bare one for the early side (hold, early clock-to-output,
+# minimum clock tree). The late view is read for max and the early view, if
+# there is one, for min, as the chip reads them. MODE, CORNER, SIDE,
+# VIEWS_DIR, LATE_VIEW, EARLY_VIEW, NETLIST, BLOCK_DIR, WORK_DIR and REPORT
+# name the inputs and outputs. The session exits with 1 on any difference
+# over the tolerance, optimistic or not, on a port that either side lacks,
+# on a kind of arc that was never compared, on block figures of the wrong
+# reading, and on any line of its inputs that it cannot read.
 
 source scripts/check_views_corner.tcl
+set mode        $::env(MODE)
+set view_side   $::env(SIDE)
 set views_dir   $::env(VIEWS_DIR)
-set check_dir   $::env(CHECK_DIR)
-set work_dir    $check_dir/$corner
+set block_dir   $::env(BLOCK_DIR)
+set work_dir    $::env(WORK_DIR)
+set report_file $::env(REPORT)
 set lef_file    [need_file $views_dir/$design_top.lef]
-set lib_file    [need_file $views_dir/${design_top}_$corner.lib]
+set late_lib    [need_file $views_dir/$::env(LATE_VIEW).lib]
+set early_lib   [expr {$::env(EARLY_VIEW) eq "" ? "" : [need_file $views_dir/$::env(EARLY_VIEW).lib]}]
 set netlist     [need_file $::env(NETLIST)]
-set block_table [need_file $work_dir/block.tsv]
-set block_sdc   [need_file $work_dir/block.sdc]
-set report_file $check_dir/$corner.txt
+set block_table [need_file $block_dir/block.tsv]
+set block_sdc   [need_file $block_dir/block.sdc]
 set wrapper_top ${design_top}_viewcheck
 set instance    u_block
+file mkdir $work_dir
+
+set side_checks {late {setup max} early {hold min}}
+if {![dict exists $side_checks $view_side]} { error "unknown side '$view_side', expected late or early" }
+lassign [dict get $side_checks $view_side] judged_check judged_delay
 
 set failures {}
 proc fail {text} { lappend ::failures $text }
@@ -37,7 +52,7 @@ proc fail {text} { lappend ::failures $text }
 # ----------------------------------------------------------------------------
 # arrival: the input's own arrival, then the arrival after the board's
 # driver, then the slew, each as max rise, max fall, min rise, min fall.
-set field_counts {corner 4 reference 5 supply 2 arrival 14 port 6 capture 5}
+set field_counts {corner 6 reference 5 tree 4 supply 2 arrival 14 port 6 capture 5}
 set supplies {}
 set handle [open $block_table]
 foreach line [split [string trimright [read $handle] \n] \n] {
@@ -50,7 +65,10 @@ foreach line [split [string trimright [read $handle] \n] \n] {
     switch $kind {
         corner {
             if {$name ne $corner} { error "$block_table holds corner $name, not $corner" }
+            if {[lindex $fields 4] ne $mode} { error "$block_table holds mode [lindex $fields 4], not $mode" }
+            set block_spef [lindex $fields 5]
         }
+        tree      { dict set tree $name [lrange $fields 2 end] }
         reference { dict set reference $name [lrange $fields 2 end] }
         supply    { lappend supplies $name }
         arrival   { dict set arrival $name [lrange $fields 2 end] }
@@ -59,8 +77,12 @@ foreach line [split [string trimright [read $handle] \n] \n] {
     }
 }
 close $handle
-foreach needed {reference arrival block_ports} {
+foreach needed {reference tree arrival block_ports} {
     if {![info exists $needed]} { error "$block_table has no $needed lines" }
+}
+set wanted_reading [dict get {late filled early bare} $view_side]
+if {![string match ${wanted_reading}_* $block_spef]} {
+    error "$block_table was timed with $block_spef, not with the $wanted_reading reading that bounds the $view_side side"
 }
 
 set kinds {max_rise max_fall min_rise min_fall}
@@ -148,7 +170,12 @@ read_lef [need_file $tech_lef]
 read_lef [need_file $cell_lef]
 read_lef $lef_file
 read_liberty [need_file $cell_lib]
-read_liberty $lib_file
+if {$early_lib eq ""} {
+    read_liberty $late_lib
+} else {
+    read_liberty -max $late_lib
+    read_liberty -min $early_lib
+}
 read_verilog $wrapper_file
 link_design $wrapper_top
 
@@ -182,7 +209,7 @@ dict for {name direction} $wrapper_bits {
 # budgets, taken at its late arrival for max delays and its early one for
 # min delays, as the block session times them.
 set passed_commands {create_clock set_clock_uncertainty set_propagated_clock set_max_delay
-                     set_false_path set_case_analysis set_timing_derate set_max_fanout}
+                     set_false_path set_case_analysis set_timing_derate set_max_fanout set_max_transition}
 set dropped_commands {current_design set_driving_cell}
 
 set reader [interp create -safe]
@@ -288,7 +315,7 @@ proc kind_options {kind} {
 
 set sdc_file $work_dir/wrapper.sdc
 set handle [open $sdc_file w]
-puts $handle "# Constraints of $wrapper_top at the $corner corner."
+puts $handle "# Constraints of $wrapper_top in mode $mode at the $corner corner, $view_side side."
 puts $handle "# Generated by scripts/check_views.tcl from $block_sdc and $block_table."
 foreach command $kept {
     puts $handle $command
@@ -389,21 +416,53 @@ proc unlatched_insertion {port} {
     expr {$early - ([arrival_of $clock_port driven min_rise] - [arrival_of $clock_port own min_rise])}
 }
 
+# Kind of arc that each comparison judges, by side and port direction
+set arc_kinds {
+    late  {input setup output "late clock-to-output" tree "maximum clock tree"}
+    early {input hold output "early clock-to-output" tree "minimum clock tree"}
+}
+
 set rows {}
 dict for {name fields} $block_ports {
     lassign $fields direction role block_setup block_hold
     if {![dict exists $wrapper_bits $name]} continue
     if {$role in {clock constant}} {
-        lappend rows [list $name $role - none none 0.0]
+        lappend rows [list $name $role - none none 0.0 -]
         continue
     }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set port [get_ports $name]
-    foreach check {setup hold} block [list $block_setup $block_hold] path_delay {max min} {
-        set model [worst_slack $side $port -path_delay $path_delay]
-        set adjust [expr {$check eq "setup" ? [unlatched_insertion $name] : 0.0}]
-        lappend rows [list $name $role $check $block $model $adjust]
+    set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    set block [expr {$judged_check eq "setup" ? $block_setup : $block_hold}]
+    set model [worst_slack $from_to [get_ports $name] -path_delay $judged_delay]
+    set adjust [expr {$judged_check eq "setup" ? [unlatched_insertion $name] : 0.0}]
+    lappend rows [list $name $role $judged_check $block $model $adjust [dict get $arc_kinds $view_side $direction]]
+}
+
+# Clock tree arcs: the timer takes the model's minimum arc for the early
+# latency and its maximum arc for the late one, without derate, at the
+# clock's slew behind the board driver. The block's figures are its own
+# latency from behind the driver to its earliest and latest clock pin, also
+# without derate.
+set tree_kind [dict get {late {max latest} early {min earliest}} $view_side]
+foreach clock [lsort [dict values $clock_of_port]] {
+    sta::redirect_string_begin
+    set failed [catch {report_clock_latency -include_internal_latency -clock [get_clocks $clock] -digits 6} message]
+    set latency_report [sta::redirect_string_end]
+    if {$failed} { error "$clock: report_clock_latency failed: $message" }
+    set section [lindex [regexp -inline {rise -> rise\n.*?\n-+\n[^\n]*latency\n} $latency_report] 0]
+    set network {}
+    set internal {}
+    foreach line [split [string trim $section] \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+network latency } $line -> value]} { lappend network $value }
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+internal clock latency$} $line -> low high]} { set internal [list $low $high] }
     }
+    # Some builds of the timer list the model's arcs on a line of their own
+    # and the wire as network latency, others give the arcs as the network.
+    if {[llength $internal] == 2} { set network $internal }
+    if {[llength $network] != 2} { error "$clock: no latency pair in the clock latency report:\n$latency_report" }
+    set model [expr {$view_side eq "late" ? [tcl::mathfunc::max {*}$network] : [tcl::mathfunc::min {*}$network]}]
+    lassign [dict get $tree $clock] earliest latest
+    set block [expr {$view_side eq "late" ? $latest : $earliest}]
+    lappend rows [list $clock tree "[lindex $tree_kind 0] tree" $block $model 0.0 [dict get $arc_kinds $view_side tree]]
 }
 
 # The board driver's delay must reach the model's clock pins.
@@ -421,6 +480,15 @@ dict for {port clock} $clock_of_port {
 # Report
 # ----------------------------------------------------------------------------
 proc group_of {name} { regsub {\[\d+\]$} $name {} }
+
+# A larger slack, a later minimum tree arc and an earlier maximum one are
+# optimistic: they hide a violation at the chip.
+proc optimistic_part {check difference} {
+    expr {$check eq "max tree" ? -$difference : $difference}
+}
+proc optimism {check difference} {
+    expr {[optimistic_part $check $difference] > 0 ? "optimistic" : "pessimistic"}
+}
 proc slack_text {value} {
     if {$value eq "none"} { return - }
     format %.3f $value
@@ -429,10 +497,11 @@ proc slack_text {value} {
 set port_file [open $work_dir/ports.tsv w]
 puts $port_file [join {port role check block model adjustment difference status} \t]
 set groups {}
+set margins {}
 foreach row $rows {
-    lassign $row name role check block model adjust
+    lassign $row name role check block model adjust kind
     set group [group_of $name]
-    if {$role ni {data unread}} {
+    if {$role ni {data unread tree}} {
         dict set groups $group,- [list $group - - - - $role]
         puts $port_file [join [list $name $role - - - - - $role] \t]
         continue
@@ -446,9 +515,14 @@ foreach row $rows {
         fail "$name $check: block [slack_text $block], model [slack_text $model]"
     } else {
         set difference [expr {$model - $adjust - $block}]
+        set margin [expr {$tolerance - [optimistic_part $check $difference]}]
+        if {![dict exists $margins $kind] || $margin < [lindex [dict get $margins $kind] 0]} {
+            dict set margins $kind [list $margin $difference $name]
+        }
         if {abs($difference) > $tolerance} {
             set status FAIL
-            fail [format "%s %s: block %.3f, model %.3f, difference %+.1f ps" $name $check $block [expr {$model - $adjust}] [expr {$difference * 1000}]]
+            fail [format "%s %s: block %.3f, model %.3f, difference %+.1f ps, %s" $name $check $block [expr {$model - $adjust}] \
+                [expr {$difference * 1000}] [optimism $check $difference]]
         }
     }
     puts $port_file [join [list $name $role $check [slack_text $block] [slack_text $model] \
@@ -476,30 +550,32 @@ close $port_file
 
 set largest_by_check {}
 set handle [open $report_file w]
-puts $handle "Views $lef_file and $lib_file against the block, corner $corner."
-puts $handle "Block: [dict size $block_ports] ports, timed on the routed layout in $block_table."
-puts $handle [format "Slacks in ns, worst over the bits of each group; difference, model minus block, in ps, largest over the bits (tolerance %.0f ps)." [expr {$tolerance * 1000}]]
+set view_files [file tail $late_lib]
+if {$early_lib ne ""} { set view_files "[file tail $late_lib] (max) and [file tail $early_lib] (min)" }
+puts $handle "Views [file tail $lef_file] and $view_files against the block, mode $mode, corner $corner, $view_side side."
+puts $handle "Block: [dict size $block_ports] ports, timed on the routed layout with $block_spef in $block_table."
+puts $handle [format "Slacks and tree latencies in ns, worst over the bits of each group; difference, model minus block, in ps, largest over the bits (tolerance %.0f ps)." [expr {$tolerance * 1000}]]
 dict for {clock fields} $reference {
     lassign $fields pin early late
     puts $handle [format "Budgets of %s count from %s, clock arrival %.3f ns early, %.3f ns late." $clock $pin $early $late]
 }
 foreach port $unlatched {
-    if {[dict exists $capture $port]} {
+    if {$judged_check eq "setup" && [dict exists $capture $port]} {
         puts $handle [format "%s: max-delay without clock latency, model setup slack less %.3f ns of insertion at %s." \
             $port [unlatched_insertion $port] [lindex [dict get $capture $port] 1]]
     }
 }
 puts $handle ""
-puts $handle [format "%-20s %-6s %9s %9s %9s  %s" "port group" check block model "diff ps" "largest at"]
+puts $handle [format "%-20s %-8s %9s %9s %9s  %s" "port group" check block model "diff ps" "largest at"]
 foreach key [lsort -dictionary [dict keys $groups]] {
     lassign [dict get $groups $key] group check worst_block worst_model largest at
     if {$check eq "-"} {
-        puts $handle [format "%-20s %-6s %9s %9s %9s  %s" $group - - - - $at]
+        puts $handle [format "%-20s %-8s %9s %9s %9s  %s" $group - - - - $at]
         continue
     }
     set shown -
     if {$largest ne ""} { set shown [format %+.1f [expr {$largest * 1000}]] }
-    puts $handle [format "%-20s %-6s %9s %9s %9s  %s" $group $check [slack_text $worst_block] [slack_text $worst_model] $shown $at]
+    puts $handle [format "%-20s %-8s %9s %9s %9s  %s" $group $check [slack_text $worst_block] [slack_text $worst_model] $shown $at]
     if {$largest ne "" && (![dict exists $largest_by_check $check] || abs($largest) > abs([lindex [dict get $largest_by_check $check] 0]))} {
         dict set largest_by_check $check [list $largest $at]
     }
@@ -508,14 +584,27 @@ puts $handle ""
 dict for {check fields} $largest_by_check {
     puts $handle [format "largest %s difference %+.1f ps at %s" $check [expr {[lindex $fields 0] * 1000}] [lindex $fields 1]]
 }
+# Smallest margin of each kind of arc: the tolerance less the largest
+# optimistic difference, so a negative margin fails.
+set judged_view [file tail [expr {$view_side eq "early" && $early_lib ne "" ? $early_lib : $late_lib}]]
+dict for {kind fields} $margins {
+    lassign $fields margin difference name
+    puts $handle [format "margin %s %s: %.1f ps against the %s reading, at %s (difference %+.1f ps, %s)" \
+        $judged_view $kind [expr {$margin * 1000}] $wanted_reading $name [expr {$difference * 1000}] \
+        [optimism [expr {$kind eq "maximum clock tree" ? "max tree" : ""}] $difference]]
+}
+foreach kind [dict values [dict get $arc_kinds $view_side]] {
+    if {![dict exists $margins $kind]} { fail "no $kind arc was compared" }
+}
 foreach failure $failures {
     puts $handle "FAIL $failure"
 }
-puts $handle [expr {[llength $failures] ? "FAIL $corner" : "PASS $corner"}]
+set verdict "$mode $corner $view_side"
+puts $handle [expr {[llength $failures] ? "FAIL $verdict" : "PASS $verdict"}]
 close $handle
 
 if {[llength $failures]} {
-    puts "check_views: FAIL ($corner), [llength $failures] faults, see $report_file"
+    puts "check_views: FAIL ($verdict), [llength $failures] faults, see $report_file"
     exit 1
 }
-puts "check_views: PASS ($corner)"
+puts "check_views: PASS ($verdict)"

@@ -1,15 +1,17 @@
 # ============================================================================
 # check_views_block.tcl: port slacks of the flat routed block
 # ============================================================================
-# One session for each corner, on the final DEF with that corner's SPEF and
-# libraries and the functional constraints as they stand. CORNER, LAYOUT_DEF,
-# SPEF_FILE and CHECK_DIR name them. The results go to CHECK_DIR/CORNER for
-# check_views.tcl, which times the block's views against them.
+# One session for each mode, corner and parasitic reading, on the final DEF
+# with that reading's SPEF and the mode's constraints as they stand. MODE,
+# CORNER, LAYOUT_DEF, SPEF_FILE and BLOCK_DIR name them. The results go to
+# BLOCK_DIR for check_views.tcl, which times the block's views against them.
 
 source scripts/check_views_corner.tcl
+set mode       $::env(MODE)
 set layout_def [need_file $::env(LAYOUT_DEF)]
 set spef_file  [need_file $::env(SPEF_FILE)]
-set out_dir    $::env(CHECK_DIR)/$corner
+set mode_sdc   [need_file constraints/$mode.sdc]
+set out_dir    $::env(BLOCK_DIR)
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -31,7 +33,8 @@ read_def $layout_def
 # is read again after it.
 read_spef $spef_file
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $mode_sdc
+read_sdc [need_file constraints/limits.sdc]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef_file
 
@@ -107,7 +110,7 @@ foreach clock [all_clocks] {
 }
 
 set handle [open $out_dir/block.tsv.part w]
-puts $handle [join [list corner $corner $cell_corner $macro_corner] \t]
+puts $handle [join [list corner $corner $cell_corner $macro_corner $mode [file tail $spef_file]] \t]
 
 # Reference registers of the budgets: at_mean_arrival names the same one
 # that the constraints took.
@@ -189,6 +192,37 @@ foreach port [dict keys $bounded_ports] {
         break
     }
 }
+# Clock tree extremes, last because they take the derates off: the earliest
+# early and the latest late arrival of the rising edge at any register or
+# memory clock pin, less the arrival behind the board driver. The model's
+# minimum and maximum clock tree arcs stand for them, and carry no derate.
+foreach kind {-early -late} {
+    set_timing_derate $kind -cell_delay 1.0
+    set_timing_derate $kind -net_delay 1.0
+}
+dict for {clock_port clock} $clock_ports {
+    set behind {}
+    foreach kind {min_rise max_rise} {
+        set first ""
+        foreach load [loads_of [get_ports $clock_port]] {
+            set value [number [get_property $load arrival_$kind] "[get_full_name $load] arrival_$kind"]
+            if {$first eq "" || $value < $first} { set first $value }
+        }
+        if {$first eq ""} { error "$clock_port drives no cell" }
+        lappend behind $first
+    }
+    set earliest ""
+    set latest ""
+    foreach clock_pin [all_registers -clock $clock -clock_pins] {
+        set early [number [get_property $clock_pin arrival_min_rise] "[get_full_name $clock_pin] early arrival"]
+        set late  [number [get_property $clock_pin arrival_max_rise] "[get_full_name $clock_pin] late arrival"]
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+    if {$earliest eq ""} { error "$clock reaches no register" }
+    puts $handle [join [list tree $clock [format %.6f [expr {$earliest - [lindex $behind 0]}]] \
+        [format %.6f [expr {$latest - [lindex $behind 1]}]]] \t]
+}
 close $handle
 file rename -force $out_dir/block.tsv.part $out_dir/block.tsv
-puts "check_views_block: $corner written to $out_dir"
+puts "check_views_block: $mode $corner from [file tail $spef_file] written to $out_dir"

@@ -5,7 +5,7 @@
 # The chains are traced by the shift simulation's own script, which keeps
 # every flop it passes, chain after chain, in the dictionary 'seen'.
 source scripts/scan_chains.tcl
-set chains_file build/views/scan_chains.txt
+set chains_file $::env(VIEWS_DIR)/scan_chains.txt
 
 foreach variable {lengths inversions seen chain_count} {
     if {![info exists $variable]} { error "scripts/scan_chains.tcl no longer sets '$variable'" }

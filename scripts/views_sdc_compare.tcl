@@ -6,9 +6,10 @@
 lassign $argv report_file
 set figure_files [lrange $argv 1 end]
 
-# The worst slack of all paths must agree to 1 ps. Port paths may differ by
-# up to 5 ps, because a session at one corner picks its own reference
-# register, a few picoseconds from the one written for all corners.
+# The worst slack of the paths between registers must agree to 1 ps. Port
+# paths may differ by up to 5 ps, because a session at one corner picks its
+# own reference register, a few picoseconds from the one written for all
+# corners.
 set worst_tolerance 0.001
 set port_tolerance  0.005
 set columns {setup hold "input setup" "input hold" "output setup" "output hold"}

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage_arc.py: scale or remove one timing arc of a Liberty model
+# damage_arc.py: scale, shift or remove one timing arc of a Liberty model
 # ============================================================================
 import argparse
 import re
@@ -16,13 +16,22 @@ def group_end(lines, start):
     raise ValueError(f"group opened at line {start + 1} is never closed")
 
 
+NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+
+
 def scale_values(line, factor):
-    return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
-                  lambda number: f"{float(number.group(0)) * factor:.6g}", line)
+    return re.sub(NUMBER, lambda number: f"{float(number.group(0)) * factor:.6g}", line)
 
 
-# The late arc is the group without an sdf_cond. A pin or arc that is not
-# found stops the script, so that a damaged copy never equals the original.
+def shift_values(line, offset):
+    return re.sub(NUMBER, lambda number: f"{float(number.group(0)) + offset:.6g}", line)
+
+
+# The late arc is the group without an sdf_cond, the early arc the one with
+# it. The timer takes the larger of the two for late delays and the smaller
+# for early ones, so a late arc made faster only shows once the early arc
+# moves with it (--both). A pin or arc that is not found stops the script, so
+# that a damaged copy never equals the original.
 def main():
     parser = argparse.ArgumentParser(description="Copy a Liberty model with one pin's arcs of one type damaged.")
     parser.add_argument("source", help="Liberty model to read")
@@ -31,7 +40,9 @@ def main():
     parser.add_argument("--type", required=True, dest="timing_type", help="timing_type of the arcs, such as setup_rising")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--scale", type=float, help="factor on every table value of the late arc")
+    action.add_argument("--shift", type=float, help="time in ns added to every table value of the late arc")
     action.add_argument("--remove", action="store_true", help="delete the late and the early arc")
+    parser.add_argument("--both", action="store_true", help="scale or shift the early arc as well")
     options = parser.parse_args()
 
     with open(options.source) as handle:
@@ -64,19 +75,31 @@ def main():
         changed = len(arcs)
     else:
         changed = 0
+        early_changed = 0
         for start, end, early in arcs:
-            if early:
+            if early and not options.both:
                 continue
             for at in range(start, end + 1):
                 if lines[at].lstrip().startswith(("values(", '"')):
-                    lines[at] = scale_values(lines[at], options.scale)
+                    if options.shift is None:
+                        lines[at] = scale_values(lines[at], options.scale)
+                    else:
+                        lines[at] = shift_values(lines[at], options.shift)
             changed += 1
-        if not changed:
+            early_changed += early
+        if changed == early_changed:
             sys.exit(f"damage_arc: no late {options.timing_type} arc on {options.pin}")
+        if options.both and not early_changed:
+            sys.exit(f"damage_arc: no early {options.timing_type} arc on {options.pin}")
 
     with open(options.target, "w") as handle:
         handle.write("\n".join(lines))
-    what = "removed" if options.remove else f"scaled by {options.scale}"
+    if options.remove:
+        what = "removed"
+    elif options.shift is not None:
+        what = f"shifted by {options.shift:+g} ns"
+    else:
+        what = f"scaled by {options.scale}"
     print(f"damage_arc: {changed} {options.timing_type} arc(s) of {options.pin} {what} in {options.target}")
 
 
