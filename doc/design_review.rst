@@ -15,7 +15,9 @@ design work started. The review worked concrete cases through the plan and
 recomputed its budgets, and it reports only faults shown by a failing case.
 Findings R1 to R10 come from the first review, and S1 to S3 from a second
 review of the plan after the first fixes. A later change of the architecture
-is reviewed in the same way, and its findings are added below.
+is reviewed in the same way, and its findings are added below. Findings T1
+to T3 come from reading release 1.0 as a chip team reads a hand-off, and
+their fixes are in the constraints, the flow and the views of release 1.1.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -110,17 +112,42 @@ S3    high    PRETRIG 126. At the decision the carrier has    PRETRIG limited to
               the first window sample is gone before the      write count of the carrier        with all contexts busy.
               context exists. The overrun rule acts only      (5.3).                            Assertion on the first sample
               once a context holds the window and misses it.                                    at the claim.
+T1    low     The block is delivered filled, but sign-off     The ECO rounds repair on an       Run 22: fill reading in both
+              and the views read the unfilled wiring. With    extraction with the fill drawn    modes at three corners on both
+              the fill drawn as grounded metal, release 1.0   as grounded wires, the fill       readings, +0.683 ns setup
+              keeps +0.086 ns of setup at the slow corner,    reading times the delivered       filled, views checked against
+              and its outputs lose up to 0.23 ns that the     layout, and the late views carry  both readings. Run 23.
+              views do not show.                              it (13.3).
+
+T2    low     No maximum transition is set. On release 1.0,   1.0 ns on data and 0.3 ns on      Run 22: no pin over 1.0 ns,
+              832 cell inputs see over 1.0 ns at the slow     clock nets in every mode,         worst 0.915 ns, clock nets
+              corner, the worst 2.08 ns, read between table   repaired in placement, clock      0.252 ns. Sign-off's
+              points 1.24 ns apart, and a weak driver on a    tree, routing and ECO (11.1).     electrical check, run 23.
+              long net loses the most to the fill.
+
+T3    medium  Scan is timed in shift only. The ``scan_en``    ``scan_en`` free in mode          Run 22: tester budgets of mode
+              change and the capture cycle, in which each     ``shift``, both reset ports with  shift, capture simulation at
+              reset port bypasses its synchronizer, are       the tester's budget and setup     three corners, test views
+              timed in no mode and not simulated, and no      and hold checks, test views       checked. Run 23.
+              view has arcs on ``scan_en`` or the resets in   (9.4).
+              test mode.
 ====  ======  ==============================================  ================================  ==============================
 
 3. Status
 =========
 
 Each finding stays open until the test or run that covers it has landed and
-passes. All thirteen have a fix in the specification and in the RTL, and the
-tests and runs named above pass: the bench runs and RTL assertions in the
+passes. R1 to R10 and S1 to S3 have a fix in the specification and in the
+RTL, and the tests and runs named above pass: the bench runs and RTL assertions in the
 sign-off bench, the four-state check, and the timing, clock, floorplan and
 congestion reports of the implementation runs. The whole sign-off of
 implementation run 15 passed on the layout with these fixes. R8 rests on the
 placement runs 03 and 04 and on routing without overflow, and R9 on the
 clock check of run 15, in which the capture registers lie within 0.167 ns of
 their memory clock pins.
+
+T1 to T3 changed no RTL. Their fixes are in the constraints, the layout
+flow and the views, and the runs named above cover them: run 22 with the
+project's fill reading, tester budgets, capture simulation and view check
+on the layout of release 1.1, and run 23, the whole sign-off run of that
+layout.

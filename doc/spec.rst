@@ -565,19 +565,24 @@ Nets           Limit    Reason
 =============  =======  =====================================================================
 data           1.0 ns   20% under the 1.263 ns point of the slow Liberty's tables, so that no
                         delay or check is read from the last step of 1.24 ns up to 2.507 ns
-clock          0.3 ns   the sign-off limit of 150 ps at the typical corner, scaled by the
-                        slow corner's factor of about 2 on the tree's buffers
+clock          0.3 ns   keeps the change of clock to Q and setup with edge rate to about
+                        0.08 ns at the slow corner, inside the skew budget
 =============  =======  =====================================================================
 
-The data limit is 11.5% of the ``core_clk`` period. Its delay cost is small,
-because the nets that reach it are long wires that the repairs buffer. The
-clock limit bounds the part of the skew that comes from edge rates. Between
-0.1 ns and 0.3 ns of clock slew, the scan flip-flop's clock to Q changes by
-about 0.08 ns at the slow corner (``sg13g2_sdfrbpq_1``, 23 fF), against the
-tree's skew bound of 0.15 ns and the local goal of 0.2 ns at the capture
-registers (section 11). The placement, clock tree and routing stages repair to
-both limits, each with a fifth of the limit in hand, and the ECO rounds repair
-what the extraction with fill still shows over them.
+The data limit is 11.5% of the ``core_clk`` period. Between 0.1 ns and 0.3 ns
+of clock slew, the scan flip-flop's clock to Q changes by about 0.08 ns at the
+slow corner (``sg13g2_sdfrbpq_1``, 23 fF), against the tree's skew bound of
+0.15 ns and the local goal of 0.2 ns at the capture registers (section 11).
+Sign-off holds the register clock pins to 150 ps at the typical corner in
+addition. The placement, clock tree and routing stages repair to both limits,
+each with a fifth of the limit in hand, and the ECO rounds repair what the
+extraction with fill still shows over them. The trees that carry a tie cell's
+level to the reset pins of registers without a reset are constant, and the
+repairs do not see their edges, so the flow sizes their cells by load
+(``flow/tie_nets.tcl``). On the layout of release 1.0, 832 cell inputs were
+over 1.0 ns at the slow corner, the worst at 2.08 ns. On that of release 1.1
+none is, in either reading of the fill, and the worst is 0.915 ns
+(implementation run 22).
 
 12. Floorplan
 =============
@@ -817,8 +822,15 @@ The RTL carries the assertions below, active in all runs:
 
 The project's own scripts cover the checks below:
 
-* a scan shift simulation through each chain, with the delays of the slow,
-  typical and fast corners,
+* a scan shift simulation through each chain, and a capture simulation of
+  one capture cycle compared bit by bit with the netlist at unit delays,
+  both with the delays of the slow, typical and fast corners,
+* the fill reading, which times the filled layout in both modes at the
+  three corners with the fill drawn as grounded wires and without it, and
+  fails on negative slack and on any slew, capacitance or fanout over its
+  limit,
+* the tester's budgets of mode ``shift`` at the three corners on both
+  readings,
 * a four-state simulation in which no control output is unknown after reset,
   with the block configured before samples start,
 * the 12 bench runs with the clock gate monitor bound (section 13.1),
@@ -826,8 +838,10 @@ The project's own scripts cover the checks below:
   final layout,
 * the floorplan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers),
-* the Liberty and LEF views timed as a black box against the block at each
-  corner, and the stand-alone constraints against the project's own.
+* the Liberty and LEF views timed as a black box against the block in both
+  modes at each corner, late views against the filled reading and early
+  views against the bare one, and the stand-alone constraints against the
+  project's own.
 
 Two mutants of the sign-off mutant check survive the bench: 31 and 111. Each
 only opens a clock gate more often and changes no port, so no bench that
