@@ -138,3 +138,4 @@ include tools/backend.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/viewcheck.mk
+include tools/power.mk
