@@ -133,12 +133,15 @@ if {$corner eq "typical"} {
         error "the chains hold $total flops, the design has $scan_flops scan flops"
     }
 
-    set handle [open $out_dir/chains.args w]
+    # Written under a name of its own and renamed when whole, so that a
+    # simulation started beside this session never reads part of it
+    set handle [open $out_dir/chains.args.[pid] w]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         puts $handle "+chain_length_$chain=[lindex $lengths $chain]"
         puts $handle "+chain_inverts_$chain=[lindex $inversions $chain]"
     }
     close $handle
+    file rename -force $out_dir/chains.args.[pid] $out_dir/chains.args
     set handle [open $out_dir/chains.txt w]
     puts $handle [format "%-6s %8s %8s" chain flops inverts]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -213,13 +216,17 @@ set read_pattern {^(\s*\(IOPATH )([AB])_CLK (\2_DOUT\[\d+\] .*)$}
 # The capture simulation compares against the same netlist with no delay
 # but the flops' clock-to-Q, so the typical session also writes that SDF.
 # Its instance names are taken from this SDF, which escapes them as the
-# simulator expects.
+# simulator expects. The file is written under a temporary name and moved
+# into place only when it is complete, because a bench that reads it half
+# written leaves the flops of the missing part at zero delay, and these
+# then race the memories' clocks.
 set reference_delay 2.000
 set reference_cells {sg13g2_sdfrbpq_*}
 set reference [expr {$corner eq "typical"}]
 if {$reference} {
     set reference_sdf $out_dir/capture_reference.sdf
-    set reference_output [open $reference_sdf w]
+    set reference_partial $reference_sdf.[pid]
+    set reference_output [open $reference_partial w]
     puts $reference_output "(DELAYFILE\n (SDFVERSION \"3.0\")\n (DESIGN \"$design_top\")\n (DIVIDER /)\n (TIMESCALE 1ns)"
 }
 set reference_value "(${reference_delay}::${reference_delay}) (${reference_delay}::${reference_delay})"
@@ -229,7 +236,7 @@ set cell_type ""
 set moved 0
 set copied 0
 set input [open $sdf.raw]
-set output [open $sdf w]
+set output [open $sdf.[pid] w]
 while {[gets $input line] >= 0} {
     if {[regexp $check_pattern $line -> head data_cond data_event data_pin clock_cond clock_event] \
             && $data_cond eq $clock_cond} {
@@ -262,8 +269,10 @@ if {$reference} {
     puts $reference_output ")"
     close $reference_output
     if {$reference_flops != $scan_flops} {
+        file delete $reference_partial
         error "the reference SDF holds $reference_flops flops, the design has $scan_flops scan flops"
     }
+    file rename -force $reference_partial $reference_sdf
     puts "reference SDF: $reference_flops flops with $reference_delay ns from clock to Q, in $reference_sdf"
 }
 
@@ -272,6 +281,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { incr memory_count }
 }
 if {$memory_count > 0 && ($moved == 0 || $copied == 0)} {
+    file delete $sdf.[pid]
     error "the SDF of $memory_count memories has $moved conditional checks and $copied read delays"
 }
+file rename -force $sdf.[pid] $sdf
 puts "corner $corner: $moved memory checks moved to their clock condition, $copied read delays copied to the test clocks, SDF in $sdf"
