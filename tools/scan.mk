@@ -55,9 +55,10 @@ $(SCAN_DIR)/capture_files.f: $(SCAN_DIR)/layout.stamp $(CAPTURE_BENCH)
 # ones elsewhere.
 scan_values = $(if $(filter fast,$(1)),MINIMUM,MAXIMUM)
 
-# poppy reports a failed timing check and an SDF entry that matches no cell
-# as warnings and still exits 0, so the log is searched for both. It prints
-# at most 100 warnings of one check in one cell, so the count is a floor.
+# poppy reports a failed timing check, an SDF entry that matches no cell and
+# an SDF that it could not read to the end as warnings and still exits 0, so
+# the log is searched for all three. It prints at most 100 warnings of one
+# check in one cell, so the count is a floor.
 # The bench's closing line must be there too. The shell is left with passed
 # set to 1 or 0 and the reasons in summary.
 # $(call scan_bench,TOP,FILE LIST,CORNER,CLOSING LINE,RUN LOG[,PLUSARGS])
@@ -67,11 +68,12 @@ poppy sim -f $(2) -f $(SCAN_DIR)/chains.args +sdf=$(SCAN_DIR)/shift_$(3).sdf \
     > $(5) 2>&1; status=$$?; \
 violations=$$(grep -c 'warning: timing check .* failed' $(5)); \
 unapplied=$$(grep -c 'entries were not applied' $(5)); \
+unparsed=$$(grep -c 'holds faults of syntax' $(5)); \
 passed=0; \
-if [ $$status -eq 0 ] && [ $$violations -eq 0 ] && [ $$unapplied -eq 0 ] && grep -q '^$(4): ' $(5); then \
+if [ $$status -eq 0 ] && [ $$violations -eq 0 ] && [ $$unapplied -eq 0 ] && [ $$unparsed -eq 0 ] && grep -q '^$(4): ' $(5); then \
     passed=1; \
 fi; \
-summary="$(4) $(3): exit $$status, $$violations timing checks failed, $$unapplied SDF warnings"
+summary="$(4) $(3): exit $$status, $$violations timing checks failed, $$unapplied SDF warnings, $$unparsed SDF files cut short"
 endef
 
 # $(call scan_failure,RUN LOG)
@@ -111,7 +113,18 @@ $(SCAN_DIR)/shift_%.log: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)
 CAPTURE_INPUTS  := $(SCAN_DIR)/capture_files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)/capture_reference.sdf
 CAPTURE_ARGS    := +reference_sdf=$(SCAN_DIR)/capture_reference.sdf
 
-scan-capture: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v
+# poppy only warns about an SDF that it could not parse to the end, and
+# leaves the cells of the rest without delays. A run that read a partial
+# SDF fails, so that neither copy runs on half its delays.
+# $(call capture_sdf_faults,RUN LOG) leaves faults set in the shell.
+define capture_sdf_faults
+faults=$$(grep -c 'holds faults of syntax' $(1))
+endef
+
+# The shift run goes first. Its inner make writes the chain trace and the
+# SDFs, and a second inner make started beside it would take them for made
+# while they are still being written.
+scan-capture: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v scan-shift
 	@$(MAKE) --no-print-directory -k $(CAPTURE_LOGS); status=$$?; \
 	for corner in $(SCAN_CORNERS); do \
 	    if [ -f $(SCAN_DIR)/capture_$$corner.log ]; then \
@@ -125,17 +138,21 @@ scan-capture: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v
 $(SCAN_DIR)/capture_%.log: $(CAPTURE_INPUTS) $(SCAN_DIR)/shift_%.sdf
 	@rm -f $@ $@.run
 	$(call scan_bench,tb_scan_capture,$(SCAN_DIR)/capture_files.f,$*,scan capture,$@.run,$(CAPTURE_ARGS)); \
-	if [ $$passed -ne 1 ]; then $(call scan_failure,$@.run); exit 1; fi
+	$(call capture_sdf_faults,$@.run); \
+	if [ $$faults -ne 0 ]; then passed=0; summary="$$summary, $$faults SDF syntax warnings"; fi; \
+	if [ $$passed -ne 1 ]; then grep -m 2 'holds faults of syntax' $@.run; $(call scan_failure,$@.run); exit 1; fi
 	@mv $@.run $@
 
 # ----------------------------------------------------------------------------
 # Capture check on damaged inputs
 # ----------------------------------------------------------------------------
-# Each case must fail the bench for its own reason. scan_en falls 0.2 ns
-# before the tester's capture edge, which brings it into the setup window at
-# the SCE pins of the flops and clock gates whose clock arrives least after
-# scan_en, so timing checks must fail. One inverted expected bit must be the
-# only wrong bit of the run, with no unknown bit and no failed check.
+# Each case must fail the bench for its own reason, with both SDFs read to
+# the end. scan_en falls 0.2 ns before the tester's capture edge, which
+# brings it into the setup window at the SCE pins of the flops and clock
+# gates whose clock arrives least after scan_en, so timing checks of the
+# netlist under test must fail, and none of the reference. One inverted
+# expected bit must be the only wrong bit of the run, with no unknown bit
+# and no failed check.
 DAMAGED_CORNER  := slow
 DAMAGED_FALL_NS := 39.8
 DAMAGED_CHAIN   := 3
@@ -152,15 +169,19 @@ scan-capture-damaged: $(CAPTURE_INPUTS) $(SCAN_DIR)/shift_$(DAMAGED_CORNER).sdf
 	run=$(SCAN_DIR)/damaged_late_scan_en.log; \
 	$(call scan_bench,tb_scan_capture,$(SCAN_DIR)/capture_files.f,$(DAMAGED_CORNER),scan capture,$$run,$(CAPTURE_ARGS) +scan_en_fall_ns=$(DAMAGED_FALL_NS)); \
 	$(call capture_counts,$$run); \
-	echo "late scan_en ($(DAMAGED_FALL_NS) ns): $$summary, $${wrong:-no} wrong and $${unknown:-no} unknown bits"; \
-	if [ $$passed -eq 1 ] || [ $$violations -eq 0 ] || ! grep -q '^scan capture: ' $$run; then \
-	    echo "late scan_en: FAIL, the bench did not fail on timing checks"; result=1; \
+	$(call capture_sdf_faults,$$run); \
+	reference_violations=$$(grep -c 'warning: timing check .* failed in tb_scan_capture\.reference\.' $$run); \
+	echo "late scan_en ($(DAMAGED_FALL_NS) ns): $$summary ($$reference_violations in the reference), $$faults SDF syntax warnings, $${wrong:-no} wrong and $${unknown:-no} unknown bits"; \
+	if [ $$passed -eq 1 ] || [ $$violations -eq $$reference_violations ] || [ $$reference_violations -ne 0 ] \
+	        || [ $$faults -ne 0 ] || ! grep -q '^scan capture: ' $$run; then \
+	    echo "late scan_en: FAIL, the bench did not fail on timing checks of the netlist under test alone"; result=1; \
 	fi; \
 	run=$(SCAN_DIR)/damaged_expected_bit.log; \
 	$(call scan_bench,tb_scan_capture,$(SCAN_DIR)/capture_files.f,$(DAMAGED_CORNER),scan capture,$$run,$(CAPTURE_ARGS) +corrupt_chain=$(DAMAGED_CHAIN) +corrupt_bit=$(DAMAGED_BIT)); \
 	$(call capture_counts,$$run); \
-	echo "inverted expected bit: $$summary, $${wrong:-no} wrong and $${unknown:-no} unknown bits"; \
-	if [ $$passed -eq 1 ] || [ $$violations -ne 0 ] || [ "$${wrong:-0}" != 1 ] || [ "$${unknown:-1}" != 0 ] \
+	$(call capture_sdf_faults,$$run); \
+	echo "inverted expected bit: $$summary, $$faults SDF syntax warnings, $${wrong:-no} wrong and $${unknown:-no} unknown bits"; \
+	if [ $$passed -eq 1 ] || [ $$violations -ne 0 ] || [ $$faults -ne 0 ] || [ "$${wrong:-0}" != 1 ] || [ "$${unknown:-1}" != 0 ] \
 	        || ! grep -q '^chain $(DAMAGED_CHAIN): unload bit $(DAMAGED_BIT) gave' $$run; then \
 	    echo "inverted expected bit: FAIL, the bench did not report exactly the inverted bit"; result=1; \
 	fi; \
