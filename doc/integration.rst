@@ -12,13 +12,15 @@ Rooibos-BDP integration notes
 Rooibos-BDP (``rooibos_bdp``) is a flat hard macro on IHP SG13G2 that turns
 the channelizer's 16 carriers into timestamped burst packets on a 32-bit
 AXI4-Stream, with its registers on AXI4-Lite. It is built with
-``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 39,425 placed cells. Its
-ports, registers and packet format are given in the Rooibos-BDP interface
-specification, and its design in the Rooibos-BDP block specification. Every
-figure below comes from run 15, the whole sign-off run that passed on the
-routed layout before fill, unless another run is named. Run 21 signed off the
-delivered layout, which adds the fill of section 7, and gave the same
-figures, since sign-off's extraction skips the fill.
+``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 40,895 cells in its final
+netlist. Its ports, registers and packet format are given in the Rooibos-BDP
+interface specification, and its design in the Rooibos-BDP block
+specification. These notes describe release 1.1. Every timing figure below
+comes from run 22, which read the delivered layout, fill included, with the
+project's own scripts on two extractions of it (section 7), unless another
+run is named. Run 23 is the whole sign-off run of the same layout. The
+outline and every pin are those of release 1.0, and only the antenna areas
+of the LEF view changed.
 
 The outline is listed below in the coordinates of the block's DEF and GDS.
 
@@ -150,27 +152,31 @@ shift both run at 25 MHz with aligned rising edges.
 The insertion delay of both trees is listed below in ns, from the project's
 clock check on the final layout (``make check-clocks``) in mode ``func``
 (mode ``shift`` reads the same). Each figure is the mean of the early and
-late arrival of the rising edge at a register or memory clock pin, with the
-kit's extraction rules at 1.12, 1.00 and 0.88 times their capacitance. The
-corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C, memories at -55 C).
+late arrival of the rising edge at a register or memory clock pin, on the
+filled reading of section 7, which is the late bound. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, memories at
+-55 C).
 
 =======  ========  ========  ========  ========  ========  ========  =========
 Corner   core_clk  core_clk  core_clk  cfg_clk   cfg_clk   cfg_clk   Skew over
          earliest  mean      latest    earliest  mean      latest    both
 =======  ========  ========  ========  ========  ========  ========  =========
-slow     1.909     2.059     2.192     2.078     2.112     2.140     0.283
-typical  1.211     1.305     1.390     1.286     1.309     1.329     0.179
-fast     0.814     0.877     0.959     0.848     0.864     0.878     0.145
+slow     1.702     1.792     1.891     1.750     1.772     1.801     0.190
+typical  1.077     1.129     1.189     1.090     1.107     1.126     0.111
+fast     0.716     0.752     0.816     0.722     0.735     0.746     0.099
 =======  ========  ========  ========  ========  ========  ========  =========
+
+The largest slew in the clock network, tree cells included, is 0.252 ns at
+the slow corner and 0.167 ns at the typical corner, against the limit of
+0.3 ns that the block's constraints set at every corner (block
+specification, section 11.1).
 
 The port budgets of section 4 count from the mean arrival of each tree,
 because the channelizer and the framer exchange data with the block on
 unretimed registers. The chip's tree must therefore treat each clock pin of
 the block as a sink with the mean insertion of its clock at that corner, so
 that the chip's registers on these interfaces are clocked at the block's
-mean arrival. Sign-off read the same means and found every port register
-within 0.075 ns of its tree's mean.
+mean arrival.
 
 The paths between the two domains are timed in one ``core_clk`` period, so
 the two clocks must also reach the block's pins together. If ``cfg_clk``
@@ -178,26 +184,31 @@ arrives d later than ``core_clk``, every crossing moves by d. The offset
 comes off the setup slack of the paths from ``cfg_clk`` to ``core_clk`` and
 off the hold slack of the paths from ``core_clk`` to ``cfg_clk``, and adds to
 the other two. The worst slack of each kind in mode ``func`` is listed below
-in ns, from ``scripts/budget_slack.tcl`` on the final layout with sign-off's
-extraction (run 19). The last two columns follow from it. A
-source latency of 0.1 ns put on ``cfg_clk`` at the fast corner moved all four
-figures by exactly 0.1 ns, as the rule above expects.
+in ns, from ``scripts/budget_slack.tcl`` on the final layout, the smaller of
+the two readings of section 7. The last two columns follow from it.
 
 =======  ===========  ===========  ===========  ===========  ===========  ===========
 Corner   cfg to core  cfg to core  core to cfg  core to cfg  cfg_clk may  cfg_clk may
          setup        hold         setup        hold         be late by   be early by
 =======  ===========  ===========  ===========  ===========  ===========  ===========
-slow     0.757        0.582        5.771        0.587        0.587        0.582
-typical  3.833        0.316        6.718        0.381        0.381        0.316
-fast     5.501        0.163        7.252        0.243        0.243        0.163
+slow     1.098        0.494        6.031        0.523        0.523        0.494
+typical  3.895        0.272        6.865        0.323        0.323        0.272
+fast     5.491        0.144        7.336        0.201        0.201        0.144
 =======  ===========  ===========  ===========  ===========  ===========  ===========
 
-At every corner, ``cfg_clk`` may therefore reach its pin from 0.163 ns before
-to 0.243 ns after ``core_clk`` reaches its own. Hold at the fast corner binds
+At every corner, ``cfg_clk`` may therefore reach its pin from 0.144 ns before
+to 0.201 ns after ``core_clk`` reaches its own. Hold at the fast corner binds
 in both directions. The window comes on top of the clock uncertainties that
 the constraints already take off (3% of the period for setup, 0.05 ns for
-hold). In mode ``shift`` only the scan chains capture, and no chain mixes
-the two clocks, so the window is a rule of mode ``func``.
+hold).
+
+The same window holds in test mode. Both clocks pulse together in the
+capture cycle at 25 MHz, and the functional paths between the domains then
+capture as in mode ``func``. ``scripts/test_timing.tcl`` read them in mode
+``shift`` (``make test-timing``) and found the same hold slacks at every
+corner: ``cfg_clk`` may be 0.144 ns early and 0.201 ns late at the fast
+corner, and the 40 ns period leaves more than 31 ns of setup slack. During
+shift no chain mixes the two clocks.
 
 4. Port budgets and handshakes
 ==============================
@@ -212,32 +223,67 @@ minimum delays are 0 ns both ways, so an input may change from the clock
 edge on, and an output holds until the edge. The block's constraints assume
 an ``sg13g2_buf_2`` driving each input and 15 fF on each port. The budgets
 are listed below, with the block's own worst slack behind each group, setup
-at the slow corner and hold at the fast corner, read on the final layout
-with sign-off's extraction. That slack is the margin inside the block and
-gives the chip nothing beyond its budget.
+at the slow corner and hold at the fast corner, the smaller of the two
+readings of section 7 (``scripts/budget_slack.tcl``). That slack is the
+margin inside the block and gives the chip nothing beyond its budget.
 
 ==============================  =====  ==========================  ======  =======  =======
 Ports                           Dir    Clock                       Budget  Setup    Hold
                                                                    (ns)    slack    slack
 ==============================  =====  ==========================  ======  =======  =======
-``smp_*``                       in     ``core_clk``                3.50    +3.494   +0.120
-``m_axis_tready``               in     ``core_clk``                4.35    +1.528   +0.136
-``m_axis_*`` outputs            out    ``core_clk``                4.35    +3.364   +0.155
-``tmr_*``                       in     ``core_clk``                3.90    +3.268   +0.114
-``bist_*`` inputs               in     ``core_clk``                3.90    +3.200   +0.111
-``bist_rdata``                  out    ``core_clk``                3.90    +2.690   +0.173
-``s_axil_*`` inputs             in     ``cfg_clk``                 7.80    +7.978   +0.101
-``s_axil_*`` outputs            out    ``cfg_clk``                 7.80    +8.457   +0.149
-``scan_in``                     in     ``cfg_clk`` for chain 0,    3.90    +3.249   +0.096
-                                       ``core_clk`` for 1 to 7
-``scan_out``                    out    as ``scan_in``              3.90    +2.786   +0.252
-``core_rst_n``, ``cfg_rst_n``   in     none (asynchronous)         none    +8.104   none
+``smp_*``                       in     ``core_clk``                3.50    +3.149   +0.119
+``m_axis_tready``               in     ``core_clk``                4.35    +1.353   +0.165
+``m_axis_*`` outputs            out    ``core_clk``                4.35    +3.320   +0.172
+``tmr_*``                       in     ``core_clk``                3.90    +3.205   +0.197
+``bist_*`` inputs               in     ``core_clk``                3.90    +3.195   +0.125
+``bist_rdata``                  out    ``core_clk``                3.90    +2.860   +0.171
+``s_axil_*`` inputs             in     ``cfg_clk``                 7.80    +8.014   +0.100
+``s_axil_*`` outputs            out    ``cfg_clk``                 7.80    +8.364   +0.139
+``core_rst_n``, ``cfg_rst_n``   in     none (asynchronous)         none    +7.808   none
 ==============================  =====  ==========================  ======  =======  =======
 
-The reset ports have no budget. Inside the block each reaches the first stage
-of its synchronizer within one ``core_clk`` period (8.695 ns, checked from
-the pin with no clock latency), and no hold check applies. In mode ``shift``
-every port has 16 ns both ways at the 40 ns period.
+The reset ports have no budget in mode ``func``. Inside the block each
+reaches the first stage of its synchronizer within one ``core_clk`` period
+(8.695 ns, checked from the pin with no clock latency), and no hold check
+applies.
+
+The block's constraints hold every data transition to 1.0 ns and every
+clock transition to 0.3 ns, in both modes and at every corner (block
+specification, section 11.1). Inside the block the worst transitions are
+0.915 ns on data and 0.252 ns on clock nets at the slow corner (sections 3
+and 7). The limits assume the driving cell and load above, and the chip
+should hold the transitions at the block's input pins to the same limits.
+
+In test mode (``scan_mode`` at 1, mode ``shift``) both clocks run at 40 ns
+and every input, ``scan_en`` and both reset ports included, has 16 ns both
+ways, counted like the functional budgets from the mean arrival of its
+clock. The tester drives an input at most 16 ns after that arrival and
+holds it at least until the arrival, and samples an output 24 ns after it.
+``scan_en`` reaches the flip-flops and clock gates of both clocks and is
+timed against ``core_clk``, and each reset port against its own clock,
+since with ``scan_mode`` at 1 it bypasses its synchronizer and acts on
+every register of its domain. The table below gives the block's worst
+slack for each test port group in mode ``shift`` from ``make
+test-timing``, setup at the slow corner and hold at the fast corner, the
+smaller of the two readings.
+
+===============  =====  ==========================  ======  =======  =======
+Ports            Dir    Clock                       Budget  Setup    Hold
+                                                    (ns)    slack    slack
+===============  =====  ==========================  ======  =======  =======
+``scan_en``      in     ``core_clk``                16.0    +19.275  +0.448
+``core_rst_n``   in     ``core_clk``                16.0    +21.615  +0.204
+``cfg_rst_n``    in     ``cfg_clk``                 16.0    +18.553  +0.130
+``scan_in``      in     ``cfg_clk`` for chain 0,    16.0    +21.099  +0.279
+                        ``core_clk`` for 1 to 7
+``scan_out``     out    as ``scan_in``              16.0    +21.890  +0.244
+===============  =====  ==========================  ======  =======  =======
+
+The capture cycle therefore needs no more than any shift cycle: ``scan_en``
+may fall at the same point of the cycle before the capture edge as any
+other input changes, and rise again after it. The capture simulation of
+section 6 applies exactly that timing. ``scan_mode`` is static in test mode
+and is not timed.
 
 The stream follows AXI4-Stream and the register port AXI4-Lite with one
 access at a time (interface specification, sections 7.3 and 8.1). Three
@@ -251,7 +297,7 @@ specification, section 12.4):
 
 They reach nothing else, and no output depends on an input in the same cycle
 (``m_axis_tvalid`` does not depend on ``m_axis_tready``). ``m_axis_tready``
-leaves the smallest margin of any port, +1.528 ns at the slow corner, and the
+leaves the smallest margin of any port, +1.353 ns at the slow corner, and the
 chip's ready path must meet the 4.35 ns budget like the rest of the stream.
 
 5. Resets
@@ -309,16 +355,28 @@ Chain    Clock         Flops  Inverting
 total                  8,343
 =======  ============  =====  =========
 
-Shift runs at 25 MHz (40 ns) on both clocks, with aligned rising edges and
-``scan_mode`` and ``scan_en`` both at 1. The shift constraints give every
-port 16 ns both ways (40% of the period). In functional operation both
-controls are 0. No chain mixes the two clocks, and no lockup latch is needed.
-The order of each chain is in the scan netlist and the chain description
-(section 9). The scan shift simulation of the final netlist
-(``make scan-shift``) ran with the extracted delays of the slow, typical and
-fast corners, the fast one on its minimum delays, and passed on all eight
-chains at each corner with every compared bit right and no timing check
-failed (run 17).
+Shift runs at 25 MHz (40 ns) on both clocks, with aligned rising edges,
+``scan_mode`` at 1 and ``scan_en`` at 1. For capture, ``scan_en`` falls
+before one edge of both clocks and rises after it, with the budgets of
+section 4. In functional operation both controls are 0. No chain mixes the
+two clocks, and no lockup latch is needed. The order of each chain is in
+the scan netlist and the chain description (section 9).
+
+The final netlist was simulated with the extracted delays of the slow,
+typical and fast corners (the fast one on its minimum delays), in mode
+``shift``, with every timing check of the cell and memory models active.
+The shift simulation (``make scan-shift``) passed on all eight chains at
+each corner with every compared bit right. The capture simulation (``make
+scan-capture``) loads the memories with known words, shifts a pattern in,
+drops ``scan_en`` 16 ns after an edge, applies one capture edge on both
+clocks, raises ``scan_en`` 16 ns after it and shifts the response out. It
+compares every chain bit (8,343), the outputs in the capture cycle (144
+bits) and all 2,176 memory words with the same netlist at unit delays,
+whose flip-flops switch 2 ns after their clock and cannot race. It passed
+at all three corners with no wrong or unknown bit and no failed timing
+check (run 22). A ``scan_en`` fall moved to 0.2 ns before the capture edge
+fails it with 110 failed timing checks at the scan enable pins, and one
+inverted expected bit fails it with that bit alone.
 
 Memory test is a functional state on ``core_clk`` and is timed in mode
 ``func`` with the 3.9 ns budgets of section 4. The protocol of the ``bist_*``
@@ -361,15 +419,40 @@ inside the block's outline on any other layer: the LEF obstructs Metal1 to
 Metal5 over the whole die, and Activ and GatPoly are the block's. The Activ
 density passes by 0.78 points only, because every row is filled with cells.
 
-Sign-off's extraction does not see fill, so the slack of this datasheet is
-that of the unfilled wiring. Two readings that do see it were taken (run 18).
-With every fill shape drawn as grounded metal, which is the pessimistic
-reading, setup at the slow corner falls from +0.424 ns to +0.086 ns, and the
-output budgets lose up to 0.23 ns (the worst output from +2.720 ns to
-+2.491 ns). The router's own extraction moves setup by 0.077 ns. Hold does
-not move in either. The Liberty views are written from the unfilled
-extraction, and their clock-to-output arcs can therefore be up to 0.23 ns
-optimistic in the grounded reading.
+Sign-off's extraction does not see fill. The block is therefore read on two
+extractions of the delivered layout, each with the kit's extraction rules
+as sign-off applies them (``flow/rc_extract.tcl``). The filled reading draws
+every fill shape as a grounded wire, which is the pessimistic reading of
+floating fill and the bound for setup and late delays. The bare reading
+leaves the fill out, as sign-off does, and bounds hold and early delays,
+since a clock net slowed by the fill can also take hold away. Each of the
+block's ECO rounds repairs setup, slew and load on the filled reading and
+hold on both, and ``make fill-reading`` times the delivered layout in both
+modes at the three corners on both readings and fails on any negative slack
+and any slew, capacitance or fanout over its limit. Its figures for the
+layout of release 1.1 are listed below in ns (run 22).
+
+=======  =======  =============  =============  ============  ============  ==========
+Mode     Corner   Setup filled   Setup bare     Hold filled   Hold bare     Worst slew
+=======  =======  =============  =============  ============  ============  ==========
+func     slow     +0.683         +0.753         +0.275        +0.271        0.915
+func     typical  +2.470         +2.485         +0.164        +0.163        0.684
+func     fast     +3.029         +3.036         +0.096        +0.095        0.601
+shift    slow     +15.692        +15.861        +0.275        +0.271        0.915
+shift    typical  +18.524        +18.625        +0.164        +0.163        0.684
+shift    fast     +20.040        +20.100        +0.096        +0.095        0.601
+=======  =======  =============  =============  ============  ============  ==========
+
+The fill costs 0.070 ns of setup at the slow corner, against 0.338 ns on the
+layout of release 1.0 (+0.424 ns bare and +0.086 ns grounded in run 18). No
+pin of the block has a slew over 1.0 ns in either reading, and the worst
+slew of the filled reading, 0.915 ns, is at a reset pin of a register that
+has none, behind a tie cell. Over the 3,727 worst setup endpoints the fill
+costs 0.09 ns at the median. It costs most on the memory test read-back into
+``bist_rdata`` (0.42 ns at ``bist_rdata[17]``, which keeps +1.43 ns), and
+the lag registers of the 24 contexts, which the configuration fan-out
+reaches and which were the worst filled paths of release 1.0, lose up to
+0.24 ns and keep at least +1.07 ns.
 
 The LEF view gives each signal pin the antenna areas that the chip's router
 needs to judge the nets that cross the block's edge: the gate area that an
@@ -386,64 +469,107 @@ over a rule, and the router's own check found none.
 8. Power
 ========
 
-Sign-off's power check computed the power of the workload run of the bench
-(``test=workload``, all contexts busy, 27,613 core cycles), with the
-switching activity of every pin annotated, at the typical corner in mode
-``func``. The result is listed below.
+The power of the workload run of the bench (``test=workload``, all contexts
+busy, 27,613 core cycles) is listed below for every corner that the kit
+characterizes, in mode ``func``. The final netlist was simulated without
+delays, and each corner read that activity and the filled parasitics in a
+session of its own (``make power-corners``, run 22). The activity of 98.3%
+of all pins comes from the simulation, and the ungated clock tree takes the
+constraints' clock. Power is in mW and leakage in uW.
 
-=====================================  ========
-Part                                   Power
-=====================================  ========
-total                                  43.68 mW
-internal                               33.61 mW
-switching                              10.05 mW
-leakage                                12.2 uW
-clock tree                             7.80 mW
-sequential cells                       14.07 mW
-combinational cells                    7.42 mW
-memories                               14.39 mW
-=====================================  ========
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
+Cell corner        Memory set   Cells     Cells      Cells    Memories  Memories  Block   Block
+                                internal  switching  leakage  internal  leakage   total   leakage
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
+slow 1.08 V 125 C  slow 1.08 V  14.442    9.061      47.31    11.635    8.28      35.192  55.59
+typ 1.20 V 25 C    typ 1.20 V   17.173    10.865     10.53    13.759    1.37      41.808  11.90
+fast 1.32 V -40 C  fast 1.32 V  21.173    12.870     22.79    17.636    3.85      51.704  26.63
+slow 1.35 V 125 C  slow 1.08 V  23.189    14.662     75.03    11.635    8.28      49.568  83.31
+typ 1.50 V 25 C    typ 1.20 V   27.412    17.678     30.40    13.759    1.37      58.880  31.78
+fast 1.65 V -40 C  fast 1.32 V  34.383    21.004     93.25    17.636    3.85      73.118  97.09
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
 
-The leakage is 10.8 uW in the cells and 1.4 uW in the memories, from the
-Liberty data at 25 C. The activity comes from a simulation without cell
-delays, so glitch power is left out. Power and leakage at the slow and fast
-corners were not measured.
+At the block's 1.2 V supply the workload takes 35.2 mW at the slow corner,
+41.8 mW at the typical corner and 51.7 mW at the fast corner, and the
+leakage is highest at the slow corner, 55.6 uW. Over all the kit's cell
+sets the highest leakage it models is 97.1 uW, at the fast process at
+1.65 V and -40 C, which lies outside the block's supply. The kit has no
+fast-process Liberty at 125 C, so the leakage of a fast part at high
+temperature, which would exceed every figure here, is not modelled. The
+memories are characterized only at 1.08 V, 1.20 V and 1.32 V, and their
+fast set at -55 C, so each corner takes the memory set of its process.
+
+The figures leave out three parts. The simulation has no cell delays, so
+glitch power is left out. The power engine gives the memories' output pins
+and the logic that they drive no activity, so that switching (about
+0.24 mW at the typical corner, from the net toggle counts of the dump) and
+the internal power of those cells are missing. The memories' own switching
+column is therefore 0. The 1.35 V, 1.50 V and 1.65 V rows are outside the
+block's supply and have no timing.
 
 9. Views
 ========
 
-``make`` rebuilds the layout from synthesis to the GDS of the ECO stage, with
-the clock and scan shift checks. ``make views`` then writes the hand-off views
-from that layout into ``build/views/``, and ``make signoff`` rebuilds
-everything and adds the four-state and clock gate checks and the whole
+``make`` rebuilds the layout from synthesis to the filled GDS, with the
+project's own checks and the hand-off views in ``build/views/``, and ``make
+signoff`` adds the four-state, clock gate and view checks and the whole
 sign-off run. The views are listed below. Netlists, SPEF and GDS are never
 committed, and the text views are kept in ``views/`` as generated copies.
 
-==================================  =====================================================  ====================  =========
-View                                File                                                   Corners or modes      Committed
-==================================  =====================================================  ====================  =========
-layout, memories merged             ``build/views/rooibos_bdp.gds``                        n/a                   no
-abstract with antenna areas         ``build/views/rooibos_bdp.lef``                        n/a                   yes
-timing model                        ``build/views/rooibos_bdp_{slow,typical,fast}.lib``    three corners, func   yes
-parasitics                          ``build/views/rooibos_bdp_{slow,typical,fast}.spef``   three corners         no
-constraints, stand-alone            ``build/views/rooibos_bdp_{func,shift}.sdc``           both modes            no
-routed netlist with scan            ``build/views/rooibos_bdp_scan.v``                     n/a                   no
-scan chain description              ``build/views/scan_chains.txt``                        n/a                   no
-==================================  =====================================================  ====================  =========
+======================================  ===========================================================  =======================  =========
+View                                    File                                                         Corners, modes, reading  Committed
+======================================  ===========================================================  =======================  =========
+layout, memories merged, with fill      ``rooibos_bdp.gds``                                          n/a                      no
+abstract with antenna areas             ``rooibos_bdp.lef``                                          n/a                      yes
+timing model, late                      ``rooibos_bdp_{slow,typical,fast}.lib``                      three, func, filled      yes
+timing model, early                     ``rooibos_bdp_{slow,typical,fast}_early.lib``                three, func, bare        yes
+test model, late                        ``rooibos_bdp_test_{slow,typical,fast}.lib``                 three, shift, filled     yes
+test model, early                       ``rooibos_bdp_test_{slow,typical,fast}_early.lib``           three, shift, bare       yes
+parasitics, late                        ``rooibos_bdp_{slow,typical,fast}.spef``                     three, filled            no
+parasitics, early                       ``rooibos_bdp_{slow,typical,fast}_early.spef``               three, bare              no
+constraints, stand-alone                ``rooibos_bdp_{func,shift}.sdc``                             both modes               no
+routed netlist with scan                ``rooibos_bdp_scan.v``                                       n/a                      no
+scan chain description                  ``scan_chains.txt``                                          n/a                      no
+======================================  ===========================================================  =======================  =========
+
+Each Liberty model is written in a session of its own with only its corner's
+libraries loaded, so that no model takes another corner's delays. A late
+model carries the filled reading and bounds setup and late delays, and its
+early companion carries the bare reading and bounds hold, early
+clock-to-output and the minimum clock tree. The chip reads each pair
+together, the late model with ``read_liberty -max`` and the early one with
+``read_liberty -min``. The late model alone is optimistic for hold at the
+outputs (at the slow corner the early clock-to-output of ``m_axis_tvalid``
+is 3.602 ns in the filled reading and 3.477 ns in the bare one), and the
+early model alone is optimistic for setup. The test models describe mode
+``shift``, selected by ``scan_mode`` at 1, which the chip sets by case
+analysis. They carry setup and hold arcs on ``scan_en`` and on both reset
+ports, and arcs on the scan ports as timed in that mode. The functional
+models carry no arcs on ``scan_en`` and ``scan_mode`` and setup arcs only on
+the reset ports.
 
 The committed LEF and Liberty copies in ``views/`` are listed as rebuilt
 views in the sign-off configuration, so that every whole sign-off run proves
 them equal to what the layout gives. The stand-alone constraints name each
 clock's reference register literally, in place of the sign-off helper that
-the project's constraints call, and give the same worst setup and hold
-slack as the originals within 1 ps at the slow and fast corners.
+the project's constraints call, and give the same worst slack between
+registers as the originals within 1 ps at the slow and fast corners.
 
-``make check-views`` reads the LEF and each Liberty view as a black box in a
-small wrapper with the port budgets of section 4 and compares the setup and
-hold slack of every port with the block's own timing at that corner. The
-views agreed within 6.7 ps at all three corners (tolerance 20 ps), and a
-copy with one clock-to-output arc made 2% slower fails the check. The views
-must be used as follows:
+``make check-views`` reads the LEF and each Liberty model as a black box in
+a small wrapper with the port budgets of section 4 and compares the slack,
+the clock-to-output and the clock tree delay of every port with the block's
+own timing, in both modes at each corner and on both readings. It fails
+where a setup, late clock-to-output or maximum clock tree figure of a model
+is more optimistic than the filled reading, or a hold, early
+clock-to-output or minimum clock tree figure more optimistic than the bare
+one, by more than 20 ps, and on a difference of more than 20 ps the other
+way. The smallest margin to that tolerance was 13.2 ps (hold of
+``smp_valid`` at the slow corner), and every other port kept 14.9 ps or
+more (run 22).
+Damaged copies of one late and one early arc of a functional and of a test
+model each fail the check as optimistic on their own pin.
+
+The models must be used as follows:
 
 * Clocks must be propagated at the top, since the models hold the block's
   insertion delay as clock tree arcs.
@@ -451,15 +577,10 @@ must be used as follows:
   clock-to-output arcs do not. The top must derate this macro's cell delays
   by 5%, as the block's own constraints do, and put no further derate on its
   check arcs.
-* The reset inputs carry setup arcs only. Their bound of one ``core_clk``
-  period is met inside the block with more than 8 ns to spare, and a top
-  that bounds the reset wire should do so up to the pin.
-* ``scan_en`` and ``scan_mode`` have no arcs, since the models describe mode
-  ``func``. Shift timing rests on the block's own sign-off in mode
-  ``shift``.
-
-The timing models describe mode ``func`` only, at the three corners of
-section 3.
+* In the functional models the reset inputs carry setup arcs only. Their
+  bound of one ``core_clk`` period is met inside the block with more than
+  7.8 ns to spare, and a top that bounds the reset wire should do so up to
+  the pin.
 
 10. What was not checked
 ========================
@@ -476,20 +597,29 @@ for them.
   cycles rather than a proof (``u_correlator.mismatch_cross_iq[0]`` and
   155 more).
 * Sign-off's extraction does not see the fill, and its timing is that of
-  the unfilled wiring (section 7). Its density rules are off, because TM2.c
+  the unfilled wiring. The project's fill reading (section 7) times the
+  filled layout instead, with the fill drawn as grounded wires, and its
+  extraction is the kit's rules applied as sign-off applies them, not a
+  sign-off of its own. Sign-off's density rules are off, because TM2.c
   belongs to the chip, and the density figures of section 7 come from the
   kit's deck run on the filled GDS in run 18.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.
-* No capture mode is timed. The constraints cover ``func`` (``scan_mode``
-  and ``scan_en`` at 0) and ``shift`` (both at 1), and a capture cycle with
-  ``scan_mode`` at 1 and ``scan_en`` at 0 has no mode of its own. The change
-  of ``scan_en`` between shift and capture is therefore neither timed nor
-  simulated, and the tester must allow it a whole shift period.
-* Power and IR drop were computed at the typical corner only, with ideal
-  supplies on the whole TopMetal1 straps. The chip's grid and the drop along
-  the straps are estimated in section 2, not computed.
+* The capture simulation applies one pattern and one capture cycle, with
+  both reset ports inactive and the functional inputs held, so it exercises
+  only the paths that this pattern sensitizes, and the port A outputs of
+  rings 0 and 1 are not observed in it. It compares the netlist with itself
+  at unit delays, so it finds timing and race faults, not logic faults,
+  which the equivalence check covers. It is not a fault coverage figure,
+  and no test patterns are delivered.
+* IR drop was computed at the typical corner only, with ideal supplies on
+  the whole TopMetal1 straps. The chip's grid and the drop along the straps
+  are estimated in section 2, not computed. Power at each corner leaves out
+  glitches and the switching behind the memory outputs (section 8).
+* The test models say in their header that ``scan_mode`` at 1 selects
+  them. They hold no Liberty mode definition, so the chip must set the case
+  itself.
 * Sign-off's crossing check did not search mode ``shift``, and it checks
   structure only.
 * Antenna checks cover the block's own nets. Nets that cross the edge depend

@@ -126,7 +126,40 @@ most 0.24 ns and keep +1.07 ns, since the data limit put repeaters on that
 fan-out. The setup aim of +0.42 ns in the grounded reading is met with
 +0.683 ns, so no path was changed for the fill alone.
 
-6. Not done or open
+6. Own checks of the layout
+===========================
+
+The project's other checks of this layout are listed below. Each damaged
+input named in the last column was run on this layout and failed as it
+must, for its own reason.
+
+==========================  ==========================================================  ====================================
+Check                       Result                                                      Damaged input, result
+==========================  ==========================================================  ====================================
+``make scan-shift``         8 chains at each corner, every bit right, no check failed   (run 17)
+``make scan-capture``       8,487 bits at each corner (8,343 chain bits and 144         ``scan_en`` fall 0.2 ns before the
+                            outputs), 0 wrong, 0 unknown, 2,176 memory words right,     capture edge: 110 failed checks at
+                            no timing check failed                                      SCE pins, 3,626 wrong bits; one
+                                                                                        inverted expected bit: that bit
+``make test-timing``        pass at three corners on both readings                      ``scan_en`` held by case analysis:
+                                                                                        no timed path
+``make check-views``        24 comparisons pass, smallest margin 13.2 ps                a late and an early arc of a
+                                                                                        functional and a test model, each
+                                                                                        failed as optimistic on its pin
+``make check-clocks``       six sessions pass                                           (run 09)
+``make power-corners``      six corners pass, 98.3% of pins from the dump               a dump without cell scopes, missing
+                                                                                        parasitics (first layout of this
+                                                                                        run)
+==========================  ==========================================================  ====================================
+
+The first capture run failed at the slow corner with 617 hold warnings in
+the reference netlist alone. It had read the reference delays while the
+typical session was still writing them, because two inner makes built the
+same files. The trace now writes its files whole before renaming them, the
+capture runs after the shift run, and a delay file that the simulator could
+not read to the end fails the run.
+
+7. Not done or open
 ===================
 
 The filled reading is an extraction of the kit's rules on a copy with the

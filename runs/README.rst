@@ -20,11 +20,11 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 21
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 23
 with 24. The DRC count of runs 16 and 18 counts density rules only, and the
-one failure of run 18 is TM2.c, which belongs to the chip. The slacks of run
-18 are those of its pessimistic reading, with the fill drawn as grounded
-metal.
+one failure of run 18 is TM2.c, which belongs to the chip. The slacks of runs
+18 and 22 are those of the pessimistic reading, with the fill drawn as
+grounded metal, and run 22's hold is the lower of its two readings.
 
 ============================  ==================  ========  ========  =========  ========  ===  =========
 Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Die (mm2)
@@ -50,6 +50,8 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``19_worst_paths``            report              0.424     0.000     0.091      n/a       n/a  2.78
 ``20_views``                  hand-off views      n/a       n/a       n/a        n/a       n/a  2.78
 ``21_release_signoff``        whole sign-off      0.424     0.000     0.091      667       0    2.78
+``22_slew_limits_fill_eco``   ECO rounds, fill    0.683     0.000     0.095      1117      0    2.78
+``23_release_signoff``        whole sign-off      0.753     0.000     0.095      1117      0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -59,19 +61,21 @@ global-route wires), runs 12 and 14 the flow's routed timing on extracted
 wires, and run 10 the figure after the trial repair round (+0.887 ns
 before it).
 
-``signoff.csv`` holds the main figures of run 21, which equal those of run
-15, and ``21_signoff_summary.txt`` (``15_signoff_summary.txt`` for run 15)
-the lines that its sign-off run printed. The sign-off command wrote the
+``signoff.csv`` holds the main figures of run 23, and
+``23_signoff_summary.txt`` (``21_signoff_summary.txt`` and
+``15_signoff_summary.txt`` for runs 21 and 15) the lines that its sign-off
+run printed. The sign-off command wrote the
 figures with ``--record``, and each later whole run is held within 2% of them.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of run 21 from the checkout, the hand-off
-views included, and ``make signoff`` adds the four-state, clock gate and
-view checks and the whole sign-off run. The placement reports are in
-``build/flow/reports``: ``floorplan.txt``, ``macros.txt``, ``pins.txt``,
-``pdn.txt``, ``scan_chains.txt``, ``timing.txt``, ``density.txt``,
-``congestion.txt``, ``check_floorplan.txt`` and ``placed.png``. The unit
-counts of synthesis are in ``build/synth/unit_counts.txt``. The tools that
-run each step are listed in ``tools/README.rst``.
+``make`` rebuilds every result of runs 22 and 23 from the checkout, the hand-
+off views included, and ``make signoff`` adds the four-state, clock gate and
+view checks and the whole sign-off run. ``make power-corners`` gives the power
+figures of run 22. The placement reports are in ``build/flow/reports``:
+``floorplan.txt``, ``macros.txt``, ``pins.txt``, ``pdn.txt``,
+``scan_chains.txt``, ``timing.txt``, ``density.txt``, ``congestion.txt``,
+``check_floorplan.txt`` and ``placed.png``. The unit counts of synthesis are
+in ``build/synth/unit_counts.txt``. The tools that run each step are listed in
+``tools/README.rst``.

@@ -3,17 +3,17 @@ rooibos_bdp,bench_contexts,24
 rooibos_bdp,bench_cycles,27613
 rooibos_bdp,bench_idle_beats,0
 rooibos_bdp,bench_max_grant_wait,23
-rooibos_bdp,cell_area_um2,838661
+rooibos_bdp,cell_area_um2,838509
 rooibos_bdp,core_area_um2,2.71289e+06
 rooibos_bdp,die_area_um2,2.78107e+06
-rooibos_bdp,excepted_endpoints,4848
-rooibos_bdp,exceptions,12
+rooibos_bdp,excepted_endpoints,8
+rooibos_bdp,exceptions,7
 rooibos_bdp,grant_wait_excess,0
-rooibos_bdp,hold_slack_ns,0.090969
-rooibos_bdp,max_delays_ns,48.695
+rooibos_bdp,hold_slack_ns,0.094843
+rooibos_bdp,max_delays_ns,8.695
 rooibos_bdp,period_ns,8.695
-rooibos_bdp,power_mw,43.6776
-rooibos_bdp,setup_slack_ns,0.424305
+rooibos_bdp,power_mw,41.9665
+rooibos_bdp,setup_slack_ns,0.752679
 rooibos_bdp,synth_cells,28724
-rooibos_bdp,timed_endpoints,36648
-rooibos_bdp,wire_length_um,3.32685e+06
+rooibos_bdp,timed_endpoints,45236
+rooibos_bdp,wire_length_um,3.19434e+06
