@@ -394,20 +394,21 @@ test the core starts as after a core reset.
 =============================
 
 The block is delivered filled on the layers that it owns. The fill stage
-after the ECO round places square metal fill of 1.5 um to 5 um on Metal1 to
+after the ECO rounds places square metal fill of 1.5 um to 5 um on Metal1 to
 Metal5, 10 um by 5 um fill on TopMetal1, and Activ tiles in the free area
 beside the cells. Metal1 to Metal4 and TopMetal1 carry no fill over the
 memories and their 2 um halo. Metal5 is filled over them too, since the
 memories draw no Metal5. Every density rule of the block passes with it, as
-listed below from the kit's density deck on the filled GDS (run 18).
+listed below from the kit's density deck on the filled GDS of release 1.1
+(run 22). The unfilled column is that of release 1.0 (run 18).
 
 ==================================  ===========  =========  =======
 Rule                                Limit (%)    Unfilled   Filled
 ==================================  ===========  =========  =======
-AFil.g, global Activ                at least 35  34.58      35.78
-GFil.g, global GatPoly              at least 15  23.97      23.97
-M1.j to M4.j, Metal1 to Metal4      35 to 60     15 to 27   36 to 40
-M5.j, Metal5                        35 to 60     10.21      47.28
+AFil.g, global Activ                at least 35  34.58      35.71
+GFil.g, global GatPoly              at least 15  23.97      23.91
+M1.j to M4.j, Metal1 to Metal4      35 to 60     15 to 27   36 to 41
+M5.j, Metal5                        35 to 60     10.21      47.61
 TM1.c, TopMetal1                    25 to 70     9.76       37.29
 M2Fil.h to M5Fil.h, 800 um windows  at least 25  52 fail    pass
 TM2.c, TopMetal2                    at least 25  0          0
@@ -417,7 +418,7 @@ TopMetal2 belongs to the chip, so TM2.c can only be met at the top, and the
 chip's TopMetal2 fill may cover the block freely. The chip must place no fill
 inside the block's outline on any other layer: the LEF obstructs Metal1 to
 Metal5 over the whole die, and Activ and GatPoly are the block's. The Activ
-density passes by 0.78 points only, because every row is filled with cells.
+density passes by 0.71 points only, because every row is filled with cells.
 
 Sign-off's extraction does not see fill. The block is therefore read on two
 extractions of the delivered layout, each with the kit's extraction rules
@@ -602,7 +603,7 @@ for them.
   extraction is the kit's rules applied as sign-off applies them, not a
   sign-off of its own. Sign-off's density rules are off, because TM2.c
   belongs to the chip, and the density figures of section 7 come from the
-  kit's deck run on the filled GDS in run 18.
+  kit's deck run on the filled GDS in run 22.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.

@@ -152,6 +152,11 @@ Check                       Result                                              
                                                                                         run)
 ==========================  ==========================================================  ====================================
 
+The kit's density deck (``density.drc`` of the kit, in KLayout) ran on the
+filled GDS in 360 s. Only TM2.c fails, which belongs to the chip: Activ
+35.71%, GatPoly 23.91%, Metal1 to Metal5 36.19% to 47.61%, TopMetal1
+37.29%.
+
 The first capture run failed at the slow corner with 617 hold warnings in
 the reference netlist alone. It had read the reference delays while the
 typical session was still writing them, because two inner makes built the

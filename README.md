@@ -108,7 +108,7 @@ measured figures.
 | Largest grant wait in the sustained workload | <= contexts - 1 = 23 | 23 | yes |
 | Static IR drop per rail | <= 3% | 0.055% (0.66 mV) | yes |
 | DRC (kit deck, no waiver) and router violations | 0 | 0 and 0, with the fill in | yes |
-| Density rules of the layers the block owns (kit deck, run 18) | pass | pass on the fill of run 18, which the fill stage still draws; not run again on this layout | see open items |
+| Density rules of the layers the block owns (kit deck, run 22) | pass | pass, Activ 35.71%, Metal1 to Metal5 36 to 48%, TopMetal1 37%; TM2.c is the chip's | yes |
 | LVS | clean | clean, memories as black boxes | yes |
 | Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
@@ -157,9 +157,6 @@ integration notes:
 - Mutants 31 and 111 survive the sign-off mutant check, which passes its
   bars with them (96.7% and 95%). Both only open a clock gate more often and
   change no port. The project's gate check (`make gate-check`) fails on both.
-- The density deck was last run on the fill of run 18. The fill stage draws
-  the same shapes by the same rules, but the cells and wires under them
-  changed, and the deck was not run on the layout of release 1.1.
 - The capture simulation applies one pattern with both resets inactive, and
   does not observe the port A outputs of rings 0 and 1. It is no fault
   coverage figure.
