@@ -146,7 +146,8 @@ Check                       Result                                              
 ``make check-views``        24 comparisons pass, smallest margin 13.2 ps                a late and an early arc of a
                                                                                         functional and a test model, each
                                                                                         failed as optimistic on its pin
-``make check-clocks``       six sessions pass                                           (run 09)
+``make check-clocks``       six sessions pass                                           the 300 um tree trial of section 2:
+                                                                                        insertion 3.198 ns over 2.7 ns
 ``make power-corners``      six corners pass, 98.3% of pins from the dump               a dump without cell scopes, missing
                                                                                         parasitics (first layout of this
                                                                                         run)

@@ -53,7 +53,19 @@ compared all thirteen committed views with those that the layout gives.
 The synthesis netlist, the die, the core and the pins are those of release
 1.0.
 
-2. Not checked
+2. Release run
+==============
+
+``signoff run signoff/rooibos_bdp.toml --release``, started in the working
+checkout at commit 0d2b015, the release commit of 1.1, on the same layout,
+ended in SIGNOFF PASS with 31 checks passed (lock and record among them,
+record 20 of 20 within 2% of ``runs/signoff.csv``) and frozen, levels and
+faults not applicable, in 10.7 minutes. As for any release of over 10,000
+cells, the command left the kit's extra DRC rules out, which the recorded
+run of section 1 ran and passed. Its lines are in
+``23_release_summary.txt``.
+
+3. Not checked
 ==============
 
 Sign-off's extraction skips the fill, so its slacks are those of the bare

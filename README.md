@@ -185,7 +185,7 @@ table shows.
 | Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | pass | `make test-timing-damaged`, run 22 |
 | No control output unknown after reset (four-state) | `make xcheck` | pass | `runs/15_recorded_signoff.rst` |
 | Clock gates pulse only with their enable (12 runs) | `make gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
-| Insertion delay, skew, local skew and clock slew per mode and corner | `make check-clocks` | pass | `runs/09_own_checks.rst` |
+| Insertion delay, skew, local skew and clock slew per mode and corner | `make check-clocks` | pass | `runs/09_own_checks.rst`, and run 22 on a trial tree |
 | Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views` | pass, smallest margin 13.2 ps to the 20 ps tolerance | `make check-views-damaged`, run 22 |
 | Stand-alone SDC against the project's constraints | `make views` | pass, within 1 ps | `runs/20_views.rst` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | 24 of 24 pass | `runs/02_checks_fail.rst` |
