@@ -65,7 +65,22 @@ cells, the command left the kit's extra DRC rules out, which the recorded
 run of section 1 ran and passed. Its lines are in
 ``23_release_summary.txt``.
 
-3. Not checked
+3. Clean clone
+==============
+
+A clean clone of commit 0d2b015 built everything from empty with ``make
+signoff`` in 74 minutes. Every own check passed: the twelve fill reading
+sessions, the scan shift and capture simulations at three corners (8,487
+bits at each, 0 wrong, 0 unknown), the tester budgets, the clock check, the
+24 view comparisons, the stand-alone constraints, the floorplan and
+constraint checks, the equivalence proof, the four-state and the clock gate
+checks. Its whole sign-off run ended in SIGNOFF PASS with 30 checks passed
+and record 20 of 20, and lock not applicable in a clone outside the folder
+of the locked limits. Its DEF equals that of run 23 byte for byte, and its
+GDS differs only in the date fields of the library and structure records
+(377 records).
+
+4. Not checked
 ==============
 
 Sign-off's extraction skips the fill, so its slacks are those of the bare
