@@ -74,17 +74,17 @@ openroad's own extraction without fill.
 3. Trees behind tie cells
 =========================
 
-A first sign-off run on this layout failed its electrical check with 16
-pins over 1.0 ns, the worst 1.34 ns at a reset pin, although the fill
-reading in laypnr showed none. The pins belong to the trees of buffers and
-inverters that carry a tie cell's level to the reset pins of registers
-without a reset (1,472 cells). laypnr's timer gives a cell whose input is
-constant no output slew, so no repair saw them, and one of these nets ran
-from above ring 2 to below the history memory with 0.385 pF on an
-``sg13g2_buf_2``. ``flow/tie_nets.tcl`` now sizes each cell of these trees
-by the capacitance that it drives, after the repairs of placement, global
-routing and each ECO round (8 cells at routing and 10 in the first ECO
-round), and the fill reading runs in openroad, whose timer sees them.
+A first sign-off run on this layout failed its electrical check with 16 pins
+over 1.0 ns, the worst 1.34 ns at a reset pin, although the fill reading in
+the layout tool's timer showed none. The pins belong to the trees of buffers
+and inverters that carry a tie cell's level to the reset pins of registers
+without a reset (1,472 cells). The layout tool's timer gives a cell whose
+input is constant no output slew, so no repair saw them, and one of these nets
+ran from above ring 2 to below the history memory with 0.385 pF on an
+``sg13g2_buf_2``. ``flow/tie_nets.tcl`` now sizes each cell of these trees by
+the capacitance that it drives, after the repairs of placement, global routing
+and each ECO round (8 cells at routing and 10 in the first ECO round), and the
+fill reading runs in openroad, whose timer sees them.
 
 Repairing for wire length at placement instead (``-max_wire_length`` of
 300 um and 200 um) added 3,211 and 5,847 buffers and took route setup to
@@ -93,8 +93,8 @@ Repairing for wire length at placement instead (``-max_wire_length`` of
 4. ECO rounds
 =============
 
-Each round draws the fill on a copy, extracts both readings at three
-corners in openroad, and repairs in laypnr on the filled reading for setup,
+Each round draws the fill on a copy, extracts both readings at three corners
+in openroad, and repairs in the layout tool on the filled reading for setup,
 slew and load and on both for hold, with a setup aim of 0.45 ns and a hold
 margin of 0.05 ns. The figures before each round are listed below in ns.
 
