@@ -109,7 +109,7 @@ $(SCAN_DIR)/shift_%.log: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)
 # Scan capture simulation on the final netlist
 # ----------------------------------------------------------------------------
 # The same corners, each compared against the reference netlist of the
-# bench, with the same verdict.
+# bench, with the same verdict. The corners run side by side.
 CAPTURE_INPUTS  := $(SCAN_DIR)/capture_files.f $(SCAN_DIR)/chains.args $(SCAN_DIR)/capture_reference.sdf
 CAPTURE_ARGS    := +reference_sdf=$(SCAN_DIR)/capture_reference.sdf
 
@@ -125,10 +125,10 @@ endef
 # SDFs, and a second inner make started beside it would take them for made
 # while they are still being written.
 scan-capture: $(BACKEND_LAYOUT).def $(BACKEND_LAYOUT).v scan-shift
-	@$(MAKE) --no-print-directory -k $(CAPTURE_LOGS); status=$$?; \
+	@$(MAKE) --no-print-directory -k -j$(words $(SCAN_CORNERS)) $(CAPTURE_LOGS); status=$$?; \
 	for corner in $(SCAN_CORNERS); do \
 	    if [ -f $(SCAN_DIR)/capture_$$corner.log ]; then \
-	        grep -E '^(chain [0-9]+: [0-9]+ flops|outputs|memory|total|scan capture)' $(SCAN_DIR)/capture_$$corner.log | sed "s/^/$$corner /"; \
+	        grep -E '^(pattern [0-9]+: |chain [0-9]+: [0-9]+ flops|outputs|memory|total|scan capture)' $(SCAN_DIR)/capture_$$corner.log | sed "s/^/$$corner /"; \
 	    else \
 	        echo "$$corner scan capture: FAIL"; \
 	    fi; \
@@ -151,10 +151,12 @@ $(SCAN_DIR)/capture_%.log: $(CAPTURE_INPUTS) $(SCAN_DIR)/shift_%.sdf
 # brings it into the setup window at the SCE pins of the flops and clock
 # gates whose clock arrives least after scan_en, so timing checks of the
 # netlist under test must fail, and none of the reference. One inverted
-# expected bit must be the only wrong bit of the run, with no unknown bit
+# expected bit in the second pattern, whose unload overlaps the third
+# pattern's load, must be the only wrong bit of the run, with no unknown bit
 # and no failed check.
 DAMAGED_CORNER  := slow
 DAMAGED_FALL_NS := 39.8
+DAMAGED_PATTERN := 1
 DAMAGED_CHAIN   := 3
 DAMAGED_BIT     := 517
 
@@ -177,12 +179,12 @@ scan-capture-damaged: $(CAPTURE_INPUTS) $(SCAN_DIR)/shift_$(DAMAGED_CORNER).sdf
 	    echo "late scan_en: FAIL, the bench did not fail on timing checks of the netlist under test alone"; result=1; \
 	fi; \
 	run=$(SCAN_DIR)/damaged_expected_bit.log; \
-	$(call scan_bench,tb_scan_capture,$(SCAN_DIR)/capture_files.f,$(DAMAGED_CORNER),scan capture,$$run,$(CAPTURE_ARGS) +corrupt_chain=$(DAMAGED_CHAIN) +corrupt_bit=$(DAMAGED_BIT)); \
+	$(call scan_bench,tb_scan_capture,$(SCAN_DIR)/capture_files.f,$(DAMAGED_CORNER),scan capture,$$run,$(CAPTURE_ARGS) +corrupt_pattern=$(DAMAGED_PATTERN) +corrupt_chain=$(DAMAGED_CHAIN) +corrupt_bit=$(DAMAGED_BIT)); \
 	$(call capture_counts,$$run); \
 	$(call capture_sdf_faults,$$run); \
 	echo "inverted expected bit: $$summary, $$faults SDF syntax warnings, $${wrong:-no} wrong and $${unknown:-no} unknown bits"; \
 	if [ $$passed -eq 1 ] || [ $$violations -ne 0 ] || [ $$faults -ne 0 ] || [ "$${wrong:-0}" != 1 ] || [ "$${unknown:-1}" != 0 ] \
-	        || ! grep -q '^chain $(DAMAGED_CHAIN): unload bit $(DAMAGED_BIT) gave' $$run; then \
+	        || ! grep -q '^pattern $(DAMAGED_PATTERN) chain $(DAMAGED_CHAIN): unload bit $(DAMAGED_BIT) gave' $$run; then \
 	    echo "inverted expected bit: FAIL, the bench did not report exactly the inverted bit"; result=1; \
 	fi; \
 	if [ $$result -eq 0 ]; then echo "scan capture damaged: PASS, both cases failed the bench"; fi; \
