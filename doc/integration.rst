@@ -369,14 +369,20 @@ The shift simulation (``make scan-shift``) passed on all eight chains at
 each corner with every compared bit right. The capture simulation (``make
 scan-capture``) loads the memories with known words, shifts a pattern in,
 drops ``scan_en`` 16 ns after an edge, applies one capture edge on both
-clocks, raises ``scan_en`` 16 ns after it and shifts the response out. It
-compares every chain bit (8,343), the outputs in the capture cycle (144
-bits) and all 2,176 memory words with the same netlist at unit delays,
-whose flip-flops switch 2 ns after their clock and cannot race. It passed
-at all three corners with no wrong or unknown bit and no failed timing
-check (run 22). A ``scan_en`` fall moved to 0.2 ns before the capture edge
-fails it with 110 failed timing checks at the scan enable pins, and one
-inverted expected bit fails it with that bit alone.
+clocks, raises ``scan_en`` 16 ns after it and shifts the response out while
+the next pattern shifts in. It applies six patterns, each with new values on
+the functional inputs. The third and the sixth pattern hold ``core_rst_n``
+low over the capture edge, and the fifth and the sixth ``cfg_rst_n``, from
+16 ns after the last shift edge to 16 ns after the capture edge. It compares every chain bit of each pattern
+(8,343), the outputs in each capture cycle (144 bits) and all 2,176 memory
+words at the end with the same netlist at unit delays, whose flip-flops
+switch 2 ns after their clock and cannot race. Each of the ten memory read
+ports is captured by the chains in at least one pattern, and the run fails
+otherwise. It passed at all three corners with 50,922 bits compared, no
+wrong or unknown bit and no failed timing check (run 24). A ``scan_en``
+fall moved to 0.2 ns before the capture edge fails it at the scan enable
+pins, and one inverted expected bit in the second pattern fails it with
+that bit alone.
 
 Memory test is a functional state on ``core_clk`` and is timed in mode
 ``func`` with the 3.9 ns budgets of section 4. The protocol of the ``bist_*``
@@ -607,13 +613,11 @@ for them.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.
-* The capture simulation applies one pattern and one capture cycle, with
-  both reset ports inactive and the functional inputs held, so it exercises
-  only the paths that this pattern sensitizes, and the port A outputs of
-  rings 0 and 1 are not observed in it. It compares the netlist with itself
-  at unit delays, so it finds timing and race faults, not logic faults,
-  which the equivalence check covers. It is not a fault coverage figure,
-  and no test patterns are delivered.
+* The capture simulation applies six random patterns, so it exercises only
+  the paths that these patterns sensitize. It compares the netlist with
+  itself at unit delays, so it finds timing and race faults, not logic
+  faults, which the equivalence check covers. It is not a fault coverage
+  figure, and no test patterns are delivered.
 * IR drop was computed at the typical corner only, with ideal supplies on
   the whole TopMetal1 straps. The chip's grid and the drop along the straps
   are estimated in section 2, not computed. Power at each corner leaves out

@@ -823,8 +823,9 @@ The RTL carries the assertions below, active in all runs:
 The project's own scripts cover the checks below:
 
 * a scan shift simulation through each chain, and a capture simulation of
-  one capture cycle compared bit by bit with the netlist at unit delays,
-  both with the delays of the slow, typical and fast corners,
+  six patterns compared bit by bit with the netlist at unit delays, three of
+  them with a reset port low at the capture edge, both with the delays of
+  the slow, typical and fast corners,
 * the fill reading, which times the filled layout in both modes at the
   three corners with the fill drawn as grounded wires and without it, and
   fails on negative slack and on any slew, capacitance or fanout over its

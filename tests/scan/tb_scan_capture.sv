@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_scan_capture.sv: one capture cycle through every scan chain
+// tb_scan_capture.sv: capture patterns through every scan chain
 // ============================================================================
 
 `timescale 1ns/10ps
@@ -294,7 +294,6 @@ module tb_scan_capture;
         observed[8] = reference.\u_history.u_hist0.u_gate_capture.u_cell .GATE === 1'b1;
         observed[9] = reference.\u_history.u_hist1.u_gate_capture.u_cell .GATE === 1'b1;
         observed_bits = 0;
-        undefined_ports = 0;
         for (int port = 0; port < PORTS; port++) begin
             if (observed[port])
                 observed_bits += (port < 2 * RINGS) ? 32 : 64;
@@ -400,23 +399,55 @@ module tb_scan_capture;
     // ------------------------------------------------------------------------
     // Sequence and check
     // ------------------------------------------------------------------------
+    int        patterns;
     int        length [CHAINS];
     int        inverts [CHAINS];
     int        longest;
     bit        pattern [CHAINS][$];
+    bit        loaded_pattern [CHAINS][$];
     int        compared [CHAINS];
     int        wrong [CHAINS];
     int        unknown [CHAINS];
     int        changed [CHAINS];
+    int        pattern_compared;
+    int        pattern_wrong;
+    int        pattern_unknown;
+    int        pattern_changed;
+    int        pattern_ones;
+    int        unloading;
+    bit        captured_once [PORTS];
+    int        captured_bits;
     string     sdf_file;
     string     sdf_values;
     string     reference_file;
     real       scan_en_fall_ns;
     real       scan_en_rise_ns;
+    int        corrupt_pattern;
     int        corrupt_chain;
     int        corrupt_bit;
     bit [63:0] pattern_seed;
     bit [15:0] state [CHAINS];
+
+    // Patterns 2 and 5 hold the core reset port low in the capture cycle,
+    // 4 and 5 the register reset port. With scan_mode at 1 each port then
+    // acts on its registers at the capture edge without its synchronizer.
+    function automatic bit core_reset_in(int index);
+        return (index % 6 == 2) || (index % 6 == 5);
+    endfunction
+
+    function automatic bit cfg_reset_in(int index);
+        return (index % 6 == 4) || (index % 6 == 5);
+    endfunction
+
+    function automatic string reset_name(int index);
+        if (core_reset_in(index) && cfg_reset_in(index))
+            return "both resets";
+        if (core_reset_in(index))
+            return "core reset";
+        if (cfg_reset_in(index))
+            return "register reset";
+        return "no reset";
+    endfunction
 
     task automatic drive_chains(bit keep);
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -438,24 +469,42 @@ module tb_scan_capture;
                 continue;
             actual = scan_out[chain];
             expected = reference_scan_out[chain];
-            if (chain == corrupt_chain && bit_index == corrupt_bit)
+            if (unloading == corrupt_pattern && chain == corrupt_chain && bit_index == corrupt_bit)
                 expected = ~expected;
-            loaded = pattern[chain][longest - length[chain] + bit_index] ^ inverts[chain][0];
+            loaded = loaded_pattern[chain][longest - length[chain] + bit_index] ^ inverts[chain][0];
             compared[chain]++;
+            pattern_compared++;
             if ($isunknown(actual) || $isunknown(expected)) begin
                 if (unknown[chain] < 5)
-                    $display("chain %0d: unload bit %0d gave %b, reference %b", chain, bit_index,
-                             actual, expected);
+                    $display("pattern %0d chain %0d: unload bit %0d gave %b, reference %b", unloading, chain,
+                             bit_index, actual, expected);
                 unknown[chain]++;
+                pattern_unknown++;
             end else if (actual !== expected) begin
                 if (wrong[chain] < 5)
-                    $display("chain %0d: unload bit %0d gave %b, expected %b", chain, bit_index,
-                             actual, expected);
+                    $display("pattern %0d chain %0d: unload bit %0d gave %b, expected %b", unloading, chain,
+                             bit_index, actual, expected);
                 wrong[chain]++;
+                pattern_wrong++;
             end
-            if (expected !== loaded)
+            if (expected === 1'b1)
+                pattern_ones++;
+            if (expected !== loaded) begin
                 changed[chain]++;
+                pattern_changed++;
+            end
         end
+    endtask
+
+    // One shift cycle after a rising edge: the next bit in at the drive
+    // time, and an unload bit compared at the strobe.
+    task automatic shift_cycle(bit keep, int bit_index);
+        watch_rings();
+        #(DRIVE_NS);
+        drive_chains(keep);
+        #(STROBE_NS - DRIVE_NS);
+        if (bit_index >= 0)
+            compare_unload(bit_index);
     endtask
 
     initial begin
@@ -463,6 +512,7 @@ module tb_scan_capture;
         int total_wrong;
         int total_unknown;
         int total_changed;
+        bit next;
 
         // Options
         if (!$value$plusargs("sdf_values=%s", sdf_values))
@@ -476,6 +526,10 @@ module tb_scan_capture;
         $sdf_annotate(sdf_file, dut, , , sdf_values);
         $sdf_annotate(reference_file, reference, , , "MAXIMUM");
 
+        if (!$value$plusargs("patterns=%d", patterns))
+            patterns = 6;
+        if (patterns < 1)
+            $fatal(1, "+patterns=%0d asks for no capture", patterns);
         if (!$value$plusargs("scan_en_fall_ns=%f", scan_en_fall_ns))
             scan_en_fall_ns = DRIVE_NS;
         if (!$value$plusargs("scan_en_rise_ns=%f", scan_en_rise_ns))
@@ -484,6 +538,8 @@ module tb_scan_capture;
                 || scan_en_rise_ns <= 0.0 || scan_en_rise_ns >= PERIOD_NS)
             $fatal(1, "scan_en must change inside the cycle (fall %0.2f ns, rise %0.2f ns)",
                    scan_en_fall_ns, scan_en_rise_ns);
+        if (!$value$plusargs("corrupt_pattern=%d", corrupt_pattern))
+            corrupt_pattern = 0;
         if (!$value$plusargs("corrupt_chain=%d", corrupt_chain))
             corrupt_chain = -1;
         if (!$value$plusargs("corrupt_bit=%d", corrupt_bit))
@@ -503,11 +559,14 @@ module tb_scan_capture;
             state[chain] = 16'(mix(pattern_seed * 64'd8 + 64'(chain))) | 16'h0001;
         end
         if (corrupt_chain >= 0) begin
-            if (corrupt_chain >= CHAINS || corrupt_bit < 0 || corrupt_bit >= length[corrupt_chain])
-                $fatal(1, "chain %0d has no unload bit %0d", corrupt_chain, corrupt_bit);
-            $display("chain %0d: expected unload bit %0d is inverted", corrupt_chain, corrupt_bit);
+            if (corrupt_pattern < 0 || corrupt_pattern >= patterns || corrupt_chain >= CHAINS
+                    || corrupt_bit < 0 || corrupt_bit >= length[corrupt_chain])
+                $fatal(1, "pattern %0d has no unload bit %0d on chain %0d", corrupt_pattern, corrupt_bit,
+                       corrupt_chain);
+            $display("pattern %0d chain %0d: expected unload bit %0d is inverted", corrupt_pattern,
+                     corrupt_chain, corrupt_bit);
         end
-        drive_inputs(pattern_seed);
+        drive_inputs(pattern_seed * 64'd64);
 
         // The tester drives each input 16 ns after a rising edge and
         // samples each output 24 ns after it, as the test constraints
@@ -523,7 +582,7 @@ module tb_scan_capture;
             drive_chains(1'b0);
         end
 
-        // Memory load, then the pattern
+        // Memory load, then the first pattern
         for (int shift = 0; shift < longest; shift++) begin
             @(posedge core_clk);
             if (shift > 0)
@@ -538,52 +597,77 @@ module tb_scan_capture;
             end
         end
 
-        // Last shift edge, then scan_en low for one capture cycle. The
-        // outputs are compared at the strobe before the capture edge.
-        @(posedge core_clk);
-        watch_rings();
-        fork
-            begin
-                #(DRIVE_NS);
-                drive_chains(1'b0);
-            end
-            begin
-                #(scan_en_fall_ns);
-                scan_en = 1'b0;
-            end
-            begin
-                #(STROBE_NS);
-                compare_outputs();
-            end
-        join
+        // Each pattern: its last shift edge, then scan_en low for one
+        // capture cycle, with the outputs compared at the strobe before the
+        // capture edge. Its unload shifts the next pattern in, which meets
+        // new values on the functional inputs.
+        for (int index = 0; index < patterns; index++) begin
+            next = (index + 1 < patterns);
 
-        // Capture edge
-        @(posedge core_clk);
-        note_observed_ports();
-        watch_rings();
-        fork
-            begin
-                #(DRIVE_NS);
-                drive_chains(1'b0);
-            end
-            begin
-                #(scan_en_rise_ns);
-                scan_en = 1'b1;
-            end
-            begin
-                #(STROBE_NS);
-                compare_unload(0);
-            end
-        join
-
-        // Unload
-        for (int bit_index = 1; bit_index < longest; bit_index++) begin
             @(posedge core_clk);
             watch_rings();
-            #(DRIVE_NS);
-            drive_chains(1'b0);
-            #(STROBE_NS - DRIVE_NS);
-            compare_unload(bit_index);
+            fork
+                begin
+                    #(DRIVE_NS);
+                    drive_chains(1'b0);
+                    core_rst_n = !core_reset_in(index);
+                    cfg_rst_n = !cfg_reset_in(index);
+                end
+                begin
+                    #(scan_en_fall_ns);
+                    scan_en = 1'b0;
+                end
+                begin
+                    #(STROBE_NS);
+                    compare_outputs();
+                end
+            join
+
+            // Capture edge
+            @(posedge core_clk);
+            note_observed_ports();
+            watch_rings();
+            for (int port = 0; port < PORTS; port++)
+                captured_once[port] |= observed[port];
+            captured_bits += observed_bits;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                loaded_pattern[chain] = pattern[chain];
+                pattern[chain].delete();
+            end
+            unloading = index;
+            pattern_compared = 0;
+            pattern_wrong = 0;
+            pattern_unknown = 0;
+            pattern_changed = 0;
+            pattern_ones = 0;
+            fork
+                begin
+                    #(DRIVE_NS);
+                    core_rst_n = 1'b1;
+                    cfg_rst_n = 1'b1;
+                    if (next)
+                        drive_inputs(pattern_seed * 64'd64 + 64'(index + 1));
+                    drive_chains(next);
+                end
+                begin
+                    #(scan_en_rise_ns);
+                    scan_en = 1'b1;
+                end
+                begin
+                    #(STROBE_NS);
+                    compare_unload(0);
+                end
+            join
+
+            // Unload
+            for (int bit_index = 1; bit_index < longest; bit_index++) begin
+                @(posedge core_clk);
+                shift_cycle(next, bit_index);
+            end
+
+            $display("pattern %0d: %s, %0d bits compared, %0d wrong, %0d unknown, %0d changed by the capture, %0d ones, %0d of %0d memory ports captured",
+                     index, reset_name(index), pattern_compared, pattern_wrong, pattern_unknown,
+                     pattern_changed, pattern_ones, observed.sum() with (int'(item)), PORTS);
         end
 
         // Results
@@ -602,10 +686,10 @@ module tb_scan_capture;
         end
         $display("outputs: %0d bits compared, %0d wrong, %0d unknown", output_compared, output_wrong,
                  output_unknown);
-        $display("memory outputs: %0d of %0d ports captured (%0d bits), %0d of them with undefined read data",
-                 observed.sum() with (int'(item)), PORTS, observed_bits, undefined_ports);
+        $display("memory outputs: %0d of %0d ports captured in some pattern (%0d bits over %0d patterns), %0d captures of undefined read data",
+                 captured_once.sum() with (int'(item)), PORTS, captured_bits, patterns, undefined_ports);
         for (int port = 0; port < PORTS; port++) begin
-            if (!observed[port])
+            if (!captured_once[port])
                 $display("memory outputs: %s not captured", port_name(port));
         end
         $display("memory words: %0d compared, %0d wrong, %0d unknown, %0d skipped after collisions (%0d ring accesses, %0d collisions)",
@@ -614,19 +698,21 @@ module tb_scan_capture;
                  total_compared, total_wrong, total_unknown, total_changed);
 
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if (wrong[chain] != 0 || unknown[chain] != 0 || compared[chain] != length[chain])
+            if (wrong[chain] != 0 || unknown[chain] != 0 || compared[chain] != patterns * length[chain])
                 $error("chain %0d fails the capture", chain);
         end
         if (output_wrong != 0 || output_unknown != 0)
             $error("the outputs fail the capture cycle");
         if (undefined_ports != 0)
-            $error("%0d ring ports capture undefined read data", undefined_ports);
+            $error("%0d ring port captures take undefined read data", undefined_ports);
+        if (captured_once.sum() with (int'(item)) != PORTS)
+            $error("a memory port was captured in no pattern");
         if (memory_wrong != 0 || memory_unknown != 0)
             $error("the memory contents differ from the reference");
         if (total_changed == 0)
             $error("the capture changed no flop");
-        $display("scan capture: %0d chains, %0d shifts in, 1 capture, %0d shifts out, scan_en falls %0.2f ns and rises %0.2f ns after the edge",
-                 CHAINS, longest, longest, scan_en_fall_ns, scan_en_rise_ns);
+        $display("scan capture: %0d chains, %0d patterns of %0d shifts, scan_en falls %0.2f ns and rises %0.2f ns after the edge",
+                 CHAINS, patterns, longest, scan_en_fall_ns, scan_en_rise_ns);
         $finish;
     end
 

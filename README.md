@@ -163,8 +163,9 @@ One item stands in the sign-off pending list (`signoff/pending`):
 
 - `own:fill_parasitics`, a limit of the sign-off command: its extraction
   skips the fill, so its timing of the filled layout is that of the unfilled
-  one. The project's fill reading stands in and runs in `make` on every
-  layout (above and run 22).
+  one. Run 24 tried it again with signoff 1.6d and found the same. The
+  project's fill reading stands in and runs in `make` on every layout
+  (above and run 22).
 
 These points are written down here and in the specification or the
 integration notes:
@@ -172,9 +173,10 @@ integration notes:
 - Mutants 31 and 111 survive the sign-off mutant check, which passes its
   bars with them (96.7% and 95%). Both only open a clock gate more often and
   change no port. The project's gate check (`make gate-check`) fails on both.
-- The capture simulation applies one pattern with both resets inactive, and
-  does not observe the port A outputs of rings 0 and 1. It is no fault
-  coverage figure.
+- The capture simulation applies six random patterns, three of them with a
+  reset port low at the capture edge, and captures every memory read port
+  in at least one of them. It finds timing faults, and is no fault coverage
+  figure.
 - The power figures at each corner leave out glitches and the switching
   behind the memory outputs (integration notes, section 8).
 - The test models give no Liberty mode definition; the chip sets
@@ -196,7 +198,7 @@ table shows.
 |---|---|---|---|
 | Fill reading: both modes, three corners, filled and bare | `make fill-reading` | 12 of 12 pass | `make fill-reading-damaged`, run 22 |
 | Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner, 0 wrong bits, no timing check failed | `runs/17_scan_shift.rst` |
-| Scan capture, one capture cycle against the netlist at unit delays, three corners | `make scan-capture` | pass at each corner, 8,487 bits, 0 wrong, 0 unknown | `make scan-capture-damaged`, run 22 |
+| Scan capture, six patterns against the netlist at unit delays, three corners | `make scan-capture` | pass at each corner, 50,922 bits, 0 wrong, 0 unknown, 10 of 10 memory ports captured (run 24) | `make scan-capture-damaged`, runs 22 and 24 |
 | Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | pass | `make test-timing-damaged`, run 22 |
 | No control output unknown after reset (four-state) | `make xcheck` | pass | `runs/15_recorded_signoff.rst` |
 | Clock gates pulse only with their enable (12 runs) | `make gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
