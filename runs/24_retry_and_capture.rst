@@ -117,10 +117,21 @@ pattern, chain 3, bit 517              1, chain 3), no failed check
 The simulator prints at most 100 warnings of one check in one cell, so the
 count of failed checks is a floor.
 
-4. Not checked
+4. Whole sign-off run
+=====================
+
+``signoff run signoff/rooibos_bdp.toml`` ran whole with signoff 1.6d in the
+working checkout at commit 61fa095, which holds the changes above, on the
+same layout. It ended in SIGNOFF PASS with 31 checks passed, lock and
+record 20 of 20 among them, and frozen, levels and faults not applicable,
+in 28.1 minutes. Its figures equal those of run 23::
+
+    figures: ... power_mw=41.967 period_ns=8.695 setup_slack_ns=0.75268 hold_slack_ns=0.094843 timed_endpoints=45236 exceptions=7 ...
+    SIGNOFF PASS rooibos_bdp: 31 passed; not applicable: frozen, levels, faults
+
+5. Not checked
 ==============
 
 The patterns are random. The capture simulation compares the netlist with
 itself at unit delays, so it finds timing faults and races, not logic
-faults, and gives no fault coverage. No whole sign-off run was made on this
-change, which touches neither the layout nor the sign-off configuration.
+faults, and gives no fault coverage.

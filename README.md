@@ -103,7 +103,9 @@ the filled layout that `make` builds from commit 5ae35f7, in both modes at
 the slow, typical and fast corners, and from run 22, the project's own
 checks on the same layout. The verdict of run 23 was SIGNOFF PASS, with 30
 checks passed and 4 not applicable: frozen, levels and faults, which the
-design does not use, and record, which this run wrote.
+design does not use, and record, which this run wrote. Run 24 repeated the
+whole run with signoff 1.6d at commit 61fa095, on the same layout, and it
+ended in SIGNOFF PASS with 31 checks passed and the same figures.
 
 The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
 report, a review finding or a failing test.
