@@ -22,9 +22,8 @@ copied to `runs/`.
 
 ## Release 1.1
 
-Release 1.1 is commit 0d2b015, and the later commits change documents only.
-From a clean clone of it, `make signoff` rebuilt the layout from empty in
-74 minutes, passed every own check (the fill reading, the scan shift and
+Release 1.1 is commit 0d2b015. From a clean clone of it, `make signoff`
+rebuilt the layout from empty in 74 minutes, passed every own check (the fill reading, the scan shift and
 capture simulations, the tester budgets, the clock, view and constraint
 checks, the four-state and clock gate checks) and ended in SIGNOFF PASS
 (30 passed, record 20 of 20; lock, frozen, levels and faults not
@@ -36,6 +35,11 @@ working checkout ended in SIGNOFF PASS with 31 checks passed, lock and
 record among them, and the kit's extra DRC rules left out as the command
 does for a release of over 10,000 cells (run 23). CI (`.ci/run`) passed in
 5.4 minutes with an empty HOME.
+
+The commits after the release change documents, the reason of the pending
+row, and the capture simulation's testbench and make rules, which now apply
+six patterns (run 24). The layout, the views, the constraints and the
+sign-off configuration are those of the release.
 
 Release 1.1 keeps the RTL, the synthesis netlist, the outline and every pin
 of release 1.0, and changes the constraints, the layout below synthesis and
