@@ -23,13 +23,13 @@ copied to `runs/`.
 ## Release 1.1
 
 Release 1.1 is commit 0d2b015. From a clean clone of it, `make signoff`
-rebuilt the layout from empty in 74 minutes, passed every own check (the fill reading, the scan shift and
-capture simulations, the tester budgets, the clock, view and constraint
-checks, the four-state and clock gate checks) and ended in SIGNOFF PASS
-(30 passed, record 20 of 20; lock, frozen, levels and faults not
-applicable, lock because the clone lies outside the folder of the locked
-limits). Its DEF equals that of run 23 byte for byte, and its GDS differs
-only in the date fields of its library and structure records.
+rebuilt the layout from empty in 74 minutes, passed every own check (the
+fill reading, the scan shift and capture simulations, the tester budgets,
+the clock, view and constraint checks, the four-state and clock gate checks)
+and ended in SIGNOFF PASS (30 passed, record 20 of 20; lock, frozen, levels
+and faults not applicable, lock because the clone lies outside the folder of
+the locked limits). Its DEF equals that of run 23 byte for byte, and its GDS
+differs only in the date fields of its library and structure records.
 `signoff run signoff/rooibos_bdp.toml --release` at the same commit in the
 working checkout ended in SIGNOFF PASS with 31 checks passed, lock and
 record among them, and the kit's extra DRC rules left out as the command
