@@ -129,7 +129,20 @@ in 28.1 minutes. Its figures equal those of run 23::
     figures: ... power_mw=41.967 period_ns=8.695 setup_slack_ns=0.75268 hold_slack_ns=0.094843 timed_endpoints=45236 exceptions=7 ...
     SIGNOFF PASS rooibos_bdp: 31 passed; not applicable: frozen, levels, faults
 
-5. Not checked
+5. Clean clone
+==============
+
+A clean clone of commit e2be358, which adds only documents to the commits
+above, built everything from empty with ``make signoff`` in 69.5 minutes.
+Every own check passed, the capture simulation with 50,922 bits at each
+corner, 0 wrong and 0 unknown, and all ten memory read ports captured. Its
+whole sign-off run ended in SIGNOFF PASS with 30 checks passed and record
+20 of 20, and lock, frozen, levels and faults not applicable, lock because
+the clone lies outside the folder of the locked limits. Its filled DEF and
+final netlist equal those of the working checkout byte for byte, and its
+LEF and Liberty views equal the committed copies.
+
+6. Not checked
 ==============
 
 The patterns are random. The capture simulation compares the netlist with

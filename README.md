@@ -109,7 +109,10 @@ checks on the same layout. The verdict of run 23 was SIGNOFF PASS, with 30
 checks passed and 4 not applicable: frozen, levels and faults, which the
 design does not use, and record, which this run wrote. Run 24 repeated the
 whole run with signoff 1.6d at commit 61fa095, on the same layout, and it
-ended in SIGNOFF PASS with 31 checks passed and the same figures.
+ended in SIGNOFF PASS with 31 checks passed and the same figures. A clean
+clone of commit e2be358 built everything from empty with `make signoff` in
+69.5 minutes, passed every own check and ended in SIGNOFF PASS with record
+20 of 20, with the same DEF byte for byte (run 24).
 
 The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
 report, a review finding or a failing test.
