@@ -18,13 +18,13 @@ REPORT_DIR := $(FLOW_DIR)/reports
 STAMP      := scripts/stamp.sh
 NETLIST    := $(SYNTH_DIR)/rooibos_bdp.v
 
-COMMON     := flow/settings.tcl flow/load.tcl flow/tie_nets.tcl constraints/func.sdc constraints/limits.sdc
+COMMON     := flow/settings.tcl flow/load.tcl flow/spare_cells.tcl flow/tie_nets.tcl constraints/func.sdc constraints/limits.sdc
 
 EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all synth floorplan macros scan_swap pins pdn global_place scan_stitch \
+.PHONY: all synth floorplan macros scan_swap pins pdn spares global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
         ci-flow ci-equivalence ci-early ci xcheck gate-check signoff tools-present tool-versions \
         clean-flow FORCE
@@ -65,7 +65,8 @@ $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/floorplan.stamp,$(
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/macros.stamp,$(FLOW_DIR)/macros.odb,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,pins,flow/pins.tcl,$(FLOW_DIR)/scan_swap.stamp,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOW_DIR)/pins.stamp,$(FLOW_DIR)/pins.odb,$(FLOW_DIR)/pdn.odb))
-$(eval $(call layout_stage,global_place,flow/place.tcl,$(FLOW_DIR)/pdn.stamp,$(FLOW_DIR)/pdn.odb,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(FLOW_DIR)/pdn.stamp,$(FLOW_DIR)/pdn.odb,$(FLOW_DIR)/spares.odb))
+$(eval $(call layout_stage,global_place,flow/place.tcl,$(FLOW_DIR)/spares.stamp,$(FLOW_DIR)/spares.odb,$(FLOW_DIR)/global_place.odb))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/global_place.stamp,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(FLOW_DIR)/scan_stitch.stamp,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/detail_place.odb))
 $(eval $(call layout_stage,report,flow/report.tcl,$(FLOW_DIR)/detail_place.stamp,$(FLOW_DIR)/detail_place.odb,$(REPORT_DIR)/timing.txt))

@@ -36,3 +36,10 @@ read_sdc constraints/func.sdc
 read_sdc constraints/limits.sdc
 source $rc_script
 set_dont_use $layout_dont_use
+
+# Spare cells: unchanged since they were placed, and kept from repair
+source flow/spare_cells.tcl
+if {[llength [spare_insts]]} {
+    check_spare_cells build/flow/reports/spare_cells.txt
+    keep_spare_cells
+}

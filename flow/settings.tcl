@@ -138,6 +138,31 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One cluster at each point of a 9 x 6 grid (224 um pitch both ways) that
+# falls on a logic region: 39 clusters, 11,180 um2, which takes utilization
+# at floorplan from 0.5292 to 0.5334. Each cluster stands in two rows, the
+# flop and the large cells in the lower one, and its inputs are tied to its
+# own tie cells, at most eight pins to a tie cell.
+set spare_columns     9
+set spare_rows        6
+set spare_prefix      spare_
+set spare_clearance   4.0
+
+# The mouths of the channels between macros carry the routes between the
+# south band and the channel and are the most crowded gcells of the block,
+# so no cluster stands within this distance of them.
+set spare_channel_clearance 40.0
+set spare_tie_fanout  8
+set spare_cluster {
+    {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4 sg13g2_nand4_1 sg13g2_nor4_1}
+    {sg13g2_tielo sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_tielo sg13g2_nand2_1 sg13g2_nand3_1
+     sg13g2_tielo sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_tielo sg13g2_nor3_1 sg13g2_a21oi_1
+     sg13g2_tielo sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_antennanp sg13g2_tiehi}
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.62

@@ -20,6 +20,7 @@ proc constant_tree_cells {} {
     set block [ord::get_db_block]
     set queue {}
     foreach inst [$block getInsts] {
+        if {[string match "${::spare_prefix}*" [$inst getName]]} continue
         if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend queue $inst }
     }
     set cells {}

@@ -25,6 +25,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
+proc is_spare_flop_pin {inst} {
+    expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
+}
+
 set results {}
 proc rule {name ok detail} {
     lappend ::results [list [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
@@ -44,9 +48,61 @@ foreach line [split [read $file] \n] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 close $file
+
+# Spare cells count, as they stand in the layout from the first placement
+set spare_area 0.0
+set spares {}
+foreach inst [$block getInsts] {
+    if {![string match "${spare_prefix}*" [$inst getName]]} continue
+    lappend spares $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set area [expr {$area + $spare_area}]
 set util [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 rule utilization [expr {abs($util - $target_util) <= $util_tolerance}] \
-    [format "%.4f at floorplan, target %.2f +/- %.3f" $util $target_util $util_tolerance]
+    [format "%.4f at floorplan with %.0f um2 of spares, target %.2f +/- %.3f" $util $spare_area $target_util $util_tolerance]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every cluster complete, fixed in place, its inputs on its own tie cells
+# with at most eight pins a tie cell, and its gate outputs open.
+set cluster_cells [lsort [join $spare_cluster]]
+set clusters [dict create]
+set spare_faults {}
+foreach inst $spares {
+    regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> tag
+    dict lappend clusters $tag [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend spare_faults "[$inst getName] is [$inst getPlacementStatus]" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set master_name [[$inst getMaster] getName]
+            if {$master_name in {sg13g2_tielo sg13g2_tiehi}} {
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$loads > $spare_tie_fanout} { lappend spare_faults "[$net getName] drives $loads pins" }
+            } elseif {![is_spare_flop_pin $inst] && $net ne "NULL"} {
+                lappend spare_faults "[$inst getName]/$pin is connected"
+            }
+        } elseif {$pin ni {CLK SCE SCD}} {
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+                }
+            }
+            if {![string match "${tag}_tie*" $driver]} { lappend spare_faults "[$inst getName]/$pin is not tied in its cluster" }
+        }
+    }
+}
+foreach tag [dict keys $clusters] {
+    if {[lsort [dict get $clusters $tag]] ne $cluster_cells} { lappend spare_faults "$tag is incomplete" }
+}
+rule spare_cells [expr {[dict size $clusters] > 0 && ![llength $spare_faults]}] \
+    [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : "[dict size $clusters] clusters of [llength $cluster_cells] cells, fixed, tied in each cluster"}]
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
 rule outline [expr {abs($ratio - $aspect_width) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" \

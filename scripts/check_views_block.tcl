@@ -63,6 +63,8 @@ foreach line [split $report \n] {
     } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
         set reading partial
     } elseif {$reading eq "unannotated" && [llength $line] == 1} {
+        set pin [get_pins -quiet $line]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
         set port [get_ports -quiet $line]
         if {$port eq "" || [llength [loads_of $port]]} {
             error "no parasitics on $line, which is not an unread input"

@@ -49,8 +49,8 @@ close $handle
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "cannot read the annotation report $annotation_file"
 }
-# An input port with no load (the ignored address bits) has no wire to
-# extract.
+# An input port with no load (the ignored address bits) and an open spare
+# cell output have no wire to extract.
 set block [ord::get_db_block]
 foreach line [split $annotation \n] {
     set name [string trim $line]
@@ -61,8 +61,10 @@ foreach line [split $annotation \n] {
         if {[$port getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
             incr unannotated -1
         }
-    } elseif {[get_pins -quiet $name] eq ""} {
+    } elseif {[set pin [get_pins -quiet $name]] eq ""} {
         error "cannot read the line '$name' of $annotation_file"
+    } elseif {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr unannotated -1
     }
 }
 

@@ -82,7 +82,8 @@ read_sdc constraints/func.sdc
 read_sdc constraints/limits.sdc
 read_spef $spef_file
 
-# A driver with no load (the ignored address bits) has no wire to extract.
+# A driver with no load (the ignored address bits, the open outputs of spare
+# cells) has no wire to extract.
 set annotation_file $work_dir/${corner}_parasitics.txt
 report_parasitic_annotation -report_unannotated > $annotation_file
 set handle [open $annotation_file]
@@ -104,7 +105,13 @@ foreach line [split $annotation \n] {
         if {$object eq ""} { give_up "line '$name' of $annotation_file not parsed" }
         set net [get_nets -quiet -of_objects $object]
     }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0
+    if {$net in {"" NULL}} {
+        if {[get_property $object direction] eq "output"} {
+            incr unannotated_drivers -1
+        } else {
+            lappend loose_drivers $name
+        }
+    } elseif {[llength [get_pins -quiet -of_objects $net]] == 0
             && [get_property $object direction] eq "input"} {
         incr unannotated_drivers -1
     } else {

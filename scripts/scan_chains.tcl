@@ -176,8 +176,8 @@ close $handle
 unset text
 read_spef $spef
 
-# Only an input that drives nothing (the unread address bits) may stay
-# without parasitics.
+# Only an input that drives nothing (the unread address bits) and the open
+# outputs of spare cells may stay without parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts $annotation
 if {![regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)Found (\d+) partially} $annotation -> count names partial]} {
@@ -187,6 +187,8 @@ set missing {}
 foreach name $names {
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} continue
+    set pin [get_pins -quiet $name]
+    if {$bterm eq "NULL" && $pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
     lappend missing $name
 }
 if {[llength $missing] || [llength $names] != $count || $partial != 0} {
