@@ -56,9 +56,12 @@ views: $(VIEWS_ALL)
 	@cat $(VIEWS_DIR)/lef_report.txt $(foreach set,$(VIEWS_LIB_SETS),$(VIEWS_DIR)/lib_$(call view_field,$(set),1).txt) \
 	    $(VIEWS_DIR)/sdc_check.txt | grep -E '^(PASS|FAIL)'
 
-# Copies the built LEF and Liberty files over the committed ones in views/.
+# Copies the built LEF and Liberty files over the committed ones: views/base
+# for the base layout, views/ for the changed layout of release 1.2.
+VIEWS_COMMITTED ?= views/base
+
 views-update: $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_LIBS)
-	cp $^ views/
+	cp $^ $(VIEWS_COMMITTED)/
 
 # $(call run_views_layout,SCRIPT,LOG[,VARIABLES])
 define run_views_layout
