@@ -368,7 +368,7 @@ The registers are listed below. Reset values apply at a register reset.
 ========  ================  ======  ===========  ==========================================
 Address   Name              Access  Reset        Contents
 ========  ================  ======  ===========  ==========================================
-0x000     ``ID``            RO      0x42445001   block identifier and version
+0x000     ``ID``            RO      0x42445002   block identifier and version
 0x004     ``CONFIG``        RO      see text     [7:0] NUM_CONTEXTS, [15:8] 16 carriers,
                                                  [23:16] 128 ring words a carrier
 0x008     ``STATUS``        RO      see text     [0] core in reset, [1] memory test active
@@ -393,9 +393,15 @@ Address   Name              Access  Reset        Contents
 
 The pattern is active as a whole: the core never uses half of an old and
 half of a new pattern. ``UW_LO`` and ``UW_HI`` read back the last values
-written. The counters are 32 bits wide and wrap. Core-side registers are
-answered with SLVERR while the core is in reset or memory test (section 3.4).
-Counters keep counting during a register reset.
+written. Core-side registers are answered with SLVERR while the core is in
+reset or memory test (section 3.4).
+
+The counters are 32 bits wide and saturate. A counter that reads 0xFFFFFFFF
+stays there, and an event that finds it at all ones is not counted, so the
+value reads as a lower bound of the events since the last clear. A clear or
+a core reset returns a counter to 0 from any value. Counters keep counting
+during a register reset. Saturation and the ``ID`` value 0x42445002 came with
+release 1.2 (section 12).
 
 8.3 When a setting takes effect
 -------------------------------
@@ -415,8 +421,10 @@ below.
 ================================================  ==================================================
 Case                                              Outcome
 ================================================  ==================================================
-counter clear and counted event in one core       the clear wins and the event is not counted
-cycle
+counter clear and counted event in a core cycle   the clear wins and the event is not counted,
+                                                  also with the counter at 0xFFFFFFFF
+counted event with the counter at 0xFFFFFFFF      the event is not counted and the counter stays at
+                                                  0xFFFFFFFF
 counter read and counted event in one cycle       the read returns the value before the event
 counter clears in successive cfg cycles           each clears once
 detection with no free context                    dropped, ``CNT_DROP`` and ``CNT_DETECT`` count it,
@@ -473,3 +481,21 @@ In scan shift (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at
 the ``core_clk`` ones, so no chain mixes the clocks. ``scan_mode`` makes
 each reset synchronizer pass its port straight through. Chain lengths and
 order are given by the netlist.
+
+12. Releases
+============
+
+Release 1.2 is a metal-only change of release 1.1. It changed the
+registers below, and nothing else at the ports or registers.
+
+==============================  ==========================  ====================
+Item                            Release 1.1                 Release 1.2
+==============================  ==========================  ====================
+``ID``                          0x42445001                  0x42445002
+counters at 0x100 to 0x110      wrap from 0xFFFFFFFF to 0   stop at 0xFFFFFFFF
+==============================  ==========================  ====================
+
+A flood of rotation errors or detections advances a counter in every core
+cycle, so a counter of release 1.1 wrapped after 2^32 cycles of 8.695 ns
+(37.3 s), and a monitor that polled less often could read a small count
+after many events. Clears work in the same way in both releases.

@@ -41,6 +41,11 @@ step floorplan-targets make -s check-floorplan
 step constraints-early make -s ci-early
 step equivalence make -s ci-equivalence
 
+# Release 1.2: patched copy, its bench and the inside test of the counters
+step eco-source make -s eco-source
+step signoff-eco signoff run signoff/rooibos_bdp_eco.toml --only lock,design,bench --out build/ci/signoff-eco
+step eco-counters make -s eco-inside eco-inside-damaged
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
