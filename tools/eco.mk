@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.mk: metal-only change of release 1.2 on the base layout
+# ============================================================================
+# Included by the top Makefile after tools/backend.mk. The base is the filled
+# layout of tools/backend.mk, with its spare cells. The patch list is
+# written from it by scripts/eco_patch.py, the spares are joined and routed
+# in laypnr, and the metal fill is drawn again by the fill stage. The
+# project's own checks then run on the changed layout through an inner make
+# whose layout and output folders point into build/eco.
+
+METAL_DIR         := build/eco
+METAL_LAYOUT_DIR  := $(METAL_DIR)/layout
+METAL_LAYOUT      := $(METAL_LAYOUT_DIR)/fill
+METAL_CHECK_DIR   := $(METAL_DIR)/checks
+METAL_BASE        := $(BACKEND_DIR)/fill
+METAL_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+METAL_FILL_INPUTS := flow/fill.tcl flow/fill_rules.json flow/fill_activ.py flow/fill_shapes.tcl flow/gds_merge.py
+
+.PHONY: eco-patch eco-patch-compare eco-layout eco-checks
+
+# The inner makes of the checks and views take the changed layout as made:
+# METAL_MADE keeps them from the rules that make it.
+ifndef METAL_MADE
+
+# ----------------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------------
+eco-patch: $(METAL_DIR)/netlist_patch.txt
+
+$(METAL_DIR)/patch.stamp: FORCE $(BACKEND_DIR)/fill.stamp
+	@$(STAMP) $@ scripts/eco_patch.py $(BACKEND_DIR)/fill.stamp
+
+$(METAL_DIR)/netlist_patch.txt: $(METAL_DIR)/patch.stamp | $(METAL_BASE).def
+	python3 scripts/eco_patch.py $(METAL_LIBERTY) $(METAL_BASE).def $@
+
+# The committed copy must be the one that the base gives.
+eco-patch-compare: $(METAL_DIR)/netlist_patch.txt
+	diff <(grep -v '^# input:' eco/netlist_patch.txt) <(grep -v '^# input:' $<) \
+	    && echo "netlist patch: the committed list is the one the base gives"
+
+# ----------------------------------------------------------------------------
+# Join the spares and route them (laypnr), then fill again
+# ----------------------------------------------------------------------------
+eco-layout: $(METAL_LAYOUT).gds
+
+$(METAL_LAYOUT_DIR)/route.stamp: FORCE $(METAL_DIR)/patch.stamp $(METAL_DIR)/netlist_patch.txt
+	@$(STAMP) $@ flow/eco_metal.tcl $(BACKEND_COMMON) $(METAL_DIR)/netlist_patch.txt $(METAL_DIR)/patch.stamp
+
+$(METAL_LAYOUT_DIR)/eco_routed.odb: $(METAL_LAYOUT_DIR)/route.stamp | $(METAL_BASE).odb
+	@mkdir -p $(METAL_LAYOUT_DIR)
+	$(call run_backend,flow/eco_metal.tcl,$(METAL_LAYOUT_DIR)/eco_metal.log,\
+	    ECO_BASE=$(METAL_BASE).odb ECO_PATCH=$(METAL_DIR)/netlist_patch.txt ECO_DIR=$(METAL_LAYOUT_DIR))
+
+$(METAL_LAYOUT_DIR)/fill.stamp: FORCE $(METAL_LAYOUT_DIR)/route.stamp
+	@$(STAMP) $@ $(METAL_FILL_INPUTS) $(BACKEND_COMMON) $(METAL_LAYOUT_DIR)/route.stamp
+
+$(METAL_LAYOUT).odb $(METAL_LAYOUT).def $(METAL_LAYOUT).v $(METAL_LAYOUT).gds $(METAL_LAYOUT)_grounded.def &: \
+        $(METAL_LAYOUT_DIR)/fill.stamp | $(METAL_LAYOUT_DIR)/eco_routed.odb
+	$(call run_backend,flow/fill.tcl,$(METAL_LAYOUT_DIR)/fill.log,\
+	    FILL_INPUT=$(METAL_LAYOUT_DIR)/eco_routed.odb FILL_DIR=$(METAL_LAYOUT_DIR))
+
+endif
+
+# ----------------------------------------------------------------------------
+# Own checks on the changed layout
+# ----------------------------------------------------------------------------
+# Fill reading in both modes, corners and readings, the clock trees against
+# the memory capture registers, tester budgets, scan shift and capture.
+METAL_OVERRIDES := METAL_MADE=1 BACKEND_DIR=$(METAL_CHECK_DIR) BACKEND_LAYOUT=$(METAL_LAYOUT)
+
+eco-checks: $(METAL_LAYOUT).def $(METAL_LAYOUT)_grounded.def $(METAL_LAYOUT).v
+	@$(MAKE) --no-print-directory -k $(METAL_OVERRIDES) fill-reading check-clocks test-timing scan-capture
+
+# ----------------------------------------------------------------------------
+# Synthesis reference and equivalence of the changed netlist
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized as the reference, and eqcheck compares the
+# changed layout's netlist with it, scan outputs off and scan_en at 0.
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+
+.PHONY: eco-synth eco-equivalence eco-xcheck eco-views eco-views-update eco-check-views eco-signoff
+
+eco-synth: $(METAL_SYNTH_DIR)/rooibos_bdp.v
+
+$(METAL_SYNTH_DIR)/synth.stamp: FORCE $(ECO_SOURCE)/patched.txt
+	@$(STAMP) $@ $(METAL_RTL) tools/synth.tcl tools/cell_counts.py flow/settings.tcl constraints/func.sdc
+
+$(METAL_SYNTH_DIR)/rooibos_bdp.v: $(METAL_SYNTH_DIR)/synth.stamp
+	@mkdir -p $(METAL_SYNTH_DIR)
+	$(call run_synthesis,$(METAL_SYNTH_DIR),$(METAL_RTL))
+
+eco-equivalence: $(METAL_LAYOUT).v $(METAL_SYNTH_DIR)/rooibos_bdp.v
+	$(call run_equivalence,$(METAL_DIR)/equivalence,$(METAL_LAYOUT).v,$(METAL_RTL),$(METAL_SYNTH_DIR)/stages)
+
+# Four-state run of the reset sequence on the patched RTL
+eco-xcheck: $(ECO_SOURCE)/patched.txt
+	RTL_DIR=$(ECO_SOURCE)/rtl OUT_DIR=$(METAL_DIR)/xcheck bash tests/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Views of the changed layout, the hand-off of release 1.2
+# ----------------------------------------------------------------------------
+METAL_VIEWS := $(METAL_OVERRIDES) VIEWS_DIR=$(METAL_DIR)/views VIEWCHECK_DIR=$(METAL_DIR)/viewcheck VIEWS_COMMITTED=views
+
+eco-views: $(METAL_LAYOUT).def $(METAL_LAYOUT).gds
+	@$(MAKE) --no-print-directory $(METAL_VIEWS) views
+
+eco-views-update: $(METAL_LAYOUT).def
+	@$(MAKE) --no-print-directory $(METAL_VIEWS) views-update
+
+eco-check-views: $(METAL_LAYOUT).def
+	@$(MAKE) --no-print-directory $(METAL_VIEWS) check-views
+
+# ----------------------------------------------------------------------------
+# Sign-off of the change
+# ----------------------------------------------------------------------------
+eco-signoff: eco-layout eco-patch-compare eco-checks eco-equivalence eco-xcheck eco-inside eco-inside-damaged \
+        eco-views eco-check-views mask-xor
+	signoff run signoff/rooibos_bdp_eco.toml
