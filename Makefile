@@ -30,7 +30,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: report image check-floorplan check-constraints ci-equivalence backend views
+all: report image check-floorplan check-constraints ci-equivalence backend views eco-layout eco-views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,11 +110,13 @@ ci-early: $(FLOW_DIR)/detail_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the routed layout, after the project's own checks: clock
+# Whole sign-off of the base layout, after the project's own checks: clock
 # trees, scan shift, four-state reset, clock gates, floorplan rules,
-# equivalence and the views against the block.
+# equivalence and the views against the block. Then the same for the
+# metal-only change of release 1.2 under its own configuration.
 signoff: all xcheck gate-check check-views
 	signoff run signoff/rooibos_bdp.toml
+	$(MAKE) --no-print-directory eco-signoff
 
 # Four-state run of the reset sequence: no control output unknown after reset
 xcheck:
@@ -136,7 +138,18 @@ clean-flow:
 FORCE:
 
 include tools/backend.mk
+include eco/source.mk
+include tools/eco.mk
+include tools/eco_sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/viewcheck.mk
 include tools/power.mk
+
+# Mask XOR of the changed layout against the base: only metal and via may change
+mask-xor: $(METAL_BASE).gds $(METAL_LAYOUT).gds
+	python3 scripts/mask_xor.py $(METAL_BASE).gds $(METAL_LAYOUT).gds $(METAL_DIR)/mask_xor.txt
+
+# The mask XOR must fail on the base with one logic cell moved by a site
+mask-xor-damaged: $(METAL_BASE).gds
+	OUT_DIR=$(METAL_DIR)/mask_xor_damaged bash tests/mask_xor_damaged.sh $(METAL_BASE).gds

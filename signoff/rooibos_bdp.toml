@@ -88,58 +88,58 @@ reason = "register reset port into its two-stage synchronizer on cfg_clk, both e
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# LEF abstract and Liberty models, committed and rebuilt by 'make views'. Each
-# model is named, so that a view missing from views/ fails. The late models
-# carry the filled reading, the early ones the bare reading, and the test
-# models mode shift.
+# LEF abstract and Liberty models of the base layout, committed and rebuilt
+# by 'make views'. Each model is named, so that a view missing from
+# views/base/ fails. The late models carry the filled reading, the early
+# ones the bare reading, and the test models mode shift.
 [[rebuilt]]
-committed = "views/rooibos_bdp.lef"
+committed = "views/base/rooibos_bdp.lef"
 built     = "build/views/rooibos_bdp.lef"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_slow.lib"
+committed = "views/base/rooibos_bdp_slow.lib"
 built     = "build/views/rooibos_bdp_slow.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_slow_early.lib"
+committed = "views/base/rooibos_bdp_slow_early.lib"
 built     = "build/views/rooibos_bdp_slow_early.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_typical.lib"
+committed = "views/base/rooibos_bdp_typical.lib"
 built     = "build/views/rooibos_bdp_typical.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_typical_early.lib"
+committed = "views/base/rooibos_bdp_typical_early.lib"
 built     = "build/views/rooibos_bdp_typical_early.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_fast.lib"
+committed = "views/base/rooibos_bdp_fast.lib"
 built     = "build/views/rooibos_bdp_fast.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_fast_early.lib"
+committed = "views/base/rooibos_bdp_fast_early.lib"
 built     = "build/views/rooibos_bdp_fast_early.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_slow.lib"
+committed = "views/base/rooibos_bdp_test_slow.lib"
 built     = "build/views/rooibos_bdp_test_slow.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_slow_early.lib"
+committed = "views/base/rooibos_bdp_test_slow_early.lib"
 built     = "build/views/rooibos_bdp_test_slow_early.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_typical.lib"
+committed = "views/base/rooibos_bdp_test_typical.lib"
 built     = "build/views/rooibos_bdp_test_typical.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_typical_early.lib"
+committed = "views/base/rooibos_bdp_test_typical_early.lib"
 built     = "build/views/rooibos_bdp_test_typical_early.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_fast.lib"
+committed = "views/base/rooibos_bdp_test_fast.lib"
 built     = "build/views/rooibos_bdp_test_fast.lib"
 
 [[rebuilt]]
-committed = "views/rooibos_bdp_test_fast_early.lib"
+committed = "views/base/rooibos_bdp_test_fast_early.lib"
 built     = "build/views/rooibos_bdp_test_fast_early.lib"
