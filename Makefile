@@ -91,6 +91,18 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb scripts/check_floorplan.tcl
 	$(call run_layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log,FLOORPLAN_DEF=$(FLOW_DIR)/placed.def)
 	@cat $(REPORT_DIR)/check_floorplan.txt
 
+# A spare cell left free to move and a spare input taken off its tie net
+# must fail the spare cell rule.
+check-floorplan-damaged: $(FLOW_DIR)/detail_place.odb scripts/check_floorplan.tcl
+	@mkdir -p $(REPORT_DIR)/damaged
+	sed -e 's/^\(    - spare_05_nand20 sg13g2_nand2_1 + \)FIXED/\1PLACED/' \
+	    -e 's/^\(    - spare_10_low0 ( spare_10_tielo0 L_LO )\) ( spare_10_sdfrbpq0 D )/\1/' \
+	    $(FLOW_DIR)/placed.def > $(REPORT_DIR)/damaged/placed.def
+	-$(call run_layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_damaged.log,\
+	    FLOORPLAN_DEF=$(REPORT_DIR)/damaged/placed.def FLOORPLAN_REPORT=$(REPORT_DIR)/damaged/check_floorplan.txt)
+	@grep '^FAIL  spare_cells' $(REPORT_DIR)/damaged/check_floorplan.txt \
+	    && echo "floorplan check failed the damaged spare cells, as it must"
+
 # Flow through global placement and stitching: an unconstrained endpoint or
 # a constraint that matches nothing fails check-constraints, an illegal
 # macro fails the macros stage and an unfed supply fails the grid stage.
@@ -114,7 +126,7 @@ ci:
 # trees, scan shift, four-state reset, clock gates, floorplan rules,
 # equivalence and the views against the block. Then the same for the
 # metal-only change of release 1.2 under its own configuration.
-signoff: all xcheck gate-check check-views
+signoff: all xcheck gate-check check-views lef-compare mask-xor-damaged lef-compare-damaged
 	signoff run signoff/rooibos_bdp.toml
 	$(MAKE) --no-print-directory eco-signoff
 
@@ -153,3 +165,20 @@ mask-xor: $(METAL_BASE).gds $(METAL_LAYOUT).gds
 # The mask XOR must fail on the base with one logic cell moved by a site
 mask-xor-damaged: $(METAL_BASE).gds
 	OUT_DIR=$(METAL_DIR)/mask_xor_damaged bash tests/mask_xor_damaged.sh $(METAL_BASE).gds
+
+# The LEF views of the base and of the changed layout against release 1.1's:
+# every pin, size and obstruction the same, only antenna areas may differ.
+RELEASE_11 := 0d2b015
+
+lef-compare: build/views/rooibos_bdp.lef $(METAL_DIR)/views/rooibos_bdp.lef
+	@mkdir -p build/lef_compare
+	git show $(RELEASE_11):views/rooibos_bdp.lef > build/lef_compare/release_1.1.lef
+	bash scripts/lef_compare.sh build/lef_compare/release_1.1.lef $^
+
+# One pin shape moved by a site must fail the comparison.
+lef-compare-damaged: build/views/rooibos_bdp.lef
+	@mkdir -p build/lef_compare
+	git show $(RELEASE_11):views/rooibos_bdp.lef > build/lef_compare/release_1.1.lef
+	sed '0,/RECT  465.98 1.26 466.18 1.98/s//RECT  466.46 1.26 466.66 1.98/' $< > build/lef_compare/moved_pin.lef
+	! bash scripts/lef_compare.sh build/lef_compare/release_1.1.lef build/lef_compare/moved_pin.lef \
+	    && echo "lef compare failed the moved pin, as it must"

@@ -354,7 +354,8 @@ rule scan_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops
 # Verdict
 # ----------------------------------------------------------------------------
 set failed 0
-set report [open $report_dir/check_floorplan.txt w]
+set report_file [expr {[info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_REPORT) : "$report_dir/check_floorplan.txt"}]
+set report [open $report_file w]
 puts $report "check of $def_file"
 foreach result $results {
     lassign $result state name detail
@@ -364,5 +365,5 @@ foreach result $results {
 puts $report "[expr {[llength $results] - $failed}] passed, $failed failed"
 close $report
 if {$failed} {
-    error "floorplan check: $failed of [llength $results] rules failed (see $report_dir/check_floorplan.txt)"
+    error "floorplan check: $failed of [llength $results] rules failed (see $report_file)"
 }
