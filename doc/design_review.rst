@@ -18,6 +18,9 @@ review of the plan after the first fixes. A later change of the architecture
 is reviewed in the same way, and its findings are added below. Findings T1
 to T3 come from reading release 1.0 as a chip team reads a hand-off, and
 their fixes are in the constraints, the flow and the views of release 1.1.
+Finding E1 comes from a review of the register map, and Q1 to Q5 from the
+review of the plan of release 1.2, which puts spare cells into the layout
+and makes the fix of E1 in metal only.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -131,6 +134,40 @@ T3    medium  Scan is timed in shift only. The ``scan_en``    ``scan_en`` free i
               timed in no mode and not simulated, and no      and hold checks, test views       checked. Run 23.
               view has arcs on ``scan_en`` or the resets in   (9.4).
               test mode.
+
+E1    medium  ``CNT_ROTATION`` and ``CNT_DETECT`` can         The five counters stop at         Inside test of the counters
+              advance in every core cycle, so a 32-bit        0xFFFF_FFFF, an event at all      (``make eco-inside``), which
+              counter wraps after 2^32 / 115 MHz = 37.3 s,    ones is not counted, and ``ID``   fails on the frozen RTL; the
+              and a monitor that polls less often reads a     reads 0x4244_5002, as a           patched bench; equivalence of
+              small count after a flood of events.            metal-only change (14.3).         the changed netlist. Run 26.
+
+Q1    high    The bench may not reach inside the block, the   Saturation and the clear at all   ``make eco-inside`` (40 cases)
+              counters have no write path, and 2^32 events    ones tested by a unit bench that  and ``make eco-inside-damaged``;
+              take 37.3 s of core time, so no sign-off run    sets each counter near all ones   the sign-off bench checks ``ID``
+              reaches a saturated counter.                    from inside (14.3).               and the clears. Run 26.
+
+Q2    high    With the change in ``rtl/``, synthesis makes a  ``rtl/``, model, bench and the    ``make`` builds the base from
+              new netlist, the base laid out from it is not   base's scripts stay frozen; the   ``rtl/`` and the change from
+              the one the patch was made from, and the        change is a patch in ``eco/``     ``build/eco/source``; the
+              base's ``rtl`` check fails.                     applied to a copy, with its own   base's and the change's sign-off
+                                                              sign-off configuration (14.3).    runs 25 and 26.
+
+Q3    medium  The stitcher takes every cell with a scan data  Each spare register is a scan     Floorplan check (8,383 of 8,383
+              pin and stops on a flop whose clock traces to   flop on a ``core_clk`` chain,     flops on the chains), scan
+              no port, or the chain count and constraint      clocked from the tree, its data   shift and capture at three
+              check fail on a flop left off the chains.       tied low (14.1).                  corners, sign-off. Run 25.
+
+Q4    medium  About 100 clusters take utilization at          39 clusters of 286.7 um2 on a     Floorplan check (0.5334 with
+              floorplan from 52.9% to about 53.7%, and a      224 um grid; the patch reuses     spares), fill reading of the
+              tree of spare gates across clusters 190 um      the incrementer's carry, and      change (no pin over 1.0 ns).
+              apart drives about 36 fF at the slew limit.     each group of gates stands in     Runs 25 and 26.
+                                                              one cluster (14.2).
+
+Q5    medium  The base's ECO rounds remove and place fillers  A separate metal-only script      Sign-off's frozen check
+              and add diodes, so base layers change, and new  with no filler or diode           (cells added, removed, resized
+              nets of 100 to 400 um end on small inputs with  placement, a diode in each        and moved 0), the mask XOR,
+              no spare diode.                                 cluster, antennas checked after   antennas. Run 26.
+                                                              the route (14.4).
 ====  ======  ==============================================  ================================  ==============================
 
 3. Status
@@ -151,3 +188,7 @@ flow and the views, and the runs named above cover them: run 22 with the
 project's fill reading, tester budgets, capture simulation and view check
 on the layout of release 1.1, and run 23, the whole sign-off run of that
 layout.
+
+E1 and Q1 to Q5 changed no RTL of the base. The change of E1 is a patch in
+``eco/`` that the netlist patch carries onto spare cells of the base, and
+runs 25 (the base with spare cells) and 26 (the change) cover them.

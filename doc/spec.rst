@@ -860,3 +860,143 @@ The cell counts, utilization and density figures of the plan in the
 sections above are estimates made before synthesis, and the timing budgets
 rest on the Liberty data of the kit. The measured figures of each
 implementation run are kept with the run records of the project.
+
+14. Spare cells and metal-only changes
+======================================
+
+The layout carries spare cells, so that a change of function after tape-out
+needs new metal and via masks alone. Release 1.2 uses them for the change of
+section 14.3, which is made on the layout of release 1.1's netlist (the base)
+without adding, removing, moving or resizing a cell.
+
+14.1 Cluster contents
+---------------------
+
+A fix usually needs an enable (an AND of a condition into a clock gate's
+enable), a compare (XOR and a NOR or NAND tree), a 2:1 multiplexer, a
+register, a hold buffer and a slew buffer. Each cluster holds that set once,
+with the two-input gates and the inverter twice, since most patches are
+built from them. The cells are listed below.
+
+==========================  =====  =========  =========================================
+Cell                        Count  Area um2   Use
+==========================  =====  =========  =========================================
+``sg13g2_sdfrbpq_1``        1      63.50      register, on a scan chain
+``sg13g2_mux2_1``           1      18.14      2:1 multiplexer
+``sg13g2_xor2_1``           1      14.51      compare
+``sg13g2_dlygate4sd3_1``    1      16.33      hold buffer
+``sg13g2_buf_4``            1      14.52      slew buffer
+``sg13g2_buf_2``            1      9.07       slew buffer
+``sg13g2_nand2_1``          2      14.52      enable, tree
+``sg13g2_nand3_1``          1      9.07       tree
+``sg13g2_nand4_1``          1      10.89      tree
+``sg13g2_nor2_1``           2      14.52      tree
+``sg13g2_nor3_1``           1      9.07       tree
+``sg13g2_nor4_1``           1      10.89      tree, address decode
+``sg13g2_a21oi_1``          1      9.07       AND-OR-invert
+``sg13g2_o21ai_1``          1      9.07       OR-AND-invert
+``sg13g2_inv_2``            2      14.52      polarity
+``sg13g2_antennanp``        1      5.44       antenna diode of the patch
+``sg13g2_tielo``            5      36.29      inputs tied low, at most 8 pins each
+``sg13g2_tiehi``            1      7.26       reset pin of the register
+Total                       25     286.7
+==========================  =====  =========  =========================================
+
+Every input is tied to a tie cell of its own cluster. The 40 tied-low pins of
+a cluster share five ``sg13g2_tielo`` cells, since the kit's fanout limit of
+8 also holds on constant nets, and the register's reset pin is tied high.
+Gate outputs are left open. The register is a scan flip-flop on a
+``core_clk`` chain, clocked from the tree, with its D input tied low and its
+reset tied high. It is stitched, traced and simulated like every other
+flip-flop, so the chains hold 8,383 flip-flops (8,343 of the design).
+
+14.2 Grid, count and cost
+-------------------------
+
+The floorplan check holds utilization at floorplan to 0.53 +/- 0.005 with
+the spares counted. The netlist takes 0.5292 of the core (2016.00 x 1345.68
+um), so the spares may take at most 15,740 um2, and a margin of a third of
+that leaves about 11,000 um2, or 39 to 40 clusters of 286.7 um2. A grid of 9
+columns and 6 rows at a pitch of 224 um in both directions puts 40 points
+on the logic regions (the channel, the south band and the east and west
+strips). No cell is then more than about 160 um from a cluster, and a patch
+gate drives at most about 30 fF of wire, well within the slew limit with
+the spare buffers left over. The point at the mouth of the channel between
+the two history memories is left out, since the routes between the south
+band and the channel crowd there (run 25): 39 clusters are placed.
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+Clusters                    39
+Cells                       975 (39 registers, 702 gates and diodes, 234 ties)
+Area                        11,180 um2, 0.41% of the core
+Utilization at floorplan    0.5334 (0.5292 without spares)
+Leakage, slow 1.08 V 125 C  0.57 uW
+Leakage, typ 1.20 V 25 C    0.14 uW
+Leakage, fast 1.32 V -40 C  0.35 uW
+==========================  ==========================================
+
+The clusters are placed by ``flow/spares.tcl`` after the power grid and
+before global placement, each over two rows, snapped to the site grid and
+fixed. They are named ``spare_NN_`` with the cluster number. The layout
+stages set every spare gate and its tie nets as not to be touched, so that no
+repair or resizing changes them, and each stage checks on loading that every
+spare keeps its master, place and status. The registers stay free of that
+setting, because the tree builder must reconnect their clock pins and hold
+repair may buffer the chain nets into their scan inputs.
+
+14.3 Release 1.2 change
+-----------------------
+
+Release 1.2 changes the block as the table below gives, for the reason of
+finding E1 of the design review: ``CNT_ROTATION`` and ``CNT_DETECT`` can
+advance in every core cycle, so a 32-bit counter wraps after 2^32 / 115 MHz
+= 37.3 s, and a monitor that polls less often reads a small count after a
+flood of events.
+
+================================================  ==============  ================================================
+Item                                              Release 1.1     Release 1.2
+================================================  ==============  ================================================
+``CNT_DETECT``, ``CNT_DROP``, ``CNT_ROTATION``,   32 bits, wrap   32 bits, stop at 0xFFFF_FFFF; an event at all
+``CNT_PACKET``, ``CNT_TRUNC``                                     ones is not counted; a clear clears and wins
+``ID``                                            0x4244_5001     0x4244_5002
+================================================  ==============  ================================================
+
+Each counter's register is behind its clock gate, whose enable is
+``core_hold | clear | event``. The change makes it ``core_hold | clear |
+(event & ~&count)``. At all ones ``count + 1`` is zero, which equals the
+cleared value, so the register's next-state logic stays as it is. In the
+netlist the enable becomes ``enable & ~(&count[30:0] & count[31] &
+~clear_term)``, where ``&count[30:0]`` is the incrementer's carry into bit
+31 and ``clear_term`` the synchronous clear of the register, both nets that
+the base already has. The ``ID`` change moves the constant's low bit from
+read data bit 0 to bit 1 when word 0x000 is read out of reset, and the base
+already has that decode as one net.
+
+The RTL, model and bench of the frozen design stay as they are, so that
+``make`` rebuilds the base. The change is a patch in ``eco/``, which ``make``
+applies to a copy in ``build/eco/source``.
+
+14.4 ECO stages
+---------------
+
+==========================  ========================================================================
+Stage                       Action
+==========================  ========================================================================
+Netlist patch               ``scripts/eco_patch.py`` reads the base DEF, finds the nets that it
+                            needs by simulating the base netlist on random vectors, builds the rest
+                            from the nearest unused spare gates, and writes the patch as a list of
+                            gates, cuts and joins (``eco/netlist_patch.txt``)
+Metal-only route            ``flow/eco_metal.tcl`` takes off the metal fill, rewires the spares,
+                            takes up the wires of every net that gains or loses a pin, routes them
+                            incrementally and checks antennas, with the cluster diodes as the only
+                            repair, and fails if a cell was added, removed, moved or resized
+Fill                        the fill stage draws the metal fill of the changed layout again
+Checks                      every own check runs again on the changed layout, and equivalence
+                            compares its netlist with the patched RTL
+Sign-off                    ``signoff/rooibos_bdp_eco.toml``, whose frozen table compares the
+                            layout with the base DEF
+Masks                       an XOR of the base and changed GDS, layer by layer, lists the masks
+                            that change and fails on any base layer
+==========================  ========================================================================
