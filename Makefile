@@ -182,3 +182,13 @@ lef-compare-damaged: build/views/rooibos_bdp.lef
 	sed '0,/RECT  465.98 1.26 466.18 1.98/s//RECT  466.46 1.26 466.66 1.98/' $< > build/lef_compare/moved_pin.lef
 	! bash scripts/lef_compare.sh build/lef_compare/release_1.1.lef build/lef_compare/moved_pin.lef \
 	    && echo "lef compare failed the moved pin, as it must"
+
+# Picture of the spare clusters, the spare gates that the patch uses and its
+# wiring on the changed layout
+eco-spares-image: $(METAL_DIR)/spares.png
+
+$(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scripts/spares_png.py
+	python3 scripts/spares_png.py $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt $@ \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef

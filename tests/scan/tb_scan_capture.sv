@@ -526,8 +526,11 @@ module tb_scan_capture;
         $sdf_annotate(sdf_file, dut, , , sdf_values);
         $sdf_annotate(reference_file, reference, , , "MAXIMUM");
 
+        // About half the memory ports capture in a random pattern, so six
+        // patterns leave some port uncaptured one time in seven; twelve
+        // leave one in about five hundred.
         if (!$value$plusargs("patterns=%d", patterns))
-            patterns = 6;
+            patterns = 12;
         if (patterns < 1)
             $fatal(1, "+patterns=%0d asks for no capture", patterns);
         if (!$value$plusargs("scan_en_fall_ns=%f", scan_en_fall_ns))
