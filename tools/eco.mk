@@ -71,6 +71,20 @@ METAL_OVERRIDES := METAL_MADE=1 BACKEND_DIR=$(METAL_CHECK_DIR) BACKEND_LAYOUT=$(
 eco-checks: $(METAL_LAYOUT).def $(METAL_LAYOUT)_grounded.def $(METAL_LAYOUT).v
 	@$(MAKE) --no-print-directory -k $(METAL_OVERRIDES) fill-reading check-clocks test-timing scan-capture
 
+# Length, driver and slack of every net of the patch, on the filled reading
+# at the slow and fast corners (openroad, as the fill reading)
+.PHONY: eco-nets
+
+eco-nets: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scripts/eco_nets.tcl
+	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) reading-parasitics
+	@for corner in slow fast; do \
+	    CORNER=$$corner LAYOUT_DEF=$(METAL_LAYOUT).def SPEF=$(METAL_CHECK_DIR)/reading/filled_$$corner.spef \
+	        PATCH=$(METAL_DIR)/netlist_patch.txt REPORT=$(METAL_CHECK_DIR)/eco_nets_$$corner.txt \
+	        openroad -threads 4 -no_splash -exit scripts/eco_nets.tcl > $(METAL_CHECK_DIR)/eco_nets_$$corner.log 2>&1 \
+	        || { tail -n 5 $(METAL_CHECK_DIR)/eco_nets_$$corner.log; exit 1; }; \
+	    tail -n 1 $(METAL_CHECK_DIR)/eco_nets_$$corner.txt; \
+	done
+
 # ----------------------------------------------------------------------------
 # Synthesis reference and equivalence of the changed netlist
 # ----------------------------------------------------------------------------
@@ -114,6 +128,6 @@ eco-check-views: $(METAL_LAYOUT).def
 # ----------------------------------------------------------------------------
 # Sign-off of the change
 # ----------------------------------------------------------------------------
-eco-signoff: eco-layout eco-patch-compare eco-checks eco-equivalence eco-xcheck eco-inside eco-inside-damaged \
+eco-signoff: eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-inside eco-inside-damaged \
         eco-views eco-check-views mask-xor
 	signoff run signoff/rooibos_bdp_eco.toml
