@@ -8,12 +8,15 @@
 # field whose gate misbehaves, a monitor that bound to no gate, a simulator
 # error or a missing verdict.
 #
-# RTL_DIR selects another copy of the RTL (default rtl). OUT_DIR holds the
+# RTL_DIR selects another copy of the RTL (default rtl), and SOURCE_DIR a
+# folder holding another copy of model/ and tb/ (default the checkout's).
+# OUT_DIR holds the
 # logs (default build/gate_check). TESTS overrides the list of runs.
 set -u
 cd "$(dirname "$0")/.."
 
 rtl_dir=${RTL_DIR:-rtl}
+source_dir=${SOURCE_DIR:-.}
 out_dir=${OUT_DIR:-build/gate_check}
 tests=${TESTS:-"workload backpressure overrun exhaustion registers timing bist cutthrough core_reset cfg_reset resets detector"}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -22,17 +25,17 @@ mkdir -p "$out_dir"
 # Sources
 file_list=$out_dir/files.f
 {
-    echo model/bdp_model_pkg.sv
-    echo tb/bdp_bench_pkg.sv
-    echo tb/sg13g2_slgcp_1.sv
-    echo tb/sg13g2_mux2_1.sv
+    echo "$source_dir/model/bdp_model_pkg.sv"
+    echo "$source_dir/tb/bdp_bench_pkg.sv"
+    echo "$source_dir/tb/sg13g2_slgcp_1.sv"
+    echo "$source_dir/tb/sg13g2_mux2_1.sv"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     ls "$rtl_dir"/*.sv
-    echo tb/tb_rooibos_bdp.sv
-    echo tb/bdp_gate_monitor.sv
+    echo "$source_dir/tb/tb_rooibos_bdp.sv"
+    echo "$source_dir/tb/bdp_gate_monitor.sv"
 } > "$file_list"
 for file in $(cat "$file_list"); do
     [ -f "$file" ] || { echo "GATE CHECK FAIL: missing $file"; exit 1; }

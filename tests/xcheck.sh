@@ -7,12 +7,15 @@
 # that is X or Z once reset has acted; this script fails on any such report,
 # on a failed assertion, on a simulator error or on a missing verdict.
 #
-# RTL_DIR selects another copy of the RTL (default rtl). OUT_DIR holds the
+# RTL_DIR selects another copy of the RTL (default rtl), and SOURCE_DIR a
+# folder holding another copy of model/ and tb/ (default the checkout's).
+# OUT_DIR holds the
 # log (default build/xcheck).
 set -u
 cd "$(dirname "$0")/.."
 
 rtl_dir=${RTL_DIR:-rtl}
+source_dir=${SOURCE_DIR:-.}
 out_dir=${OUT_DIR:-build/xcheck}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out_dir"
@@ -20,16 +23,16 @@ mkdir -p "$out_dir"
 # Sources
 file_list=$out_dir/files.f
 {
-    echo model/bdp_model_pkg.sv
-    echo tb/bdp_bench_pkg.sv
-    echo tb/sg13g2_slgcp_1.sv
-    echo tb/sg13g2_mux2_1.sv
+    echo "$source_dir/model/bdp_model_pkg.sv"
+    echo "$source_dir/tb/bdp_bench_pkg.sv"
+    echo "$source_dir/tb/sg13g2_slgcp_1.sv"
+    echo "$source_dir/tb/sg13g2_mux2_1.sv"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     ls "$rtl_dir"/*.sv
-    echo tb/tb_rooibos_bdp.sv
+    echo "$source_dir/tb/tb_rooibos_bdp.sv"
 } > "$file_list"
 for file in $(cat "$file_list"); do
     [ -f "$file" ] || { echo "XCHECK FAIL: missing $file"; exit 1; }
