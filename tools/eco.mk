@@ -93,7 +93,7 @@ eco-nets: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scripts/eco_nets.tc
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 
-.PHONY: eco-synth eco-equivalence eco-xcheck eco-views eco-views-update eco-check-views eco-signoff
+.PHONY: eco-synth eco-equivalence eco-xcheck eco-gate-check eco-views eco-views-update eco-check-views eco-signoff
 
 eco-synth: $(METAL_SYNTH_DIR)/rooibos_bdp.v
 
@@ -107,9 +107,13 @@ $(METAL_SYNTH_DIR)/rooibos_bdp.v: $(METAL_SYNTH_DIR)/synth.stamp
 eco-equivalence: $(METAL_LAYOUT).v $(METAL_SYNTH_DIR)/rooibos_bdp.v
 	$(call run_equivalence,$(METAL_DIR)/equivalence,$(METAL_LAYOUT).v,$(METAL_RTL),$(METAL_SYNTH_DIR)/stages)
 
-# Four-state run of the reset sequence on the patched RTL
+# Four-state run of the reset sequence, and the bench runs with the clock
+# gate monitor, on the patched copy
 eco-xcheck: $(ECO_SOURCE)/patched.txt
-	RTL_DIR=$(ECO_SOURCE)/rtl OUT_DIR=$(METAL_DIR)/xcheck bash tests/xcheck.sh
+	RTL_DIR=$(ECO_SOURCE)/rtl SOURCE_DIR=$(ECO_SOURCE) OUT_DIR=$(METAL_DIR)/xcheck bash tests/xcheck.sh
+
+eco-gate-check: $(ECO_SOURCE)/patched.txt
+	RTL_DIR=$(ECO_SOURCE)/rtl SOURCE_DIR=$(ECO_SOURCE) OUT_DIR=$(METAL_DIR)/gate_check bash tests/gate_check.sh
 
 # ----------------------------------------------------------------------------
 # Views of the changed layout, the hand-off of release 1.2
@@ -128,6 +132,6 @@ eco-check-views: $(METAL_LAYOUT).def
 # ----------------------------------------------------------------------------
 # Sign-off of the change
 # ----------------------------------------------------------------------------
-eco-signoff: eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-inside eco-inside-damaged \
+eco-signoff: eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check eco-inside eco-inside-damaged \
         eco-views eco-check-views mask-xor
 	signoff run signoff/rooibos_bdp_eco.toml
