@@ -141,10 +141,11 @@ set scan_out_port     scan_out
 # Spare cells
 # ----------------------------------------------------------------------------
 # One cluster at each point of a 9 x 6 grid (224 um pitch both ways) that
-# falls on a logic region: 39 clusters, 11,180 um2, which takes utilization
-# at floorplan from 0.5292 to 0.5334. Each cluster stands in two rows, the
-# flop and the large cells in the lower one, and its inputs are tied to its
-# own tie cells, at most eight pins to a tie cell.
+# falls on a logic region: 39 clusters, of which the 8 in the west and east
+# strips outside the channel hold no register (flow/spares.tcl). Each
+# cluster stands in two rows, the register and the large cells in the lower
+# one, and its inputs are tied to its own tie cells, at most eight pins to a
+# tie cell.
 set spare_columns     9
 set spare_rows        6
 set spare_prefix      spare_

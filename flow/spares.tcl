@@ -109,6 +109,35 @@ for {set j 0} {$j < $spare_rows} {incr j} {
     }
 }
 
+# A register stands only in clusters that the clock tree reaches for the
+# design's own registers: the channel between the ring rows, and the band
+# and rows within the span of the macros. The registers of the clusters in
+# the west and east strips outside the channel took the mean insertion delay
+# at placement from 2.10 to 2.49 ns, since the tree is balanced to its
+# farthest sink.
+set macro_x0 [$core xMax]
+set macro_x1 [$core xMin]
+set ring_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro_x0 [expr {min($macro_x0, [$box xMin])}]
+    set macro_x1 [expr {max($macro_x1, [$box xMax])}]
+    if {[[$inst getMaster] getName] eq $ring_macro} { lappend ring_boxes [list [$box yMin] [$box yMax]] }
+}
+set ring_boxes [lsort -integer -index 0 $ring_boxes]
+set channel_y0 [lindex $ring_boxes 0 1]
+set channel_y1 [lindex $ring_boxes end 0]
+
+proc with_register {x0 y0} {
+    set center_x [expr {$x0 + $::cluster_width / 2}]
+    set center_y [expr {$y0 + $::cluster_height / 2}]
+    set strip [expr {$center_x < $::macro_x0 || $center_x > $::macro_x1}]
+    set channel [expr {$center_y > $::channel_y0 && $center_y < $::channel_y1}]
+    expr {!$strip || $channel}
+}
+set register_cells {sg13g2_sdfrbpq_1 sg13g2_tiehi}
+
 # ----------------------------------------------------------------------------
 # Cells and ties
 # ----------------------------------------------------------------------------
@@ -119,8 +148,10 @@ if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
 }
 
 set record [open $report_dir/spares.txt w]
-puts $record [format "%-8s %6s %6s %10s %10s" cluster column row "x um" "y um"]
+puts $record [format "%-8s %6s %6s %10s %10s %9s" cluster column row "x um" "y um" register]
 set number 0
+set registers 0
+set spare_area 0.0
 foreach cluster $clusters {
     lassign $cluster i j x0 y0 cluster_rows
     set tag [format "%s%02d" $spare_prefix $number]
@@ -129,6 +160,8 @@ foreach cluster $clusters {
     set low_pins {}
     set high_pins {}
     set count [dict create]
+    set register [with_register $x0 $y0]
+    incr registers $register
     set level 0
     foreach row_cells $spare_cluster {
         set row [lindex $cluster_rows $level]
@@ -136,6 +169,11 @@ foreach cluster $clusters {
         set x $x0
         foreach cell $row_cells {
             set master [$lib_db findMaster $cell]
+            if {!$register && $cell in $register_cells} {
+                incr x [$master getWidth]
+                continue
+            }
+            set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
             set short [short_name $cell]
             dict incr count $short
             set inst [odb::dbInst_create $block $master "${tag}_${short}[expr {[dict get $count $short] - 1}]"]
@@ -177,13 +215,15 @@ foreach cluster $clusters {
         }
         incr index
     }
-    set net [odb::dbNet_create $block "${tag}_high"]
-    [[lindex $high_ties 0] findITerm L_HI] connect $net
-    foreach iterm $high_pins {
-        $iterm connect $net
+    if {$register} {
+        set net [odb::dbNet_create $block "${tag}_high"]
+        [[lindex $high_ties 0] findITerm L_HI] connect $net
+        foreach iterm $high_pins {
+            $iterm connect $net
+        }
     }
 
-    puts $record [format "%-8s %6d %6d %10.2f %10.2f" $tag $i $j [um $x0] [um $y0]]
+    puts $record [format "%-8s %6d %6d %10.2f %10.2f %9s" $tag $i $j [um $x0] [um $y0] [expr {$register ? "yes" : "no"}]]
     incr number
 }
 close $record
@@ -198,10 +238,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set util [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
-set spare_area [expr {$number * $cluster_area}]
 
 set summary [open $report_dir/spares_summary.txt w]
 puts $summary [format "%-26s %12d" "clusters" $number]
+puts $summary [format "%-26s %12d" "clusters with a register" $registers]
 puts $summary [format "%-26s %12d" "cells per cluster" [llength [join $spare_cluster]]]
 puts $summary [format "%-26s %12.1f um2" "cluster area" $cluster_area]
 puts $summary [format "%-26s %12.1f um2" "spare area" $spare_area]

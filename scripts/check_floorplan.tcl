@@ -98,11 +98,22 @@ foreach inst $spares {
         }
     }
 }
+# Clusters outside the clock tree's reach hold no register and no tie-high
+# cell.
+set gate_cells [lsort [lmap cell [join $spare_cluster] {
+    expr {$cell in {sg13g2_sdfrbpq_1 sg13g2_tiehi} ? [continue] : $cell}
+}]]
+set with_registers 0
 foreach tag [dict keys $clusters] {
-    if {[lsort [dict get $clusters $tag]] ne $cluster_cells} { lappend spare_faults "$tag is incomplete" }
+    set cells [lsort [dict get $clusters $tag]]
+    if {$cells eq $cluster_cells} {
+        incr with_registers
+    } elseif {$cells ne $gate_cells} {
+        lappend spare_faults "$tag is incomplete"
+    }
 }
 rule spare_cells [expr {[dict size $clusters] > 0 && ![llength $spare_faults]}] \
-    [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : "[dict size $clusters] clusters of [llength $cluster_cells] cells, fixed, tied in each cluster"}]
+    [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : "[dict size $clusters] clusters, $with_registers with a register, fixed, tied in each cluster"}]
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
 rule outline [expr {abs($ratio - $aspect_width) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" \

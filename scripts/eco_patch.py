@@ -338,14 +338,19 @@ class Patch:
         self.pending = []
 
     @staticmethod
-    def fit(free, functions):
+    def fit(free, functions, has_high):
         """Masters for the functions from the free spares of one cluster, the
-        scarcest function first, or None."""
+        scarcest function first, or None. A NAND with inputs to spare needs
+        the cluster's tie-high net."""
         order = sorted(range(len(functions)), key=lambda index: len(GATE_MASTERS[functions[index]]))
         taken = defaultdict(int)
         choice = [None] * len(functions)
         for index in order:
-            for master in GATE_MASTERS[functions[index]]:
+            function = functions[index]
+            for master in GATE_MASTERS[function]:
+                arity = 1 if function == "INV" else int(function[-1])
+                if function.startswith("NAND") and MASTER_INPUTS[master] > arity and not has_high:
+                    continue
                 if len(free[master]) > taken[master]:
                     taken[master] += 1
                     choice[index] = master
@@ -374,7 +379,7 @@ class Patch:
         best = None
         for tag in sorted(clusters):
             free = clusters[tag]
-            choice = self.fit(free, functions)
+            choice = self.fit(free, functions, f"{tag}_high" in self.netlist.nets)
             if choice is None:
                 continue
             places = [item for items in free.values() for item in items]
