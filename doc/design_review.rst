@@ -152,12 +152,12 @@ Q2    high    With the change in ``rtl/``, synthesis makes a  ``rtl/``, model, b
               base's ``rtl`` check fails.                     applied to a copy, with its own   base's and the change's sign-off
                                                               sign-off configuration (14.3).    runs 25 and 26.
 
-Q3    medium  The stitcher takes every cell with a scan data  Each spare register is a scan     Floorplan check (8,383 of 8,383
+Q3    medium  The stitcher takes every cell with a scan data  Each spare register is a scan     Floorplan check (8,374 of 8,374
               pin and stops on a flop whose clock traces to   flop on a ``core_clk`` chain,     flops on the chains), scan
               no port, or the chain count and constraint      clocked from the tree, its data   shift and capture at three
               check fail on a flop left off the chains.       tied low (14.1).                  corners, sign-off. Run 25.
 
-Q4    medium  About 100 clusters take utilization at          39 clusters of 286.7 um2 on a     Floorplan check (0.5334 with
+Q4    medium  About 100 clusters take utilization at          39 clusters of 286.7 um2 on a     Floorplan check (0.5331 with
               floorplan from 52.9% to about 53.7%, and a      224 um grid; the patch reuses     spares), fill reading of the
               tree of spare gates across clusters 190 um      the incrementer's carry, and      change (no pin over 1.0 ns).
               apart drives about 36 fF at the slew limit.     each group of gates stands in     Runs 25 and 26.

@@ -908,7 +908,12 @@ a cluster share five ``sg13g2_tielo`` cells, since the kit's fanout limit of
 Gate outputs are left open. The register is a scan flip-flop on a
 ``core_clk`` chain, clocked from the tree, with its D input tied low and its
 reset tied high. It is stitched, traced and simulated like every other
-flip-flop, so the chains hold 8,383 flip-flops (8,343 of the design).
+flip-flop, so the chains hold 8,374 flip-flops (8,343 of the design and 31
+spares). The eight clusters in the west and east strips outside the channel
+hold no register and no tie-high cell: the tree is balanced to its farthest
+sink, and with registers there it reached them alone, which took the mean
+insertion delay at placement from 2.10 to 2.49 ns and the skew of the
+routed tree from 0.19 to 0.32 ns (run 25).
 
 14.2 Grid, count and cost
 -------------------------
@@ -916,25 +921,26 @@ flip-flop, so the chains hold 8,383 flip-flops (8,343 of the design).
 The floorplan check holds utilization at floorplan to 0.53 +/- 0.005 with
 the spares counted. The netlist takes 0.5292 of the core (2016.00 x 1345.68
 um), so the spares may take at most 15,740 um2, and a margin of a third of
-that leaves about 11,000 um2, or 39 to 40 clusters of 286.7 um2. A grid of 9
+that leaves about 11,000 um2, or 39 to 40 clusters of 286.7 um2 at most. A grid of 9
 columns and 6 rows at a pitch of 224 um in both directions puts 40 points
 on the logic regions (the channel, the south band and the east and west
 strips). No cell is then more than about 160 um from a cluster, and a patch
 gate drives at most about 30 fF of wire, well within the slew limit with
 the spare buffers left over. The point at the mouth of the channel between
 the two history memories is left out, since the routes between the south
-band and the channel crowd there (run 25): 39 clusters are placed.
+band and the channel crowd there (run 25): 39 clusters are placed, 31
+with a register.
 
 ==========================  ==========================================
 Figure                      Value
 ==========================  ==========================================
-Clusters                    39
-Cells                       975 (39 registers, 702 gates and diodes, 234 ties)
-Area                        11,180 um2, 0.41% of the core
-Utilization at floorplan    0.5334 (0.5292 without spares)
-Leakage, slow 1.08 V 125 C  0.57 uW
+Clusters                    39, 31 of them with a register
+Cells                       959 (31 registers, 702 gates and diodes, 226 ties)
+Area                        10,614 um2, 0.39% of the core
+Utilization at floorplan    0.5331 (0.5292 without spares)
+Leakage, slow 1.08 V 125 C  0.54 uW
 Leakage, typ 1.20 V 25 C    0.14 uW
-Leakage, fast 1.32 V -40 C  0.35 uW
+Leakage, fast 1.32 V -40 C  0.33 uW
 ==========================  ==========================================
 
 The clusters are placed by ``flow/spares.tcl`` after the power grid and
