@@ -95,6 +95,29 @@ foreach scene {func_slow shift_slow} {
 set electrical [expr {[electrical_misses] + [llength [weak_constant_cells]]}]
 if {$electrical} { incr failing }
 
+# Drivers of the cell inputs that openroad reads near the slew limit on the
+# filled reading (scripts/slew_pins.tcl). laypnr reads the edge at the end
+# of a long route lower: on the 1.6 mm route into rebuffer22/A it read
+# 0.797 ns where openroad read 1.032 ns on the same parasitics (run 25), so
+# its own repair passes these nets over. Each such buffer or inverter is
+# upsized by one step.
+proc slow_edge_drivers {file} {
+    set drivers {}
+    if {$file eq "" || ![file exists $file]} { return $drivers }
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] != 3} continue
+        set inst [[ord::get_db_block] findInst [lindex $words 0]]
+        if {$inst eq "NULL"} { error "slew list names no cell of the layout: [lindex $words 0]" }
+        if {$inst ni $drivers} { lappend drivers $inst }
+    }
+    close $handle
+    return $drivers
+}
+set slew_drivers [slow_edge_drivers [expr {[info exists ::env(ECO_SLEW_PINS)] ? $::env(ECO_SLEW_PINS) : ""}]]
+if {[llength $slew_drivers]} { incr failing }
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -113,6 +136,15 @@ if {$failing} {
     size_constant_trees
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    set upsized 0
+    foreach inst $slew_drivers {
+        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family strength] && $strength < 16} {
+            replace_cell [$inst getName] ${family}_[expr {$strength * 2}]
+            incr upsized
+        } else {
+            puts "slew list: [$inst getName] ([[$inst getMaster] getName]) is no buffer or inverter to upsize"
+        }
+    }
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -164,6 +196,7 @@ if {$failing} {
     set summary [open $backend_reports/$eco_label.txt w]
     puts $summary [format "%-28s %8d" "scenes failing before" $failing]
     puts $summary [format "%-28s %8d" "slew and load misses" $electrical]
+    puts $summary [format "%-28s %8d" "drivers upsized for openroad" $upsized]
     puts $summary [format "%-28s %8d" "cells added or changed" [llength $changed]]
     puts $summary [format "%-28s %8d" "nets rerouted" [dict size $touched]]
     puts $summary [format "%-28s %8d" "router violations" $drc_count]
