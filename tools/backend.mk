@@ -65,7 +65,10 @@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKE
 # (openroad, as sign-off extracts), and the round repairs on them (laypnr).
 ECO_DIR    := $(BACKEND_DIR)/eco_rounds
 ECO_INPUTS := flow/eco.tcl flow/eco_fill.tcl flow/fill_shapes.tcl flow/fill_rules.json \
-              flow/rc_extract.tcl flow/gds_merge.py $(BACKEND_COMMON)
+              flow/rc_extract.tcl flow/gds_merge.py scripts/slew_pins.tcl $(BACKEND_COMMON)
+
+# openroad's slew above which a cell input's driver is upsized in a round
+ECO_SLEW_LIMIT := 0.9
 
 # $(call eco_round,LABEL,INPUT_PREFIX,OUTPUT_PREFIX)
 define eco_round
@@ -76,8 +79,10 @@ $(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/$(1)_rc_filled.log,\
     LAYOUT_DEF=$(ECO_DIR)/$(1)_grounded.def SPEF_PREFIX=$(ECO_DIR)/$(1)_filled)
 $(call run_openroad,flow/rc_extract.tcl,$(BACKEND_LOGS)/$(1)_rc_bare.log,\
     LAYOUT_DEF=$(2).def SPEF_PREFIX=$(ECO_DIR)/$(1)_bare)
+$(call run_openroad,scripts/slew_pins.tcl,$(BACKEND_LOGS)/$(1)_slew_pins.log,\
+    LAYOUT_DEF=$(2).def SPEF=$(ECO_DIR)/$(1)_filled_slow.spef LIMIT=$(ECO_SLEW_LIMIT) OUT=$(ECO_DIR)/$(1)_slew_pins.txt)
 $(call run_backend,flow/eco.tcl,$(BACKEND_LOGS)/$(1).log,\
-    ECO_INPUT=$(2).odb ECO_RC=$(ECO_DIR)/$(1) ECO_OUTPUT=$(3) ECO_LABEL=$(1))
+    ECO_INPUT=$(2).odb ECO_RC=$(ECO_DIR)/$(1) ECO_OUTPUT=$(3) ECO_LABEL=$(1) ECO_SLEW_PINS=$(ECO_DIR)/$(1)_slew_pins.txt)
 rm -f $(ECO_DIR)/$(1)_*.spef $(ECO_DIR)/$(1)_grounded.def
 endef
 
