@@ -126,9 +126,16 @@ ci:
 # trees, scan shift, four-state reset, clock gates, floorplan rules,
 # equivalence and the views against the block. Then the same for the
 # metal-only change of release 1.2 under its own configuration.
-signoff: all xcheck gate-check check-views lef-compare mask-xor-damaged lef-compare-damaged
-	signoff run signoff/rooibos_bdp.toml
-	$(MAKE) --no-print-directory eco-signoff
+# The own checks run first, each also after another has failed; both
+# sign-off runs follow in any case, and the target fails if anything failed.
+OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged
+
+signoff:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
+	signoff run signoff/rooibos_bdp.toml; status=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	echo "base: own checks exit $$own, sign-off exit $$status; release 1.2 change: exit $$eco"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ]
 
 # Four-state run of the reset sequence: no control output unknown after reset
 xcheck:
