@@ -132,6 +132,18 @@ eco-check-views: $(METAL_LAYOUT).def
 # ----------------------------------------------------------------------------
 # Sign-off of the change
 # ----------------------------------------------------------------------------
-eco-signoff: eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check eco-inside eco-inside-damaged \
-        eco-views eco-check-views mask-xor
-	signoff run signoff/rooibos_bdp_eco.toml
+# The own checks run first, each also after another has failed; the
+# sign-off run follows in any case, and the target fails if either failed.
+ECO_OWN_CHECKS := eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check \
+                  eco-inside eco-inside-damaged eco-views eco-check-views mask-xor
+
+.PHONY: eco-own-checks
+
+eco-own-checks:
+	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
+
+eco-signoff:
+	@$(MAKE) --no-print-directory eco-own-checks; own=$$?; \
+	signoff run signoff/rooibos_bdp_eco.toml; status=$$?; \
+	echo "release 1.2 change: own checks exit $$own, sign-off exit $$status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ]
