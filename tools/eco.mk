@@ -71,6 +71,28 @@ METAL_OVERRIDES := METAL_MADE=1 BACKEND_DIR=$(METAL_CHECK_DIR) BACKEND_LAYOUT=$(
 eco-checks: $(METAL_LAYOUT).def $(METAL_LAYOUT)_grounded.def $(METAL_LAYOUT).v
 	@$(MAKE) --no-print-directory -k $(METAL_OVERRIDES) fill-reading check-clocks test-timing scan-capture
 
+# A patch list naming a net that the layout lacks must fail the report, and
+# a committed list with one gate taken by another spare must fail the
+# comparison.
+.PHONY: eco-nets-damaged eco-patch-compare-damaged
+
+eco-nets-damaged: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scripts/eco_nets.tcl
+	@mkdir -p $(METAL_CHECK_DIR)/damaged
+	{ cat $(METAL_DIR)/netlist_patch.txt; echo "join u_regs.s_axil_rdata\\[2\\]\$$_SDFF_PP0_ D eco_missing_net"; } \
+	    > $(METAL_CHECK_DIR)/damaged/netlist_patch.txt
+	@CORNER=slow LAYOUT_DEF=$(METAL_LAYOUT).def SPEF=$(METAL_CHECK_DIR)/reading/filled_slow.spef \
+	    PATCH=$(METAL_CHECK_DIR)/damaged/netlist_patch.txt REPORT=$(METAL_CHECK_DIR)/damaged/eco_nets.txt \
+	    openroad -threads 4 -no_splash -exit scripts/eco_nets.tcl > $(METAL_CHECK_DIR)/damaged/eco_nets.log 2>&1; \
+	status=$$?; tail -n 2 $(METAL_CHECK_DIR)/damaged/eco_nets.txt; \
+	[ $$status -ne 0 ] && grep -q '^FAIL eco_missing_net is not in the layout' $(METAL_CHECK_DIR)/damaged/eco_nets.txt \
+	    && echo "patch net report failed the damaged list, as it must"
+
+eco-patch-compare-damaged: $(METAL_DIR)/netlist_patch.txt
+	@mkdir -p $(METAL_CHECK_DIR)/damaged
+	sed '0,/^gate spare_\([0-9]*\)_inv0 /s//gate spare_\1_inv1 /' eco/netlist_patch.txt > $(METAL_CHECK_DIR)/damaged/committed_patch.txt
+	! diff <(grep -v '^# input:' $(METAL_CHECK_DIR)/damaged/committed_patch.txt) <(grep -v '^# input:' $<) \
+	    && echo "patch comparison failed the damaged list, as it must"
+
 # Length, driver and slack of every net of the patch, on the filled reading
 # at the slow and fast corners (openroad, as the fill reading)
 .PHONY: eco-nets
@@ -135,7 +157,8 @@ eco-check-views: $(METAL_LAYOUT).def
 # The own checks run first, each also after another has failed; the
 # sign-off run follows in any case, and the target fails if either failed.
 ECO_OWN_CHECKS := eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check \
-                  eco-inside eco-inside-damaged eco-views eco-check-views mask-xor
+                  eco-inside eco-inside-damaged eco-views eco-check-views mask-xor \
+                  eco-nets-damaged eco-patch-compare-damaged
 
 .PHONY: eco-own-checks
 
