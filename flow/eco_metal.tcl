@@ -137,19 +137,28 @@ foreach line $lines {
     }
 }
 
-# A tie net whose pins all went to the patch is taken off its tie cell, whose
-# output is then open like those of the other spares.
+# A tie net whose pins all went to the patch keeps its tie cell connected
+# through the cluster's antenna diode, taken from another tie net of the
+# cluster: a cell left with no connection at all reads as removed.
 set emptied 0
 dict for {name net} $touched {
     set driver_only [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
-    if {$driver_only && [string match "${spare_prefix}*" $name]} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        dict unset touched $name
-        unset_dont_touch [get_cells [sta_name [[[lindex [$net getITerms] 0] getInst] getName]]]
-        unset_dont_touch [get_nets [sta_name $name]]
-        odb::dbNet_destroy $net
-        incr emptied
+    if {!$driver_only || ![string match "${spare_prefix}*" $name]} continue
+    regexp "^(${spare_prefix}\\d+)_" $name -> tag
+    set diode [$block findInst ${tag}_antennanp0]
+    if {$diode eq "NULL" || [$diode getName] in $used_spares} {
+        error "tie net $name lost all its pins, and its cluster has no free antenna diode"
     }
+    set diode_pin [lindex [lmap iterm [$diode getITerms] {
+        expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}
+    }] 0]
+    if {[llength [[$diode_pin getNet] getITerms]] < 3} {
+        error "the antenna diode of $tag is its tie net's last load"
+    }
+    unset_dont_touch [get_cells [sta_name [$diode getName]]]
+    unset_dont_touch [get_nets [sta_name [[$diode_pin getNet] getName]]]
+    rewire $diode [[$diode_pin getMTerm] getName] $name
+    incr emptied
 }
 
 # ----------------------------------------------------------------------------
@@ -257,7 +266,7 @@ puts $summary [format "%-28s %8d" "spare gates joined" $gates]
 puts $summary [format "%-28s %8d" "pins moved to new nets" $joins]
 puts $summary [format "%-28s %8d" "spare diodes joined" $diodes_used]
 puts $summary [format "%-28s %8d" "nets rerouted" [dict size $touched]]
-puts $summary [format "%-28s %8d" "tie nets left without pins" $emptied]
+puts $summary [format "%-28s %8d" "tie nets kept by a diode" $emptied]
 puts $summary [format "%-28s %8d" "metal fill shapes removed" $fill_removed]
 puts $summary [format "%-28s %8d" "router violations" $drc_count]
 puts $summary [format "%-28s %8d" "antenna violations left" $antenna_left]
