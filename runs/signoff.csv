@@ -17,3 +17,21 @@ rooibos_bdp,setup_slack_ns,0.693794
 rooibos_bdp,synth_cells,28724
 rooibos_bdp,timed_endpoints,45329
 rooibos_bdp,wire_length_um,3.29714e+06
+rooibos_bdp_eco,bench_contexts,24
+rooibos_bdp_eco,bench_cycles,27613
+rooibos_bdp_eco,bench_idle_beats,0
+rooibos_bdp_eco,bench_max_grant_wait,23
+rooibos_bdp_eco,cell_area_um2,867555
+rooibos_bdp_eco,core_area_um2,2.71289e+06
+rooibos_bdp_eco,die_area_um2,2.78107e+06
+rooibos_bdp_eco,excepted_endpoints,8
+rooibos_bdp_eco,exceptions,7
+rooibos_bdp_eco,grant_wait_excess,0
+rooibos_bdp_eco,hold_slack_ns,0.092103
+rooibos_bdp_eco,max_delays_ns,8.695
+rooibos_bdp_eco,period_ns,8.695
+rooibos_bdp_eco,power_mw,52.9585
+rooibos_bdp_eco,setup_slack_ns,0.693794
+rooibos_bdp_eco,synth_cells,28756
+rooibos_bdp_eco,timed_endpoints,45329
+rooibos_bdp_eco,wire_length_um,3.30169e+06
