@@ -20,7 +20,7 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 24
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 26
 with 24. The DRC count of runs 16 and 18 counts density rules only, and the
 one failure of run 18 is TM2.c, which belongs to the chip. The slacks of runs
 18 and 22 are those of the pessimistic reading, with the fill drawn as
@@ -53,6 +53,8 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``22_slew_limits_fill_eco``   ECO rounds, fill    0.683     0.000     0.095      1117      0    2.78
 ``23_release_signoff``        whole sign-off      0.753     0.000     0.095      1117      0    2.78
 ``24_retry_and_capture``      sign-off part       0.753     0.000     0.095      1117      n/a  2.78
+``25_spare_cells_base``       whole sign-off      0.694     0.000     0.092      913       0    2.78
+``26_metal_eco``              whole sign-off      0.694     0.000     0.092      n/a       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
