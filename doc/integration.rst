@@ -370,16 +370,20 @@ each corner with every compared bit right. The capture simulation (``make
 scan-capture``) loads the memories with known words, shifts a pattern in,
 drops ``scan_en`` 16 ns after an edge, applies one capture edge on both
 clocks, raises ``scan_en`` 16 ns after it and shifts the response out while
-the next pattern shifts in. It applies six patterns, each with new values on
-the functional inputs. The third and the sixth pattern hold ``core_rst_n``
-low over the capture edge, and the fifth and the sixth ``cfg_rst_n``, from
-16 ns after the last shift edge to 16 ns after the capture edge. It compares every chain bit of each pattern
-(8,343), the outputs in each capture cycle (144 bits) and all 2,176 memory
-words at the end with the same netlist at unit delays, whose flip-flops
-switch 2 ns after their clock and cannot race. Each of the ten memory read
-ports is captured by the chains in at least one pattern, and the run fails
-otherwise. It passed at all three corners with 50,922 bits compared, no
-wrong or unknown bit and no failed timing check (run 24). A ``scan_en``
+the next pattern shifts in. It applies twelve patterns, each with new values
+on the functional inputs. In every six, the third and the sixth pattern hold
+``core_rst_n`` low over the capture edge, and the fifth and the sixth
+``cfg_rst_n``, from 16 ns after the last shift edge to 16 ns after the
+capture edge. It compares every chain bit of each pattern (8,374), the
+outputs in each capture cycle (144 bits) and all 2,176 memory words at the
+end with the same netlist with no delay but its flip-flops', which switch
+2 ns after their clock. Each of the ten memory read ports is captured by
+the chains in at least one pattern, and the run fails otherwise. On release
+1.1's layout it passed at all three corners with six patterns (run 24) and
+with twelve (run 25). On both layouts of release 1.2 it fails at all three
+corners with 206 of 102,216 bits wrong, all in the capture registers of the
+second history memory, and 206 wrong memory words, with no failed timing
+check (section 11). A ``scan_en``
 fall moved to 0.2 ns before the capture edge fails it at the scan enable
 pins, and one inverted expected bit in the second pattern fails it with
 that bit alone.
@@ -589,7 +593,52 @@ The models must be used as follows:
   7.8 ns to spare, and a top that bounds the reset wire should do so up to
   the pin.
 
-10. What was not checked
+10. Spare cells and release 1.2
+===============================
+
+Release 1.2 delivers the layout of the change described in the interface
+specification (section 12) and the specification (section 14): the five
+event counters stop at 0xFFFF_FFFF, and ``ID`` reads 0x4244_5002. The
+change was made in metal only on the base, which is release 1.1's netlist
+laid out with spare cells. The outline, the rows, the macros and every pin
+are those of release 1.1, and the LEF view differs only in antenna areas.
+The views of section 9 are those of the changed layout (``views/``); the
+base's are kept in ``views/base/``.
+
+The base holds 39 spare cell clusters on a 224 um grid over the logic
+regions, each with NAND and NOR gates of two to four inputs, AND-OR-invert
+gates, XOR, a 2:1 multiplexer, a delay cell, buffers of two strengths,
+inverters, an antenna diode and its tie cells. The 31 clusters within the
+clock tree's reach also hold a scan flip-flop on a ``core_clk`` chain,
+clocked from the tree with its D input tied low. The spares take
+10,614 um2 (0.39% of the core), and their leakage is 0.54 uW at the slow
+1.08 V 125 C corner, 0.14 uW at typical and 0.33 uW at the fast corner.
+The change uses 20 of their 702 gates and diodes in four clusters, and
+none of the spare registers.
+
+The change alters these masks, from an XOR of the base and changed GDS
+files layer by layer (``make mask-xor``):
+
+=================  ==============  ===================================
+Layer              GDS layer       Change
+=================  ==============  ===================================
+Metal2             10/0, 10/22     wires and metal fill
+Metal3             30/0, 30/22     wires and metal fill
+Metal4             50/0, 50/22     wires and metal fill
+Metal5             67/0, 67/22     wires and metal fill
+Via1 to Via4       19, 29, 49, 66  vias
+=================  ==============  ===================================
+
+Activ, GatPoly, the implants, the wells, Cont, their fill, Metal1, TopVia1
+and TopMetal1 are the base's. A later fix of function can use the unused
+spares in the same way, with new metal and via masks alone.
+
+The sign-off of the change computes power and static IR drop at the fast
+corner (1.32 V, -40 C), the corner of the highest workload power: 52.96 mW
+and a drop of 0.066% (0.87 mV) on VDD and 0.042% on VSS, against 0.064% at
+the typical corner for the base (runs 25 and 26).
+
+11. What was not checked
 ========================
 
 The points below were not checked or are open, and the chip should plan
@@ -613,13 +662,20 @@ for them.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.
-* The capture simulation applies six random patterns, so it exercises only
-  the paths that these patterns sensitize. It compares the netlist with
+* The capture simulation of both layouts of release 1.2 fails: 206 of its
+  102,216 compared bits, all in the capture registers of the second history
+  memory, and 206 memory words differ from its reference, the netlist with
+  no delay but the flops' (run 25). Its three timed corners agree with each
+  other, release 1.1's layout passes the same patterns, and no timing check
+  finds a fault, but the cause was not found. The simulation applies twelve
+  random patterns, so it exercises only the paths that these patterns
+  sensitize. It compares the netlist with
   itself at unit delays, so it finds timing and race faults, not logic
   faults, which the equivalence check covers. It is not a fault coverage
   figure, and no test patterns are delivered.
-* IR drop was computed at the typical corner only, with ideal supplies on
-  the whole TopMetal1 straps. The chip's grid and the drop along the straps
+* IR drop was computed at the typical corner for the base and at the fast
+  corner (1.32 V) for the changed layout, with ideal supplies on the whole
+  TopMetal1 straps. The chip's grid and the drop along the straps
   are estimated in section 2, not computed. Power at each corner leaves out
   glitches and the switching behind the memory outputs (section 8).
 * The test models say in their header that ``scan_mode`` at 1 selects

@@ -820,12 +820,13 @@ The RTL carries the assertions below, active in all runs:
 13.3 Project scripts and sign-off
 ---------------------------------
 
-The project's own scripts cover the checks below:
+The project's own scripts cover the checks below, on the base and on the
+changed layout of release 1.2 (section 14.4):
 
 * a scan shift simulation through each chain, and a capture simulation of
-  six patterns compared bit by bit with the netlist at unit delays, three of
-  them with a reset port low at the capture edge, both with the delays of
-  the slow, typical and fast corners,
+  twelve patterns compared bit by bit with the netlist with no delay but its
+  flip-flops', six of them with a reset port low at the capture edge, both
+  with the delays of the slow, typical and fast corners,
 * the fill reading, which times the filled layout in both modes at the
   three corners with the fill drawn as grounded wires and without it, and
   fails on negative slack and on any slew, capacitance or fanout over its
@@ -837,8 +838,13 @@ The project's own scripts cover the checks below:
 * the 12 bench runs with the clock gate monitor bound (section 13.1),
 * insertion delay, skew and the local skew at the capture registers, on the
   final layout,
-* the floorplan check in CI (utilization, keep-outs, pin sides, macro
-  orientation, chains and routing layers),
+* the floorplan check in CI (utilization with the spare cells, the spare
+  clusters, keep-outs, pin sides, macro orientation, chains and routing
+  layers),
+* for the change of release 1.2, the inside test of the saturating
+  counters on the patched copy (and its failure on the frozen RTL), the
+  report of every net of the patch with its length and slack, the mask XOR
+  of the two GDS files and the LEF comparison with release 1.1,
 * the Liberty and LEF views timed as a black box against the block in both
   modes at each corner, late views against the filled reading and early
   views against the bare one, and the stand-alone constraints against the
@@ -995,9 +1001,10 @@ Netlist patch               ``scripts/eco_patch.py`` reads the base DEF, finds t
                             from the nearest unused spare gates, and writes the patch as a list of
                             gates, cuts and joins (``eco/netlist_patch.txt``)
 Metal-only route            ``flow/eco_metal.tcl`` takes off the metal fill, rewires the spares,
-                            takes up the wires of every net that gains or loses a pin, routes them
-                            incrementally and checks antennas, with the cluster diodes as the only
-                            repair, and fails if a cell was added, removed, moved or resized
+                            keeps a tie cell whose pins all moved connected through its cluster's
+                            diode, takes up the wires of every net that gains or loses a pin, routes
+                            them incrementally and checks antennas, with the cluster diodes as the
+                            only repair, and fails if a cell was added, removed, moved or resized
 Fill                        the fill stage draws the metal fill of the changed layout again
 Checks                      every own check runs again on the changed layout, and equivalence
                             compares its netlist with the patched RTL
