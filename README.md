@@ -12,13 +12,95 @@ AXI4-Lite. The core runs at 115 MHz (`core_clk`), the registers at 57.5 MHz
 
 ![Routed layout of rooibos_bdp](runs/layout.png)
 
-The picture shows the routed layout before fill: the four ring memories in
-two rows at the top and in the middle, the two history memories below them,
-and the logic in the channel between the ring rows and in the south band,
-with filler cells and the supply grid hidden. The delivered layout adds metal
-and Activ fill on the block's own layers (run 18), which would hide the
-wiring. `make layout-image` draws it (`flow/final_image.tcl`), and it is
-copied to `runs/`.
+The picture shows the routed base layout of release 1.2 before fill: the
+four ring memories in two rows at the top and in the middle, the two history
+memories below them, and the logic in the channel between the ring rows and
+in the south band, with filler cells and the supply grid hidden. The
+delivered layout adds metal and Activ fill on the block's own layers, which
+would hide the wiring. `make layout-image` draws it
+(`flow/final_image.tcl`), and it is copied to `runs/`.
+
+![Spare cell clusters and the release 1.2 patch](runs/spares.png)
+
+The second picture shows the 39 spare cell clusters (teal) over the die and
+memories, the 20 spare gates that the change of release 1.2 uses (red) and
+its wiring (yellow), drawn from the changed layout by
+`scripts/spares_png.py` (`make eco-spares-image`).
+
+## Release 1.2
+
+Release 1.2 is commit b3687b7. It has two layouts:
+
+- The base: the netlist of release 1.1 (RTL frozen at 41735ad), laid out
+  again with 39 spare cell clusters (specification, section 14), so that a
+  later fix of function needs new metal masks alone. Run 25
+  (`runs/25_spare_cells_base.rst`) records it, and its whole sign-off run
+  ended in SIGNOFF PASS (30 passed, `goals` 3 of 3).
+- The change: the five event counters stop at 0xFFFF_FFFF, an event at all
+  ones is not counted, a clear clears and wins, and `ID` reads
+  0x4244_5002 (design review, finding E1: a counter that can advance every
+  cycle wraps in 37.3 s). It is a patch in `eco/` to a copy of the RTL,
+  model and bench, carried onto 20 spare gates of the base by a netlist
+  patch and routed in metal alone, with no cell added, removed, moved or
+  resized. Run 26 (`runs/26_metal_eco.rst`) records it, and its whole
+  sign-off run under `signoff/rooibos_bdp_eco.toml` ended in SIGNOFF PASS
+  (31 passed, `goals` 3 of 3, the frozen check among them).
+
+The hand-off views of release 1.2 are those of the changed layout
+(`views/`, rebuilt into `build/eco/views/`); the base's stay buildable
+(`views/base/`, `build/views/`). The masks that the change alters, from an
+XOR of the two GDS files layer by layer (`make mask-xor`), are Metal2,
+Metal3, Metal4 and Metal5 with their fill, and Via1 to Via4. Activ,
+GatPoly, the implants, the wells, Cont, their fill, Metal1, TopVia1 and
+TopMetal1 are unchanged. The outline, the rows, the macros and all pins
+are those of release 1.1; only antenna areas differ in the LEF
+(`make lef-compare`).
+
+`signoff run signoff/rooibos_bdp_eco.toml --release` at commit b3687b7 in
+the working checkout ended in SIGNOFF PASS with 32 checks passed, lock,
+frozen and record (20 of 20) among them, and the kit's extra DRC rules left
+out as the command does for a release of over 10,000 cells
+(`runs/26_release_summary.txt`).
+
+A clean clone of commit 1d83976 ran `make signoff` from empty. In 92
+minutes it rebuilt the base, whose DEF and netlist equal those of the
+working checkout byte for byte, and ran the base's own checks with the same
+results as run 25, the two listed misses included. Its sign-off of the base
+passed 29 checks and failed `record` alone, because the record file at
+that commit still held release 1.1's cell area and wire length (838,509 um2
+and 3.19 m, against 867,560 um2 and 3.30 m with the spare cells and their
+repairs); the record was updated in commit 5ecb0ce. Its run of the change
+was stopped, since the metal-only script changed after that commit
+(85e1f67, tie cells kept connected). A clean clone of the release commit
+was not run in this session. CI (`.ci/run`) passed in a clean clone of
+commit 5ecb0ce with an empty HOME: 10 of 10 steps in 4.3 minutes.
+
+`make` writes the hand-off views of release 1.2 into `build/eco/views/`
+(those of the base into `build/views/`):
+
+| View | File | Corners, mode, reading |
+|---|---|---|
+| GDS, memories merged, with fill | `rooibos_bdp.gds` | |
+| LEF abstract with antenna areas | `rooibos_bdp.lef` (copy in `views/`) | |
+| Liberty timing models, late | `rooibos_bdp_{slow,typical,fast}.lib` (copies in `views/`) | three corners, `func`, filled |
+| Liberty timing models, early | `rooibos_bdp_{slow,typical,fast}_early.lib` (copies in `views/`) | three corners, `func`, bare |
+| Liberty test models, late and early | `rooibos_bdp_test_{slow,typical,fast}{,_early}.lib` (copies in `views/`) | three corners, `shift` |
+| Parasitics, late and early | `rooibos_bdp_{slow,typical,fast}{,_early}.spef` | three corners, filled and bare |
+| Stand-alone constraints | `rooibos_bdp_{func,shift}.sdc` | both modes |
+| Scan netlist and chain description | `rooibos_bdp_scan.v`, `scan_chains.txt` | eight chains |
+
+The integration notes (`doc/integration.rst`) say how the chip reads each
+view, and give the slew limits, the capture timing for the tester, the
+clock window in both modes and the power at every corner of the kit.
+
+Two own checks fail in both layouts and stand in `signoff/pending`: the
+scan capture simulation differs from its no-delay reference in 206 bits at
+every corner, all in the capture registers of the second history memory,
+while the three timed corners agree with each other and release 1.1's
+layout passes the same patterns (run 25), and its cause was not found; and
+the view check finds one arc of the slow late models 20.5 ps pessimistic
+against its 20 ps tolerance. The commits after the release change
+documents alone.
 
 ## Release 1.1
 
@@ -35,11 +117,6 @@ working checkout ended in SIGNOFF PASS with 31 checks passed, lock and
 record among them, and the kit's extra DRC rules left out as the command
 does for a release of over 10,000 cells (run 23). CI (`.ci/run`) passed in
 5.4 minutes with an empty HOME.
-
-The commits after the release change documents, the reason of the pending
-row, and the capture simulation's testbench and make rules, which now apply
-six patterns (run 24). The layout, the views, the constraints and the
-sign-off configuration are those of the release.
 
 Release 1.1 keeps the RTL, the synthesis netlist, the outline and every pin
 of release 1.0, and changes the constraints, the layout below synthesis and
@@ -71,22 +148,8 @@ Run 22 (`runs/22_slew_limits_fill_eco.rst`) records the layout and its own
 checks, and run 23 (`runs/23_release_signoff.rst`) its whole sign-off run,
 which ended in SIGNOFF PASS with `goals` 3 of 3.
 
-`make` writes the hand-off views into `build/views/`:
-
-| View | File | Corners, mode, reading |
-|---|---|---|
-| GDS, memories merged, with fill | `rooibos_bdp.gds` | |
-| LEF abstract with antenna areas | `rooibos_bdp.lef` (copy in `views/`) | |
-| Liberty timing models, late | `rooibos_bdp_{slow,typical,fast}.lib` (copies in `views/`) | three corners, `func`, filled |
-| Liberty timing models, early | `rooibos_bdp_{slow,typical,fast}_early.lib` (copies in `views/`) | three corners, `func`, bare |
-| Liberty test models, late and early | `rooibos_bdp_test_{slow,typical,fast}{,_early}.lib` (copies in `views/`) | three corners, `shift` |
-| Parasitics, late and early | `rooibos_bdp_{slow,typical,fast}{,_early}.spef` | three corners, filled and bare |
-| Stand-alone constraints | `rooibos_bdp_{func,shift}.sdc` | both modes |
-| Scan netlist and chain description | `rooibos_bdp_scan.v`, `scan_chains.txt` | eight chains |
-
-The integration notes (`doc/integration.rst`) say how the chip reads each
-view, and give the slew limits, the capture timing for the tester, the
-clock window in both modes and the power at every corner of the kit.
+Release 1.1's views were those of its own layout; release 1.2 replaces
+them (above).
 
 ## Release 1.0
 
@@ -102,122 +165,140 @@ its views described mode `func` only, and it set no transition limit.
 
 ## Status
 
-The figures below come from run 23, a whole sign-off run with `--record` on
-the filled layout that `make` builds from commit 5ae35f7, in both modes at
-the slow, typical and fast corners, and from run 22, the project's own
-checks on the same layout. The verdict of run 23 was SIGNOFF PASS, with 30
-checks passed and 4 not applicable: frozen, levels and faults, which the
-design does not use, and record, which this run wrote. Run 24 repeated the
-whole run with signoff 1.6d at commit 61fa095, on the same layout, and it
-ended in SIGNOFF PASS with 31 checks passed and the same figures. A clean
-clone of commit e2be358 built everything from empty with `make signoff` in
-69.5 minutes, passed every own check and ended in SIGNOFF PASS with record
-20 of 20, with the same DEF byte for byte (run 24).
+The figures below come from run 26, the whole sign-off run with `--record`
+of the changed layout of release 1.2 under `signoff/rooibos_bdp_eco.toml`,
+and from the project's own checks on it, with the base's figures (run 25)
+beside them where they differ. `make` built the base at commit dddb919 and
+the changed layout at commit 85e1f67, and no layout step has changed since.
+The verdict of run 26 was SIGNOFF PASS, with 31 checks passed, the frozen
+check among them, and levels, faults and record not applicable (the record
+was written), and that of the base's run 25 SIGNOFF PASS, with 30 checks
+passed.
 
-The RTL is frozen at commit 41735ad. A later RTL change needs a reason from a
-report, a review finding or a failing test.
-
-The targets of the statement of work and the plan are listed below with the
-measured figures.
+The RTL of the base is frozen at commit 41735ad, and the change of release
+1.2 is the patch in `eco/`. A later change of function needs a reason from
+a report, a review finding or a failing test.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.753 ns (run 23), +0.683 ns with the fill (run 22) | yes |
-| Hold at every corner in both modes | slack >= 0 | +0.095 ns (fast, run 23 and both readings of run 22) | yes |
-| Data and clock transitions, every mode and corner | <= 1.0 ns and <= 0.3 ns | 0.915 ns and 0.252 ns (slow, filled, run 22) | yes |
-| Insertion delay, each clock, every corner | <= 2.7 ns | 1.891 ns (slow, filled, run 22) | yes |
-| Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.190 ns (slow, filled, run 22), 0.203 ns (run 23) | yes |
-| Memory capture registers against the memory clock pin (review finding R9) | within 0.2 ns | -0.011 to 0.171 ns (run 22) | yes |
+| core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.694 ns (sign-off), +0.655 ns with the fill (both layouts) | yes |
+| Hold at every corner in both modes | slack >= 0 | +0.092 ns (fast, sign-off), +0.093 ns with the fill | yes |
+| Data and clock transitions, every mode and corner | <= 1.0 ns and <= 0.3 ns | 0.854 ns and 0.259 ns (slow, filled) | yes |
+| Insertion delay, each clock, every corner | <= 2.7 ns | 2.618 ns (slow, filled; 1.891 ns in release 1.1) | yes |
+| Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.260 ns (slow, filled) | yes |
+| Memory capture registers against the memory clock pin (review finding R9) | within 0.2 ns | -0.025 to 0.196 ns (slow) | yes |
 | Stream idle beats in the sustained workload | 0 | 0 | yes |
 | Largest grant wait in the sustained workload | <= contexts - 1 = 23 | 23 | yes |
-| Static IR drop per rail | <= 3% | 0.055% (0.66 mV) | yes |
+| Static IR drop per rail | <= 3% | 0.066% (0.87 mV) at the fast corner, 1.32 V, 52.96 mW; the base 0.064% at typical | yes |
 | DRC (kit deck, no waiver) and router violations | 0 | 0 and 0, with the fill in | yes |
-| Density rules of the layers the block owns (kit deck, run 22) | pass | pass, Activ 35.71%, Metal1 to Metal5 36 to 48%, TopMetal1 37%; TM2.c is the chip's | yes |
 | LVS | clean | clean, memories as black boxes | yes |
 | Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
-| Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control) | yes |
-| Die outline goal of the frozen netlist | <= 2,790,000 um2 | 2,781,069 um2, as release 1.0 | yes |
-| Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis (27,298 without buffers), 40,895 placed | yes |
-| Starting utilization | 53% | 52.9% at floorplan, 56.8% routed with macros | yes |
+| Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control), both layouts | yes |
+| Metal-only change (sign-off's frozen check, mask XOR) | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0, 0; 58 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed | yes |
+| Spare cells within the floorplan check's utilization | 53% +/- 0.5% | 53.31% at floorplan with 10,614 um2 of spares (52.92% without) | yes |
+| Outline and pins of release 1.1 | unchanged | equal, only antenna areas differ in the LEF | yes |
+| Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis, 43,479 placed with the 959 spare cells (40,895 in release 1.1) | yes |
 | Core outline | 1.5:1, whole rows | 2016.00 x 1345.68 um (1.498:1), die 2036.16 x 1365.84 um, 2.78 mm2 | yes |
-| Registers, all on scan chains | every flop a scan flop, 8 chains | 8,343 on 8 chains | yes |
-| Power in the workload run | no limit | 41.97 mW (typical, run 23); 35.2 to 51.7 mW over the 1.2 V corners (run 22) | n/a |
+| Registers, all on scan chains | every flop a scan flop, 8 chains | 8,374 on 8 chains (8,343 of the design, 31 spares) | yes |
+| Scan capture simulation, three corners | pass | fails: 206 bits differ from the no-delay reference (listed in `signoff/pending`) | no |
+| Liberty views against the block, 20 ps tolerance | every arc within it | one arc over by 0.5 ps: `smp_valid` setup in the slow late models, 20.5 ps pessimistic (listed in `signoff/pending`) | no |
+| Power in the workload run | no limit | 52.96 mW at the fast corner, 1.32 V (run 26); the base 42.72 mW at typical (run 25, 41.97 mW in release 1.1) | n/a |
 
-Worst slack per mode and corner, in ns. Sign-off's columns are those of run
-23, on the extraction that skips the fill, and the filled columns those of
-the fill reading of run 22, with every fill shape drawn as grounded metal.
+Worst slack per mode and corner, in ns, of the changed layout. Sign-off's
+columns are those of run 26, on the extraction that skips the fill, and
+the filled columns those of the fill reading, with every fill shape drawn
+as grounded metal. The base's figures equal these to the picosecond except
+where the base's are given in parentheses.
 
 | Mode | Corner | Setup, sign-off | Setup, filled | Hold, sign-off | Hold, filled |
 |---|---|---|---|---|---|
-| func | slow | +0.753 | +0.683 | +0.271 | +0.275 |
-| func | typical | +2.438 | +2.470 | +0.163 | +0.164 |
-| func | fast | +3.037 | +3.029 | +0.095 | +0.096 |
-| shift | slow | +15.892 | +15.692 | +0.271 | +0.275 |
-| shift | typical | +18.578 | +18.524 | +0.163 | +0.164 |
-| shift | fast | +20.101 | +20.040 | +0.095 | +0.096 |
+| func | slow | +0.694 | +0.655 | +0.276 | +0.286 |
+| func | typical | +2.432 | +2.435 | +0.158 | +0.160 |
+| func | fast | +3.023 | +3.037 | +0.092 | +0.093 |
+| shift | slow | +15.984 | +15.860 | +0.276 | +0.286 |
+| shift | typical | +18.601 | +18.519 | +0.158 | +0.160 |
+| shift | fast | +20.099 | +20.050 | +0.092 | +0.093 |
 
 Insertion delay and skew per corner from the project's clock check on the
-filled reading (mode `func`; mode `shift` reads the same), in ns:
+filled reading (mode `func`; mode `shift` reads the same), in ns, equal in
+both layouts:
 
 | Corner | core_clk insertion | cfg_clk insertion | Skew, both trees | Capture minus memory pin |
 |---|---|---|---|---|
-| slow | 1.702 to 1.891 | 1.750 to 1.801 | 0.190 | -0.011 to 0.171 |
-| typical | 1.077 to 1.189 | 1.090 to 1.126 | 0.111 | -0.004 to 0.109 |
-| fast | 0.716 to 0.816 | 0.722 to 0.746 | 0.099 | -0.003 to 0.070 |
+| slow | 2.359 to 2.618 | 2.402 to 2.447 | 0.260 | -0.025 to 0.196 |
+| typical | 1.449 to 1.655 | 1.493 to 1.521 | 0.207 | -0.050 to 0.147 |
+| fast | 0.933 to 1.100 | 0.987 to 1.011 | 0.166 | -0.058 to 0.114 |
 
 ### Open items
 
-One item stands in the sign-off pending list (`signoff/pending`):
+Three items stand in the sign-off pending list (`signoff/pending`):
 
+- `own:scan_capture`: the capture simulation of both layouts differs from
+  its no-delay reference in 206 bits at each corner (run 25). The three
+  timed corners agree with each other and with a reference at typical
+  delays, release 1.1's layout passes the same 12 patterns, and no timing
+  check, sign-off slack or fill reading finds a fault; the cause was not
+  found.
+- `own:check_views`: the slow late Liberty models of both modes, in both
+  layouts, read the setup of `smp_valid` 20.5 ps more pessimistic than the
+  block, against the view check's tolerance of 20 ps. Every other arc of
+  the twelve models is within it.
 - `own:fill_parasitics`, a limit of the sign-off command: its extraction
-  skips the fill, so its timing of the filled layout is that of the unfilled
-  one. Run 24 tried it again with signoff 1.6d and found the same. The
-  project's fill reading stands in and runs in `make` on every layout
-  (above and run 22).
+  skips the fill, so its timing of the filled layout is that of the
+  unfilled one (retried in run 25 with signoff 1.6d). The project's fill
+  reading stands in and runs in `make` on every layout.
 
 These points are written down here and in the specification or the
 integration notes:
 
-- Mutants 31 and 111 survive the sign-off mutant check, which passes its
-  bars with them (96.7% and 95%). Both only open a clock gate more often and
-  change no port. The project's gate check (`make gate-check`) fails on both.
-- The capture simulation applies six random patterns, three of them with a
-  reset port low at the capture edge, and captures every memory read port
-  in at least one of them. It finds timing faults, and is no fault coverage
-  figure.
-- The power figures at each corner leave out glitches and the switching
-  behind the memory outputs (integration notes, section 8).
+- The insertion delay of the base is 0.73 ns above release 1.1's and 82 ps
+  under its limit. The spare registers account for about 0.15 ns of it at
+  placement; the rest was not traced.
+- Mutants 31 and 111 survive the sign-off mutant check of the base, which
+  passes its bars with them. Both only open a clock gate more often and
+  change no port. The project's gate check (`make gate-check`) fails on
+  both. No port-level test can reach a counter's saturation within the
+  bench's time; the inside test (`make eco-inside`) covers it.
+- The capture simulation applies twelve random patterns and is no fault
+  coverage figure.
+- The power figures leave out glitches and the switching behind the memory
+  outputs (integration notes, section 8).
 - The test models give no Liberty mode definition; the chip sets
   `scan_mode` to 1 itself.
 
 Not checked: the inside of the memory macros in DRC and LVS (black boxes).
 The equivalence and RTL checks compare with `scan_en` at 0, and 156 of
 26,977 compare points of the RTL check rest on random cycles rather than a
-proof. IR drop was computed at the typical corner only, and the drop with
-the chip's grid in place was estimated, not computed.
+proof. The drop with the chip's grid in place was estimated, not computed.
 
 ## Own checks
 
 The project's own scripts cover what the sign-off command does not measure.
-Each was seen to fail once on a bad input, as the run record named in the
-table shows.
+Each was seen to fail once on a bad input, as the run record or target
+named in the table shows. `make signoff` runs them on the base and, through
+inner makes pointed at `build/eco/`, on the changed layout.
 
-| Check | Command | Result (run 22 layout) | Seen to fail |
+| Check | Command | Result (runs 25 and 26) | Seen to fail |
 |---|---|---|---|
-| Fill reading: both modes, three corners, filled and bare | `make fill-reading` | 12 of 12 pass | `make fill-reading-damaged`, run 22 |
-| Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner, 0 wrong bits, no timing check failed | `runs/17_scan_shift.rst` |
-| Scan capture, six patterns against the netlist at unit delays, three corners | `make scan-capture` | pass at each corner, 50,922 bits, 0 wrong, 0 unknown, 10 of 10 memory ports captured (run 24) | `make scan-capture-damaged`, runs 22 and 24 |
-| Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | pass | `make test-timing-damaged`, run 22 |
-| No control output unknown after reset (four-state) | `make xcheck` | pass | `runs/15_recorded_signoff.rst` |
-| Clock gates pulse only with their enable (12 runs) | `make gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
-| Insertion delay, skew, local skew and clock slew per mode and corner | `make check-clocks` | pass | `runs/09_own_checks.rst`, and run 22 on a trial tree |
-| Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views` | pass, smallest margin 13.2 ps to the 20 ps tolerance | `make check-views-damaged`, run 22 |
+| Fill reading: both modes, three corners, filled and bare | `make fill-reading` | 12 of 12 pass in both layouts | `make fill-reading-damaged`, run 22 |
+| Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner in both layouts | `runs/17_scan_shift.rst` |
+| Scan capture, twelve patterns against the netlist with no delay but the flops', three corners | `make scan-capture` | FAIL in both layouts: 206 of 102,216 bits and 206 memory words differ (listed miss) | `make scan-capture-damaged`, runs 22 and 24 |
+| Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | 6 of 6 pass in both layouts | `make test-timing-damaged`, run 22 |
+| No control output unknown after reset (four-state), frozen and patched copy | `make xcheck`, `make eco-xcheck` | pass | `runs/15_recorded_signoff.rst` |
+| Clock gates pulse only with their enable (12 runs), frozen and patched copy | `make gate-check`, `make eco-gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
+| Saturation and clear at all ones of the five counters, from inside | `make eco-inside` | 40 of 40 cases pass on the patched copy | `make eco-inside-damaged`: the five at-all-ones cases fail on the frozen RTL |
+| Insertion delay, skew, local skew and clock slew per mode and corner | `make check-clocks` | pass in both layouts | `runs/09_own_checks.rst`, and run 22 on a trial tree |
+| Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views`, `make eco-check-views` | FAIL by 0.5 ps in both layouts: the slow late models read the setup of `smp_valid` 20.5 ps pessimistic against a 20 ps tolerance (listed miss); all other arcs within | `make check-views-damaged`, run 22 |
+| LEF of both layouts against release 1.1's, antenna lines aside | `make lef-compare` | equal, 464 pins | `make lef-compare-damaged` |
+| Mask XOR of the changed GDS against the base | `make mask-xor` | pass: metal and via masks only | `make mask-xor-damaged` (one cell moved by a site) |
+| Length and slack of every net of the patch | `make eco-nets` | 43 nets, +0.919 ns setup (slow), +0.249 ns hold (fast) | `make eco-nets-damaged` (a net that the layout lacks) |
+| Committed patch list equal to the one the base gives | `make eco-patch-compare` | equal | `make eco-patch-compare-damaged` (one gate on another spare) |
 | Stand-alone SDC against the project's constraints | `make views` | pass, within 1 ps | `runs/20_views.rst` |
-| Floorplan and scan targets of the placed design | `make check-floorplan` | 24 of 24 pass | `runs/02_checks_fail.rst` |
+| Floorplan, spare cell and scan targets of the placed design | `make check-floorplan` | 25 of 25 pass | `runs/02_checks_fail.rst`; `make check-floorplan-damaged` for the spare rule |
 | Constraints match and cover every endpoint | `make check-constraints` | pass | `runs/02_checks_fail.rst` |
-| Equivalence of the stitched netlist with the RTL | `make ci-equivalence` | equivalent | `runs/02_checks_fail.rst` |
-| Power at every corner of the kit | `make power-corners` | 6 of 6 pass | `make power-damaged`, run 22 |
+| Equivalence of the stitched netlist with the RTL, and of the changed netlist with the patched RTL | `make ci-equivalence`, `make eco-equivalence` | equivalent | `runs/02_checks_fail.rst` |
+| Power at every corner of the kit | `make power-corners` | not run on the layouts of release 1.2 | `make power-damaged`, run 22 |
 
 The worst paths of release 1.0 by class are listed in
 `runs/19_worst_paths.rst` (`scripts/worst_paths.tcl`), and the measured
@@ -238,15 +319,18 @@ The test command is `make ci` (what `.ci/run` calls after installing what it
 needs): the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state and clock gate checks, the flow through placement
 with its checks, the equivalence proof and the early sign-off on the placed
-design.
+design, and for release 1.2 the patched copy, its bench under sign-off and
+the inside test of the counters.
 `make` rebuilds every result from the committed files into `build/`: from
-synthesis through placement, clock trees, routing, the three ECO rounds and
-the fill stage to the GDS, with the fill reading, the clock check, the scan
-shift and capture simulations and the tester budgets, and the hand-off views
-(`make views`, into `build/views/`). `make signoff` adds the four-state,
-clock gate and view checks and the whole sign-off run. `make power-corners`
-computes the power at every corner of the kit, and the newer own checks have
-`-damaged` targets that must fail.
+synthesis through placement with the spare cells, clock trees, routing, the
+three ECO rounds and the fill stage to the base's GDS, with the fill
+reading, the clock check, the scan shift and capture simulations and the
+tester budgets and the base's views (`build/views/`), and then the change
+of release 1.2: the netlist patch, the metal-only route and fill, and its
+views (`build/eco/views/`). `make signoff` adds every own check on both
+layouts and both whole sign-off runs. `make power-corners` computes the
+power at every corner of the kit, and the newer own checks have `-damaged`
+targets that must fail.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
