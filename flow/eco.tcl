@@ -96,11 +96,11 @@ set electrical [expr {[electrical_misses] + [llength [weak_constant_cells]]}]
 if {$electrical} { incr failing }
 
 # Drivers of the cell inputs that openroad reads near the slew limit on the
-# filled reading (scripts/slew_pins.tcl). laypnr reads the edge at the end
-# of a long route lower: on the 1.6 mm route into rebuffer22/A it read
-# 0.797 ns where openroad read 1.032 ns on the same parasitics (run 25), so
-# its own repair passes these nets over. Each such buffer or inverter is
-# upsized by one step.
+# filled reading (scripts/slew_pins.tcl). The timer of these rounds reads
+# the edge at the end of a long route lower: on the 1.6 mm route into
+# rebuffer22/A it read 0.797 ns where openroad read 1.032 ns on the same
+# parasitics (run 25), so its own repair passes these nets over. Each such
+# buffer or inverter is upsized by one step.
 proc slow_edge_drivers {file} {
     set drivers {}
     if {$file eq "" || ![file exists $file]} { return $drivers }

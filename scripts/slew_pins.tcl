@@ -4,8 +4,8 @@
 # LAYOUT_DEF names the layout, SPEF its filled parasitics at the slow
 # corner, LIMIT the slew in ns above which a cell input is listed, and OUT
 # the list: one line for each such input with its driver and slew. The ECO
-# rounds upsize these drivers, since laypnr reads the edge at the end of a
-# long route lower than openroad and sign-off do.
+# rounds upsize these drivers, since the timer of the rounds reads the edge
+# at the end of a long route lower than openroad and sign-off do.
 
 source flow/settings.tcl
 set_thread_count 4
