@@ -60,8 +60,8 @@ checks passed, but the fill reading failed on one pin::
     func   slow     filled  setup   0.643 ... worst_slew 1.032 rebuffer22/A over_1ns 1 FAIL
 
 The net runs 1.6 mm from the top of the channel round the memories into
-the south band. laypnr, which makes the ECO rounds, read 0.797 ns at that
-pin on the same parasitics, so no round repaired it. Holding every data net
+the south band. The layout tool, which makes the ECO rounds, read 0.797 ns
+at that pin on the same parasitics, so no round repaired it. Holding every data net
 to 0.75 ns in the rounds bought 255 repairs in the first round, took setup
 in the filled reading to -0.271 ns before the third round, and left a new
 buffer input at 1.279 ns. That change was taken back.
@@ -103,9 +103,10 @@ LEF against release 1.1, antenna lines aside          equal               equal
 The floorplan check passed all 25 rules, its spare rule included, and
 failed that rule on a copy of the placed DEF with one spare cell freed and
 one spare input untied (``make check-floorplan-damaged``). The netlist
-after scan stitching is equivalent to the RTL (eqcheck, ``scan_en`` at 0;
-the 31 spare registers only load the chains). The LEF comparison failed on
-a copy with one pin shape moved by a site (``make lef-compare-damaged``).
+after scan stitching is equivalent to the RTL (equivalence check,
+``scan_en`` at 0; the 31 spare registers only load the chains). The LEF
+comparison failed on a copy with one pin shape moved by a site
+(``make lef-compare-damaged``).
 
 The insertion delay is 0.73 ns above release 1.1's and 82 ps under the
 limit. The spare registers account for about 0.15 ns of it at placement

@@ -104,7 +104,7 @@ Scan capture                                   FAIL, 206 bits      FAIL, 206 bit
 The patch nets' report (``make eco-nets``) lists each of the 43 nets that
 the patch creates or joins a pin to with its length, driver and slack. The
 changed netlist is equivalent to the patched RTL synthesized as the
-reference (eqcheck, scan outputs off, ``scan_en`` at 0). The inside test
+reference (equivalence check, scan outputs off, ``scan_en`` at 0). The inside test
 of the counters passed its 40 cases on the patched copy and failed exactly
 the five cases of events at all ones on the frozen RTL. The four-state and
 clock gate checks passed on the patched copy, and the patched bench passed

@@ -100,7 +100,7 @@ while the three timed corners agree with each other and release 1.1's
 layout passes the same patterns (run 25), and its cause was not found; and
 the view check finds one arc of the slow late models 20.5 ps pessimistic
 against its 20 ps tolerance. The commits after the release change
-documents alone.
+documents, and comments of two layout scripts.
 
 ## Release 1.1
 
