@@ -72,8 +72,9 @@ and 3.19 m, against 867,560 um2 and 3.30 m with the spare cells and their
 repairs); the record was updated in commit 5ecb0ce. Its run of the change
 was stopped, since the metal-only script changed after that commit
 (85e1f67, tie cells kept connected). A clean clone of the release commit
-was not run in this session. CI (`.ci/run`) passed in a clean clone of
-commit 5ecb0ce with an empty HOME: 10 of 10 steps in 4.3 minutes.
+was not run in this session. CI (`.ci/run`) passed in clean clones of
+commits 5ecb0ce and 67828ce with an empty HOME: 10 of 10 steps in 4.3 and
+4.0 minutes.
 
 `make` writes the hand-off views of release 1.2 into `build/eco/views/`
 (those of the base into `build/views/`):
