@@ -224,7 +224,7 @@ test-timing-damaged: $(READING_DIR)/filled_slow.spef $(BACKEND_LAYOUT).def
 	grep -q '^FAIL: scan_en: no timed path' $(TEST_TIMING_DIR)/damaged/slow_filled.txt \
 	    && echo "test timing failed the damaged constraints, as it must"
 
-backend: fill check-clocks scan-shift scan-capture layout-image fill-reading test-timing
+backend: fill check-clocks bist-select scan-shift scan-capture layout-image fill-reading test-timing
 
 # ----------------------------------------------------------------------------
 # Clock trees on the final layout
@@ -242,6 +242,38 @@ $(BACKEND_DIR)/clocks/$(1)_$(2).txt: $(BACKEND_LAYOUT).def $(READING_DIR)/filled
 	    CLOCKS_DIR=$(BACKEND_DIR)/clocks)
 endef
 $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_check,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Test-port select of the memories on the final layout
+# ----------------------------------------------------------------------------
+# Each memory port's BIST_EN against the window of the pins it selects: hold
+# on the bare reading, setup on the filled one, in both modes at three
+# corners. The reports are written whatever their verdict, since the release
+# 1.2 change reads the base's; this target gives the verdict.
+.PHONY: bist-select
+BIST_DIR     := $(BACKEND_DIR)/bist
+BIST_CHECKS  := hold setup
+BIST_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(foreach check,$(BIST_CHECKS),$(BIST_DIR)/$(mode)_$(corner)_$(check).txt)))
+BIST_HOLD_REPORTS := $(filter %_hold.txt,$(BIST_REPORTS))
+
+bist-select: $(BIST_REPORTS)
+	@failed=0; for report in $(BIST_REPORTS); do \
+	    verdict=$$(tail -n 1 $$report); \
+	    echo "$$(basename $$report .txt): $$verdict"; \
+	    grep '^FAIL ' $$report || true; \
+	    [ "$$verdict" = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bist select: PASS, $(words $(BIST_REPORTS)) reports"; \
+	else echo "bist select: FAIL, $$failed of $(words $(BIST_REPORTS)) reports"; exit 1; fi
+
+# $(call bist_check,MODE,CORNER,CHECK,READING)
+define bist_check
+$(BIST_DIR)/$(1)_$(2)_$(3).txt: $(BACKEND_LAYOUT).def $(READING_DIR)/$(4)_$(2).spef scripts/check_bist_select.tcl $(BACKEND_COMMON)
+	$$(call run_backend,scripts/check_bist_select.tcl,$(BACKEND_LOGS)/bist_$(1)_$(2)_$(3).log,\
+	    MODE=$(1) CORNER=$(2) CHECK=$(3) LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF_FILE=$(READING_DIR)/$(4)_$(2).spef \
+	    BIST_DIR=$(BIST_DIR))
+endef
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call bist_check,$(mode),$(corner),hold,bare))$(eval $(call bist_check,$(mode),$(corner),setup,filled))))
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off timing of the routed layout

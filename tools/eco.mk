@@ -27,11 +27,16 @@ ifndef METAL_MADE
 # ----------------------------------------------------------------------------
 eco-patch: $(METAL_DIR)/netlist_patch.txt
 
-$(METAL_DIR)/patch.stamp: FORCE $(BACKEND_DIR)/fill.stamp
-	@$(STAMP) $@ scripts/eco_patch.py $(BACKEND_DIR)/fill.stamp
+# Besides the base, the patch reads the base's hold reports of the memories'
+# test-port selects, and the memories' LEF for their pins.
+METAL_MACRO_LEFS = $(filter %_bist.lef,$(KIT_LEFS))
+
+$(METAL_DIR)/patch.stamp: FORCE $(BACKEND_DIR)/fill.stamp $(BIST_HOLD_REPORTS)
+	@$(STAMP) $@ scripts/eco_patch.py $(BACKEND_DIR)/fill.stamp $(BIST_HOLD_REPORTS)
 
 $(METAL_DIR)/netlist_patch.txt: $(METAL_DIR)/patch.stamp | $(METAL_BASE).def
-	python3 scripts/eco_patch.py $(METAL_LIBERTY) $(METAL_BASE).def $@
+	python3 scripts/eco_patch.py $(METAL_LIBERTY) $(METAL_BASE).def $@ \
+	    --macro-lef $(METAL_MACRO_LEFS) --select-report $(BIST_HOLD_REPORTS)
 
 # The committed copy must be the one that the base gives.
 eco-patch-compare: $(METAL_DIR)/netlist_patch.txt
@@ -65,11 +70,12 @@ endif
 # Own checks on the changed layout
 # ----------------------------------------------------------------------------
 # Fill reading in both modes, corners and readings, the clock trees against
-# the memory capture registers, tester budgets, scan shift and capture.
+# the memory capture registers, the memories' test-port selects, tester
+# budgets, scan shift and capture.
 METAL_OVERRIDES := METAL_MADE=1 BACKEND_DIR=$(METAL_CHECK_DIR) BACKEND_LAYOUT=$(METAL_LAYOUT)
 
 eco-checks: $(METAL_LAYOUT).def $(METAL_LAYOUT)_grounded.def $(METAL_LAYOUT).v
-	@$(MAKE) --no-print-directory -k $(METAL_OVERRIDES) fill-reading check-clocks test-timing scan-capture
+	@$(MAKE) --no-print-directory -k $(METAL_OVERRIDES) fill-reading check-clocks bist-select test-timing scan-capture
 
 # A patch list naming a net that the layout lacks must fail the report, and
 # a committed list with one gate taken by another spare must fail the
