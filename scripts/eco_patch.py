@@ -4,14 +4,20 @@
 # ============================================================================
 """Writes the netlist patch of release 1.2 for the base layout.
 
-Usage: eco_patch.py LIBERTY BASE_DEF PATCH_OUT
+Usage: eco_patch.py LIBERTY BASE_DEF PATCH_OUT --macro-lef LEF ... --select-report REPORT ...
 
 The base DEF gives the cells, their places and their nets. Nets that the
 patch needs are found by simulating the base netlist on random vectors and
 comparing each net with the wanted function. What the base lacks is built
 from the nearest unused spare gates.
+
+The base's reports of the memories' test-port select (hold, at each corner)
+give the ports whose BIST_EN changes inside the window of the pins it
+selects; each gets a chain of spare delay cells in front of its pin.
 """
 
+import argparse
+import math
 import random
 import re
 import sys
@@ -36,6 +42,17 @@ GATE_MASTERS = {
 MASTER_INPUTS = {"sg13g2_nand2_1": 2, "sg13g2_nand3_1": 3, "sg13g2_nand4_1": 4,
                  "sg13g2_nor2_1": 2, "sg13g2_nor3_1": 3, "sg13g2_nor4_1": 4, "sg13g2_inv_2": 1}
 INPUT_PINS = ["A", "B", "C", "D"]
+
+# Output pins that are not named Y
+OUTPUT_PINS = {"sg13g2_dlygate4sd3_1": "X"}
+
+# Hold repair of the memories' test-port selects. The delay cell's smallest
+# delay in the kit's Liberty (first entry of its cell_rise table: smallest
+# input slew and load), by corner, in ns; a chain is as long as the worst
+# corner needs to reach the target margin with that delay alone.
+DELAY_MASTER = "sg13g2_dlygate4sd3_1"
+DELAY_FLOOR = {"slow": 0.538, "typical": 0.345, "fast": 0.240}
+SELECT_TARGET = 0.1
 
 
 # ----------------------------------------------------------------------------
@@ -131,6 +148,23 @@ def read_def(path):
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                 nets[name] = pins
     return components, nets
+
+
+def read_orients(path):
+    """Instance -> orientation of its placement."""
+    orients = {}
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*-?\d+\s+-?\d+\s*\)\s+(\w+)", line)
+                if match:
+                    orients[match.group(1)] = match.group(2)
+    return orients
 
 
 # ----------------------------------------------------------------------------
@@ -601,6 +635,95 @@ def id_patch(netlist, patch, rng):
 
 
 # ----------------------------------------------------------------------------
+# Hold repair of the memories' test-port selects
+# ----------------------------------------------------------------------------
+def read_macro_pins(paths):
+    """Macro name -> {pin: (x, y)}, the centre of the pin's first shape, in
+    database units (1000 a micron)."""
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "RECT" and macro and pin and pin not in pins[macro]:
+                    x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                    pins[macro][pin] = (round((x1 + x2) * 500), round((y1 + y2) * 500))
+    return pins
+
+
+def read_select_margins(paths):
+    """(instance, pin) -> {corner: worst hold margin} from the reports of the
+    select check. A report that cannot be read stops the patch."""
+    margins = defaultdict(dict)
+    for path in paths:
+        corner = None
+        rows = 0
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        for line in lines:
+            match = re.match(r"# mode \w+, corner (\w+) .*, (hold|setup), parasitics", line)
+            if match:
+                if match.group(2) != "hold":
+                    sys.exit(f"{path} is a setup report")
+                corner = match.group(1)
+                continue
+            match = re.match(r"(\S+)\s+(\w+_BIST_EN)\s+arrival\s+\S+\s+window hold\s+\S+\s+\(\S+\)\s+margin\s+(\S+)", line)
+            if match:
+                if corner not in DELAY_FLOOR:
+                    sys.exit(f"{path}: no corner before the first row")
+                key = (match.group(1), match.group(2))
+                margin = float(match.group(3))
+                margins[key][corner] = min(margin, margins[key].get(corner, margin))
+                rows += 1
+        if not lines or lines[-1] not in ("PASS", "FAIL") or rows == 0:
+            sys.exit(f"{path}: not a complete report of the select check")
+    for key, by_corner in margins.items():
+        if set(by_corner) != set(DELAY_FLOOR):
+            sys.exit(f"{key[0]}/{key[1]}: margins at {sorted(by_corner)} only")
+    return margins
+
+
+def select_patch(netlist, patch, margins, macro_pins):
+    """A chain of spare delay cells in front of each select whose margin is
+    under the target at some corner: the nearest free delay cells to the
+    pin, the farthest first, so that the chain ends beside the memory."""
+    for (inst, pin), by_corner in sorted(margins.items()):
+        length = max(math.ceil((SELECT_TARGET - margin) / DELAY_FLOOR[corner])
+                     for corner, margin in by_corner.items())
+        if length <= 0:
+            continue
+        master, x, y = netlist.components[inst]
+        if netlist.components_orient.get(inst, "N") != "N":
+            sys.exit(f"{inst} is not placed north, which this script does not handle")
+        px, py = macro_pins[master][pin]
+        target = (x + px, y + py)
+        free = [(abs(sx - target[0]) + abs(sy - target[1]), spare)
+                for spare, sx, sy in patch.spares.get(DELAY_MASTER, []) if spare not in patch.used]
+        if len(free) < length:
+            raise RuntimeError(f"{inst}/{pin}: {length} delay cells wanted, {len(free)} free")
+        chain = [spare for _, spare in sorted(free)[:length]][::-1]
+        worst = ", ".join(f"{corner} {by_corner[corner]:+.3f}" for corner in DELAY_FLOOR)
+        net = netlist.pin_net[(inst, pin)]
+        for step, spare in enumerate(chain, 1):
+            output = patch.new_net("select")
+            patch.used.add(spare)
+            note = f"{inst}/{pin} select delay {step} of {length} (base hold margin {worst} ns)"
+            patch.gates.append((spare, DELAY_MASTER, "DLY", [("A", net)], output, note))
+            net = output
+        patch.cut(inst, pin, netlist.pin_net[(inst, pin)], net,
+                  f"{inst}/{pin}: the select through its delay chain")
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 def write_patch(patch, path, sources):
@@ -618,7 +741,7 @@ def write_patch(patch, path, sources):
         for inst, master, function, pins, output, note in patch.gates:
             connections = " ".join(f"{pin}={net}" for pin, net in pins)
             out.write(f"# {note}\n")
-            out.write(f"gate {inst} {master} {function} {connections} Y={output}\n")
+            out.write(f"gate {inst} {master} {function} {connections} {OUTPUT_PINS.get(master, 'Y')}={output}\n")
         for inst, pin, old_net, new_net, note in patch.cuts:
             out.write(f"# {note}\n")
             out.write(f"cut {inst} {pin} {old_net}\n")
@@ -633,20 +756,28 @@ def write_patch(patch, path, sources):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: eco_patch.py LIBERTY BASE_DEF PATCH_OUT")
-    liberty, def_file, patch_file = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Netlist patch of release 1.2 on the base's spares")
+    parser.add_argument("liberty")
+    parser.add_argument("base_def")
+    parser.add_argument("patch_out")
+    parser.add_argument("--macro-lef", nargs="+", required=True)
+    parser.add_argument("--select-report", nargs="+", required=True)
+    options = parser.parse_args()
     rng = random.Random(SEED)
-    cells = read_liberty(liberty)
-    components, nets = read_def(def_file)
+    cells = read_liberty(options.liberty)
+    components, nets = read_def(options.base_def)
     netlist = Netlist(cells, components, nets)
+    netlist.components_orient = read_orients(options.base_def)
     patch = Patch(netlist)
     if not patch.spares:
         sys.exit("the base layout has no spare cells")
     for index in range(5):
         counter_patch(netlist, patch, index, rng)
     id_patch(netlist, patch, rng)
-    write_patch(patch, patch_file, [def_file, liberty])
+    select_patch(netlist, patch, read_select_margins(options.select_report),
+                 read_macro_pins(options.macro_lef))
+    write_patch(patch, options.patch_out,
+                [options.base_def, options.liberty] + options.macro_lef + options.select_report)
     print(f"eco patch: {len(patch.gates)} gates on spares, {len(patch.cuts)} pins joined, "
           f"{len(patch.reused)} base nets reused")
 
