@@ -38,6 +38,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Nets of the patch, in the order of the list
 set nets {}
+set untimed {}
 set file [open $::env(PATCH)]
 foreach line [split [read $file] \n] {
     set words [regexp -all -inline {\S+} $line]
@@ -106,9 +107,13 @@ foreach name $nets {
     foreach {kind value} [list setup $setup hold $hold] {
         if {$value ne "INF" && $value < 0} { lappend failures "$name: $kind slack $value" }
     }
+    if {$setup eq "INF" && $hold eq "INF"} { lappend untimed $name }
     puts $report [format "%-48s %10.1f %-44s %9s %9s" $name [expr {double($length) / $dbu}] \
         $driver [expr {$setup eq "INF" ? "none" : [format %.3f $setup]}] \
         [expr {$hold eq "INF" ? "none" : [format %.3f $hold]}]]
+}
+if {[llength $untimed]} {
+    puts $report "none: no checked path runs through [join $untimed {, }]; each ends on pins that the Liberty gives no check, such as the memories' BIST_EN, which scripts/check_bist_select.tcl times"
 }
 puts $report "[llength $nets] nets of the patch, corner $corner: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 foreach failure $failures {
