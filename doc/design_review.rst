@@ -20,7 +20,9 @@ to T3 come from reading release 1.0 as a chip team reads a hand-off, and
 their fixes are in the constraints, the flow and the views of release 1.1.
 Finding E1 comes from a review of the register map, and Q1 to Q5 from the
 review of the plan of release 1.2, which puts spare cells into the layout
-and makes the fix of E1 in metal only.
+and makes the fix of E1 in metal only. Finding E2 comes from the capture
+simulation of the base with spare cells, and its fix is in the same
+metal-only change.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -168,6 +170,17 @@ Q5    medium  The base's ECO rounds remove and place fillers  A separate metal-o
               nets of 100 to 400 um end on small inputs with  placement, a diode in each        and moved 0), the mask XOR,
               no spare diode.                                 cluster, antennas checked after   antennas. Run 26.
                                                               the route (14.4).
+E2    medium  The memories' Liberty gives BIST_EN no check,   Each port's BIST_EN must change   ``make bist-select`` in both
+              but it selects in front of the port's input     after the latest hold and before  modes at three corners, which
+              latches, whose hold window ends up to 1.08 ns   the earliest setup of the pins    fails on the base and passes on
+              after the clock (slow). On the base with        it selects (8). The change puts   the change; capture simulation
+              spare cells the history memories' BIST_EN       two spare delay cells in front    of the change at three
+              changes 0.56 ns (slow) and 0.14 ns (fast)       of each history memory's BIST_EN  corners. Run 27.
+              inside it, so in scan shift, and at the edge    (14.3).
+              that registers ``bist_en``, the memory may
+              take either port's access: the capture
+              simulation differs from its reference in 206
+              bits and 206 memory words.
 ====  ======  ==============================================  ================================  ==============================
 
 3. Status
@@ -191,4 +204,7 @@ layout.
 
 E1 and Q1 to Q5 changed no RTL of the base. The change of E1 is a patch in
 ``eco/`` that the netlist patch carries onto spare cells of the base, and
-runs 25 (the base with spare cells) and 26 (the change) cover them.
+runs 25 (the base with spare cells) and 26 (the change) cover them. E2
+changed no RTL either: the netlist patch also carries its delay cells, and
+run 27 covers it. The base itself keeps E2, which the check and the capture
+simulation show failing on it.

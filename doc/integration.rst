@@ -380,10 +380,11 @@ end with the same netlist with no delay but its flip-flops', which switch
 2 ns after their clock. Each of the ten memory read ports is captured by
 the chains in at least one pattern, and the run fails otherwise. On release
 1.1's layout it passed at all three corners with six patterns (run 24) and
-with twelve (run 25). On both layouts of release 1.2 it fails at all three
-corners with 206 of 102,216 bits wrong, all in the capture registers of the
-second history memory, and 206 wrong memory words, with no failed timing
-check (section 11). A ``scan_en``
+with twelve (run 25). On the delivered layout of release 1.2 it passes at
+all three corners with every one of the 102,216 compared bits and 2,176
+memory words right (run 27). On the base of release 1.2 it fails at all
+three corners with 206 bits wrong, all in the capture registers of the
+second history memory, and 206 wrong memory words (section 11). A ``scan_en``
 fall moved to 0.2 ns before the capture edge fails it at the scan enable
 pins, and one inverted expected bit in the second pattern fails it with
 that bit alone.
@@ -613,8 +614,14 @@ clock tree's reach also hold a scan flip-flop on a ``core_clk`` chain,
 clocked from the tree with its D input tied low. The spares take
 10,614 um2 (0.39% of the core), and their leakage is 0.54 uW at the slow
 1.08 V 125 C corner, 0.14 uW at typical and 0.33 uW at the fast corner.
-The change uses 20 of their 702 gates and diodes in four clusters, and
-none of the spare registers.
+The change uses 24 of their 702 gates and diodes in seven clusters, and
+none of the spare registers: 20 gates for the counters and ``ID`` in four
+clusters, and four delay cells in front of the test-port selects (BIST_EN)
+of the two history memories. The memories' Liberty gives BIST_EN no timing
+check, and on the base these selects changed inside the hold window of the
+pins that they select (design review, finding E2); the change delays them
+past it at every corner. This changes no function and no timing at the
+block's pins.
 
 The change alters these masks, from an XOR of the base and changed GDS
 files layer by layer (``make mask-xor``):
@@ -662,12 +669,14 @@ for them.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.
-* The capture simulation of both layouts of release 1.2 fails: 206 of its
-  102,216 compared bits, all in the capture registers of the second history
-  memory, and 206 memory words differ from its reference, the netlist with
-  no delay but the flops' (run 25). Its three timed corners agree with each
-  other, release 1.1's layout passes the same patterns, and no timing check
-  finds a fault, but the cause was not found. The simulation applies twelve
+* The capture simulation of the base of release 1.2, which is not
+  delivered, fails: 206 of its 102,216 compared bits, all in the capture
+  registers of the second history memory, and 206 memory words differ from
+  its reference, the netlist with no delay but the flops' (run 25). The
+  cause is that the history memories' test-port selects (BIST_EN), which
+  the memories' Liberty does not time, change inside the hold window of the
+  pins they select (design review, finding E2, run 27). The delivered
+  layout delays them with spare cells and passes. The simulation applies twelve
   random patterns, so it exercises only the paths that these patterns
   sensitize. It compares the netlist with
   itself at unit delays, so it finds timing and race faults, not logic

@@ -373,6 +373,19 @@ macro output. A test read therefore takes four cycles (interface
 specification, section 10). A single-cycle path from a ring's DOUT to
 ``bist_rdata`` at the south pins cannot close (section 11).
 
+The memories' Liberty gives BIST_EN no timing check, although it selects
+between a port's functional and test pins in front of the port's input
+latches. The block times it as the pins that it selects: at each port,
+BIST_EN changes after the latest hold requirement and before the earliest
+setup requirement of those pins, at the same clock edges (section 13.3).
+The hold requirement of the kit's data pins ends up to 1.08 ns after the
+clock pin at the slow corner. In function ``bist_en`` changes only on
+entering and leaving memory test, but in scan shift the register that
+drives BIST_EN takes a new bit in every cycle, and the memories are clocked
+with the chains' bits on their pins. A select that changes inside the
+window lets the port take either set of pins at that edge (design review,
+finding E2).
+
 9. Clocks, resets and modes
 ===========================
 
@@ -838,6 +851,9 @@ changed layout of release 1.2 (section 14.4):
 * the 12 bench runs with the clock gate monitor bound (section 13.1),
 * insertion delay, skew and the local skew at the capture registers, on the
   final layout,
+* the test-port select of every memory port against the window of the pins
+  that it selects (section 8), hold on the bare reading and setup on the
+  filled one, in both modes at the three corners,
 * the floorplan check in CI (utilization with the spare cells, the spare
   clusters, keep-outs, pin sides, macro orientation, chains and routing
   layers),
@@ -986,6 +1002,18 @@ the base already has. The ``ID`` change moves the constant's low bit from
 read data bit 0 to bit 1 when word 0x000 is read out of reset, and the base
 already has that decode as one net.
 
+The change also repairs finding E2 of the design review. On the base, the
+BIST_EN pins of both history memories change inside the hold window of the
+pins that they select (section 8): by up to 0.559 ns at the slow corner,
+0.349 ns at the typical and 0.238 ns at the fast one. Each gets a chain of
+spare delay cells (``sg13g2_dlygate4sd3_1``) in front of its pin, from the
+clusters nearest to it. The patch script sizes each chain from the base's
+hold margins at the three corners and the cell's smallest delay in the
+kit's Liberty (the first entry of its tables: 0.538, 0.345 and 0.240 ns at
+the slow, typical and fast corners), for a margin of at least 0.1 ns; both
+chains have two cells. The function is unchanged, and the ring memories'
+selects, whose margins are positive, stay as they are.
+
 The RTL, model and bench of the frozen design stay as they are, so that
 ``make`` rebuilds the base. The change is a patch in ``eco/``, which ``make``
 applies to a copy in ``build/eco/source``.
@@ -998,8 +1026,9 @@ Stage                       Action
 ==========================  ========================================================================
 Netlist patch               ``scripts/eco_patch.py`` reads the base DEF, finds the nets that it
                             needs by simulating the base netlist on random vectors, builds the rest
-                            from the nearest unused spare gates, and writes the patch as a list of
-                            gates, cuts and joins (``eco/netlist_patch.txt``)
+                            from the nearest unused spare gates, adds the delay chains that the
+                            base's hold reports of the test-port selects ask for, and writes the
+                            patch as a list of gates, cuts and joins (``eco/netlist_patch.txt``)
 Metal-only route            ``flow/eco_metal.tcl`` takes off the metal fill, rewires the spares,
                             keeps a tie cell whose pins all moved connected through its cluster's
                             diode, takes up the wires of every net that gains or loses a pin, routes

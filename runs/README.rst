@@ -20,7 +20,7 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 26
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 27
 with 24. The DRC count of runs 16 and 18 counts density rules only, and the
 one failure of run 18 is TM2.c, which belongs to the chip. The slacks of runs
 18 and 22 are those of the pessimistic reading, with the fill drawn as
@@ -55,6 +55,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``24_retry_and_capture``      sign-off part       0.753     0.000     0.095      1117      n/a  2.78
 ``25_spare_cells_base``       whole sign-off      0.694     0.000     0.092      913       0    2.78
 ``26_metal_eco``              whole sign-off      0.694     0.000     0.092      n/a       0    2.78
+``27_select_repair``          whole sign-off      0.694     0.000     0.091      n/a       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -64,19 +65,21 @@ global-route wires), runs 12 and 14 the flow's routed timing on extracted
 wires, and run 10 the figure after the trial repair round (+0.887 ns
 before it).
 
-``signoff.csv`` holds the main figures of run 23, and
-``23_signoff_summary.txt`` (``21_signoff_summary.txt`` and
-``15_signoff_summary.txt`` for runs 21 and 15) the lines that its sign-off
-run printed. The sign-off command wrote the
-figures with ``--record``, and each later whole run is held within 2% of them.
+``signoff.csv`` holds the main figures of run 25 under the name
+``rooibos_bdp`` (the base of release 1.2) and of run 27 under
+``rooibos_bdp_eco`` (its changed layout), and ``25_signoff_summary.txt`` and
+``27_signoff_summary.txt`` the lines that those sign-off runs printed (the
+files of runs 15, 21, 23 and 26 those of the earlier runs). The sign-off
+command wrote the figures with ``--record``, and each later whole run of a
+configuration is held within 2% of its own.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of runs 22 and 23 from the checkout, the hand-
-off views included, and ``make signoff`` adds the four-state, clock gate and
-view checks and the whole sign-off run. ``make power-corners`` gives the power
-figures of run 22. The placement reports are in ``build/flow/reports``:
+``make`` rebuilds every result of runs 25 and 27 from the checkout, the hand-
+off views of both layouts included, and ``make signoff`` adds every own check
+on both layouts and both whole sign-off runs. ``make power-corners`` gives
+the power figures of the base at every corner of the kit. The placement reports are in ``build/flow/reports``:
 ``floorplan.txt``, ``macros.txt``, ``pins.txt``, ``pdn.txt``,
 ``scan_chains.txt``, ``timing.txt``, ``density.txt``, ``congestion.txt``,
 ``check_floorplan.txt`` and ``placed.png``. The unit counts of synthesis are

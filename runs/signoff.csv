@@ -27,11 +27,11 @@ rooibos_bdp_eco,die_area_um2,2.78107e+06
 rooibos_bdp_eco,excepted_endpoints,8
 rooibos_bdp_eco,exceptions,7
 rooibos_bdp_eco,grant_wait_excess,0
-rooibos_bdp_eco,hold_slack_ns,0.092103
+rooibos_bdp_eco,hold_slack_ns,0.091446
 rooibos_bdp_eco,max_delays_ns,8.695
 rooibos_bdp_eco,period_ns,8.695
 rooibos_bdp_eco,power_mw,52.9585
 rooibos_bdp_eco,setup_slack_ns,0.693794
 rooibos_bdp_eco,synth_cells,28756
 rooibos_bdp_eco,timed_endpoints,45329
-rooibos_bdp_eco,wire_length_um,3.30169e+06
+rooibos_bdp_eco,wire_length_um,3.30209e+06
