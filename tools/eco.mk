@@ -157,6 +157,17 @@ eco-views-update: $(METAL_LAYOUT).def
 eco-check-views: $(METAL_LAYOUT).def
 	@$(MAKE) --no-print-directory $(METAL_VIEWS) check-views
 
+# Power of the changed layout at every corner of the kit: the workload run
+# of the patched bench on the changed netlist, then one openroad session a
+# corner on its filled reading. Not part of make or of the own checks, as
+# for the base.
+.PHONY: eco-power-corners
+ECO_POWER_BENCH = $(ECO_SOURCE)/model/bdp_model_pkg.sv $(ECO_SOURCE)/tb/bdp_bench_pkg.sv \
+                  $(ECO_SOURCE)/tb/tb_rooibos_bdp.sv scripts/power_dump.sv
+
+eco-power-corners: $(METAL_LAYOUT).def $(ECO_SOURCE)/patched.txt
+	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) POWER_BENCH="$(ECO_POWER_BENCH)" power-corners
+
 # ----------------------------------------------------------------------------
 # Sign-off of the change
 # ----------------------------------------------------------------------------
