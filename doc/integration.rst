@@ -483,29 +483,34 @@ over a rule, and the router's own check found none.
 
 The power of the workload run of the bench (``test=workload``, all contexts
 busy, 27,613 core cycles) is listed below for every corner that the kit
-characterizes, in mode ``func``. The final netlist was simulated without
-delays, and each corner read that activity and the filled parasitics in a
-session of its own (``make power-corners``, run 22). The activity of 98.3%
-of all pins comes from the simulation, and the ungated clock tree takes the
-constraints' clock. Power is in mW and leakage in uW.
+characterizes, in mode ``func``, for the delivered layout of release 1.2.
+The changed netlist was simulated without delays with the bench of the
+change, and each corner read that activity and the filled parasitics in a
+session of its own (``make eco-power-corners``, run 27). The activity of
+98.3% of all pins comes from the simulation, and the ungated clock tree
+takes the constraints' clock. Power is in mW and leakage in uW.
 
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
 Cell corner        Memory set   Cells     Cells      Cells    Memories  Memories  Block   Block
                                 internal  switching  leakage  internal  leakage   total   leakage
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
-slow 1.08 V 125 C  slow 1.08 V  14.442    9.061      47.31    11.635    8.28      35.192  55.59
-typ 1.20 V 25 C    typ 1.20 V   17.173    10.865     10.53    13.759    1.37      41.808  11.90
-fast 1.32 V -40 C  fast 1.32 V  21.173    12.870     22.79    17.636    3.85      51.704  26.63
-slow 1.35 V 125 C  slow 1.08 V  23.189    14.662     75.03    11.635    8.28      49.568  83.31
-typ 1.50 V 25 C    typ 1.20 V   27.412    17.678     30.40    13.759    1.37      58.880  31.78
-fast 1.65 V -40 C  fast 1.32 V  34.383    21.004     93.25    17.636    3.85      73.118  97.09
+slow 1.08 V 125 C  slow 1.08 V  15.229    8.841      49.91    11.635    8.28      35.762  58.19
+typ 1.20 V 25 C    typ 1.20 V   18.181    10.560     11.08    13.759    1.37      42.511  12.46
+fast 1.32 V -40 C  fast 1.32 V  22.431    12.436     23.92    17.636    3.85      52.529  27.77
+slow 1.35 V 125 C  slow 1.08 V  24.437    14.267     79.15    11.635    8.28      50.425  87.43
+typ 1.50 V 25 C    typ 1.20 V   28.996    17.131     31.96    13.759    1.37      59.918  33.34
+fast 1.65 V -40 C  fast 1.32 V  36.305    20.283     97.86    17.636    3.85      74.323  101.71
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
 
-At the block's 1.2 V supply the workload takes 35.2 mW at the slow corner,
-41.8 mW at the typical corner and 51.7 mW at the fast corner, and the
-leakage is highest at the slow corner, 55.6 uW. Over all the kit's cell
-sets the highest leakage it models is 97.1 uW, at the fast process at
-1.65 V and -40 C, which lies outside the block's supply. The kit has no
+At the block's 1.2 V supply the workload takes 35.8 mW at the slow corner,
+42.5 mW at the typical corner and 52.5 mW at the fast corner, and the
+leakage is highest at the slow corner, 58.2 uW. Over all the kit's cell
+sets the highest leakage it models is 101.7 uW, at the fast process at
+1.65 V and -40 C, which lies outside the block's supply. The base of
+release 1.2 gives the same figures within 0.01 mW and 0.02 uW (``make
+power-corners``, run 27), and release 1.1 gave 35.2, 41.8 and 51.7 mW and
+55.6 uW (run 22); the difference between the releases was not broken
+down by cause. The kit has no
 fast-process Liberty at 125 C, so the leakage of a fast part at high
 temperature, which would exceed every figure here, is not modelled. The
 memories are characterized only at 1.08 V, 1.20 V and 1.32 V, and their

@@ -102,6 +102,7 @@ Worst data slew, slow, filled                  0.854 ns                   0.854 
 Insertion delay, slow, filled                  2.359 to 2.618 ns          2.359 to 2.618 ns
 Clock skew over both trees, slow               0.260 ns                   0.260 ns
 Patch nets passed (slow and fast)              n/a                        49 and 49
+Worst slack through the patch, timed nets      n/a                        +0.917 (slow), +0.220 (fast)
 =============================================  =========================  =========================
 
 With the selects delayed, the history memories' selects change 0.384 ns
@@ -116,6 +117,13 @@ says so; the select check times them. The view check fails on the same arc
 as before (smp_valid setup in the slow late models, 20.5 ps against its
 20 ps tolerance). The LEF view is unchanged; the Liberty models were
 written again and are committed in ``views/``.
+
+``make power-corners`` and ``make eco-power-corners`` computed the
+workload power of both layouts at the six corners of the kit, each on the
+filled reading; the change reads 35.762, 42.511 and 52.529 mW at the slow,
+typical and fast corners of the block's supply, with 58.19 uW of leakage at
+the slow one, and the base the same within 0.01 mW and 0.02 uW. The
+integration notes (section 8) give the table.
 
 The mask XOR lists the same changed masks as run 26: Metal2 to Metal5 with
 their fill and Via1 to Via4. Activ, GatPoly, the implants, the wells,
@@ -152,6 +160,12 @@ Mutants caught                        96.7% and 95.0% (control)                 
 DRC (862 rules), LVS                  0, clean                                       0, clean
 Wire length                           3.302 m                                        3.302 m
 ====================================  =============================================  ==================
+
+``signoff run signoff/rooibos_bdp_eco.toml --release`` at commit a3c52f2
+in the working checkout ended in SIGNOFF PASS in 12 minutes, with 32
+checks passed, lock, frozen and record (20 of 20) among them, and the
+kit's extra DRC rules left out, as the command does for a release of over
+10,000 cells (``runs/27_release_summary.txt``).
 
 6. Open
 =======
