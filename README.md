@@ -23,28 +23,37 @@ would hide the wiring. `make layout-image` draws it
 ![Spare cell clusters and the release 1.2 patch](runs/spares.png)
 
 The second picture shows the 39 spare cell clusters (teal) over the die and
-memories, the 20 spare gates that the change of release 1.2 uses (red) and
+memories, the 24 spare gates that the change of release 1.2 uses (red) and
 its wiring (yellow), drawn from the changed layout by
 `scripts/spares_png.py` (`make eco-spares-image`).
 
 ## Release 1.2
 
-Release 1.2 is commit b3687b7. It has two layouts:
+Release 1.2 is commit a3c52f2. It has two layouts:
 
 - The base: the netlist of release 1.1 (RTL frozen at 41735ad), laid out
   again with 39 spare cell clusters (specification, section 14), so that a
-  later fix of function needs new metal masks alone. Run 25
+  later fix needs new metal masks alone. Run 25
   (`runs/25_spare_cells_base.rst`) records it, and its whole sign-off run
   ended in SIGNOFF PASS (30 passed, `goals` 3 of 3).
-- The change: the five event counters stop at 0xFFFF_FFFF, an event at all
-  ones is not counted, a clear clears and wins, and `ID` reads
-  0x4244_5002 (design review, finding E1: a counter that can advance every
-  cycle wraps in 37.3 s). It is a patch in `eco/` to a copy of the RTL,
-  model and bench, carried onto 20 spare gates of the base by a netlist
-  patch and routed in metal alone, with no cell added, removed, moved or
-  resized. Run 26 (`runs/26_metal_eco.rst`) records it, and its whole
-  sign-off run under `signoff/rooibos_bdp_eco.toml` ended in SIGNOFF PASS
-  (31 passed, `goals` 3 of 3, the frozen check among them).
+- The change, which is the delivered layout, made on the base in metal
+  alone with no cell added, removed, moved or resized:
+  - The five event counters stop at 0xFFFF_FFFF, an event at all ones is
+    not counted, a clear clears and wins, and `ID` reads 0x4244_5002
+    (design review, finding E1: a counter that can advance every cycle
+    wraps in 37.3 s). It is a patch in `eco/` to a copy of the RTL, model
+    and bench, carried onto 20 spare gates by a netlist patch (run 26,
+    `runs/26_metal_eco.rst`).
+  - The test-port selects (BIST_EN) of both history memories go through
+    two spare delay cells each (finding E2). The memories' Liberty gives
+    BIST_EN no timing check, and on the base these selects changed inside
+    the hold window of the pins that they select, by up to 0.559 ns at the
+    slow corner, so a memory could take the other port's pins in scan shift
+    and at the edge that registers `bist_en`. This was the cause of the
+    capture simulation's miss in runs 25 and 26. The function is unchanged.
+  Run 27 (`runs/27_select_repair.rst`) records the layout with both, and
+  its whole sign-off run under `signoff/rooibos_bdp_eco.toml` ended in
+  SIGNOFF PASS (31 passed, `goals` 3 of 3, the frozen check among them).
 
 The hand-off views of release 1.2 are those of the changed layout
 (`views/`, rebuilt into `build/eco/views/`); the base's stay buildable
@@ -56,25 +65,18 @@ TopMetal1 are unchanged. The outline, the rows, the macros and all pins
 are those of release 1.1; only antenna areas differ in the LEF
 (`make lef-compare`).
 
-`signoff run signoff/rooibos_bdp_eco.toml --release` at commit b3687b7 in
+`signoff run signoff/rooibos_bdp_eco.toml --release` at commit a3c52f2 in
 the working checkout ended in SIGNOFF PASS with 32 checks passed, lock,
 frozen and record (20 of 20) among them, and the kit's extra DRC rules left
 out as the command does for a release of over 10,000 cells
-(`runs/26_release_summary.txt`).
+(`runs/27_release_summary.txt`). The first candidate of release 1.2, commit
+b3687b7, passed the same run, but its capture simulation failed (runs 25
+and 26); the cause is finding E2, which the release commit repairs.
 
-A clean clone of commit 1d83976 ran `make signoff` from empty. In 92
-minutes it rebuilt the base, whose DEF and netlist equal those of the
-working checkout byte for byte, and ran the base's own checks with the same
-results as run 25, the two listed misses included. Its sign-off of the base
-passed 29 checks and failed `record` alone, because the record file at
-that commit still held release 1.1's cell area and wire length (838,509 um2
-and 3.19 m, against 867,560 um2 and 3.30 m with the spare cells and their
-repairs); the record was updated in commit 5ecb0ce. Its run of the change
-was stopped, since the metal-only script changed after that commit
-(85e1f67, tie cells kept connected). A clean clone of the release commit
-was not run in this session. CI (`.ci/run`) passed in clean clones of
-commits 5ecb0ce and 67828ce with an empty HOME: 10 of 10 steps in 4.3 and
-4.0 minutes.
+CI (`.ci/run`) passed in a clean clone of commit 3c51a30, whose build
+inputs equal those of the release commit, with an empty HOME: 10 of 10
+steps in 280 s. A `make signoff` from a clean clone of the release commit
+has not yet been recorded here.
 
 `make` writes the hand-off views of release 1.2 into `build/eco/views/`
 (those of the base into `build/views/`):
@@ -94,14 +96,11 @@ The integration notes (`doc/integration.rst`) say how the chip reads each
 view, and give the slew limits, the capture timing for the tester, the
 clock window in both modes and the power at every corner of the kit.
 
-Two own checks fail in both layouts and stand in `signoff/pending`: the
-scan capture simulation differs from its no-delay reference in 206 bits at
-every corner, all in the capture registers of the second history memory,
-while the three timed corners agree with each other and release 1.1's
-layout passes the same patterns (run 25), and its cause was not found; and
-the view check finds one arc of the slow late models 20.5 ps pessimistic
-against its 20 ps tolerance. The commits after the release change
-documents, and comments of two layout scripts.
+One own check fails on the delivered layout and stands in
+`signoff/pending`: the view check finds one arc of the slow late models
+20.5 ps pessimistic against its 20 ps tolerance. The base, which is not
+delivered, keeps finding E2: its select check and its capture simulation
+fail (both listed there too).
 
 ## Release 1.1
 
@@ -166,15 +165,15 @@ its views described mode `func` only, and it set no transition limit.
 
 ## Status
 
-The figures below come from run 26, the whole sign-off run with `--record`
+The figures below come from run 27, the whole sign-off run with `--record`
 of the changed layout of release 1.2 under `signoff/rooibos_bdp_eco.toml`,
 and from the project's own checks on it, with the base's figures (run 25)
 beside them where they differ. `make` built the base at commit dddb919 and
-the changed layout at commit 85e1f67, and no layout step has changed since.
-The verdict of run 26 was SIGNOFF PASS, with 31 checks passed, the frozen
-check among them, and levels, faults and record not applicable (the record
-was written), and that of the base's run 25 SIGNOFF PASS, with 30 checks
-passed.
+the changed layout at commit 8814ddb, and no layout step has changed up to
+the release commit a3c52f2. The verdict of run 27 was SIGNOFF PASS, with 31
+checks passed, the frozen check among them, and levels, faults and record
+not applicable (the record was written), and that of the base's run 25
+SIGNOFF PASS, with 30 checks passed.
 
 The RTL of the base is frozen at commit 41735ad, and the change of release
 1.2 is the patch in `eco/`. A later change of function needs a reason from
@@ -183,7 +182,7 @@ a report, a review finding or a failing test.
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.694 ns (sign-off), +0.655 ns with the fill (both layouts) | yes |
-| Hold at every corner in both modes | slack >= 0 | +0.092 ns (fast, sign-off), +0.093 ns with the fill | yes |
+| Hold at every corner in both modes | slack >= 0 | +0.091 ns (fast, sign-off; the base +0.092 ns), +0.093 ns with the fill | yes |
 | Data and clock transitions, every mode and corner | <= 1.0 ns and <= 0.3 ns | 0.854 ns and 0.259 ns (slow, filled) | yes |
 | Insertion delay, each clock, every corner | <= 2.7 ns | 2.618 ns (slow, filled; 1.891 ns in release 1.1) | yes |
 | Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.260 ns (slow, filled) | yes |
@@ -196,30 +195,31 @@ a report, a review finding or a failing test.
 | Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
 | Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control), both layouts | yes |
-| Metal-only change (sign-off's frozen check, mask XOR) | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0, 0; 58 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed | yes |
+| Metal-only change (sign-off's frozen check, mask XOR) | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0, 0; 68 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed | yes |
 | Spare cells within the floorplan check's utilization | 53% +/- 0.5% | 53.31% at floorplan with 10,614 um2 of spares (52.92% without) | yes |
 | Outline and pins of release 1.1 | unchanged | equal, only antenna areas differ in the LEF | yes |
 | Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis, 43,479 placed with the 959 spare cells (40,895 in release 1.1) | yes |
 | Core outline | 1.5:1, whole rows | 2016.00 x 1345.68 um (1.498:1), die 2036.16 x 1365.84 um, 2.78 mm2 | yes |
 | Registers, all on scan chains | every flop a scan flop, 8 chains | 8,374 on 8 chains (8,343 of the design, 31 spares) | yes |
-| Scan capture simulation, three corners | pass | fails: 206 bits differ from the no-delay reference (listed in `signoff/pending`) | no |
+| Scan capture simulation, three corners | pass | pass, 0 of 102,216 bits and 0 of 2,176 memory words wrong; the base fails with 206 and 206 (finding E2, listed in `signoff/pending`) | yes |
+| Memory test-port selects (BIST_EN) against the window of the pins they select, both modes, three corners | margins >= 0 | hold +0.169 ns (fast), setup +5.011 ns (slow); the base fails, hold -0.559 ns (slow, listed in `signoff/pending`) | yes |
 | Liberty views against the block, 20 ps tolerance | every arc within it | one arc over by 0.5 ps: `smp_valid` setup in the slow late models, 20.5 ps pessimistic (listed in `signoff/pending`) | no |
-| Power in the workload run | no limit | 52.96 mW at the fast corner, 1.32 V (run 26); the base 42.72 mW at typical (run 25, 41.97 mW in release 1.1) | n/a |
+| Power in the workload run | no limit | 52.96 mW at the fast corner, 1.32 V (run 27); the base 42.72 mW at typical (run 25, 41.97 mW in release 1.1) | n/a |
 
 Worst slack per mode and corner, in ns, of the changed layout. Sign-off's
-columns are those of run 26, on the extraction that skips the fill, and
+columns are those of run 27, on the extraction that skips the fill, and
 the filled columns those of the fill reading, with every fill shape drawn
 as grounded metal. The base's figures equal these to the picosecond except
 where the base's are given in parentheses.
 
 | Mode | Corner | Setup, sign-off | Setup, filled | Hold, sign-off | Hold, filled |
 |---|---|---|---|---|---|
-| func | slow | +0.694 | +0.655 | +0.276 | +0.286 |
-| func | typical | +2.432 | +2.435 | +0.158 | +0.160 |
-| func | fast | +3.023 | +3.037 | +0.092 | +0.093 |
-| shift | slow | +15.984 | +15.860 | +0.276 | +0.286 |
-| shift | typical | +18.601 | +18.519 | +0.158 | +0.160 |
-| shift | fast | +20.099 | +20.050 | +0.092 | +0.093 |
+| func | slow | +0.694 | +0.655 | +0.275 (+0.276) | +0.284 (+0.286) |
+| func | typical | +2.432 | +2.435 | +0.157 (+0.158) | +0.159 (+0.160) |
+| func | fast | +3.023 | +3.037 | +0.091 (+0.092) | +0.093 |
+| shift | slow | +15.983 (+15.984) | +15.860 | +0.275 (+0.276) | +0.284 (+0.286) |
+| shift | typical | +18.601 | +18.518 | +0.157 (+0.158) | +0.159 (+0.160) |
+| shift | fast | +20.099 | +20.050 | +0.091 (+0.092) | +0.093 |
 
 Insertion delay and skew per corner from the project's clock check on the
 filled reading (mode `func`; mode `shift` reads the same), in ns, equal in
@@ -233,21 +233,23 @@ both layouts:
 
 ### Open items
 
-Three items stand in the sign-off pending list (`signoff/pending`):
+Four items stand in the sign-off pending list (`signoff/pending`):
 
-- `own:scan_capture`: the capture simulation of both layouts differs from
-  its no-delay reference in 206 bits at each corner (run 25). The three
-  timed corners agree with each other and with a reference at typical
-  delays, release 1.1's layout passes the same 12 patterns, and no timing
-  check, sign-off slack or fill reading finds a fault; the cause was not
-  found.
+- `own:scan_capture` and `own:bist_select`, on the base only: the base's
+  history memories' test-port selects change inside the hold window of the
+  pins they select (finding E2; hold margin -0.559 ns at the slow corner),
+  and its capture simulation differs from its reference in 206 bits and
+  206 memory words at each corner (runs 25 and 27). The base's masks are
+  those of the change, which repairs both in metal (run 27).
 - `own:check_views`: the slow late Liberty models of both modes, in both
   layouts, read the setup of `smp_valid` 20.5 ps more pessimistic than the
   block, against the view check's tolerance of 20 ps. Every other arc of
   the twelve models is within it.
 - `own:fill_parasitics`, a limit of the sign-off command: its extraction
   skips the fill, so its timing of the filled layout is that of the
-  unfilled one (retried in run 25 with signoff 1.6d). The project's fill
+  unfilled one (retried in runs 25 and 27 with signoff 1.6d: sign-off's
+  setup of the changed layout, +0.694 ns, equals the bare reading, not the
+  filled one, +0.655 ns). The project's fill
   reading stands in and runs in `make` on every layout.
 
 These points are written down here and in the specification or the
@@ -263,6 +265,9 @@ integration notes:
   bench's time; the inside test (`make eco-inside`) covers it.
 - The capture simulation applies twelve random patterns and is no fault
   coverage figure.
+- The base's flow gives the memories' test-port selects no constraint, so a
+  new base laid out from these scripts would need the select check to pass
+  again; the change repairs this base only.
 - The power figures leave out glitches and the switching behind the memory
   outputs (integration notes, section 8).
 - The test models give no Liberty mode definition; the chip sets
@@ -277,14 +282,15 @@ proof. The drop with the chip's grid in place was estimated, not computed.
 
 The project's own scripts cover what the sign-off command does not measure.
 Each was seen to fail once on a bad input, as the run record or target
-named in the table shows. `make signoff` runs them on the base and, through
+named in the table shows. The results are those of runs 25 and 27. `make signoff` runs them on the base and, through
 inner makes pointed at `build/eco/`, on the changed layout.
 
-| Check | Command | Result (runs 25 and 26) | Seen to fail |
+| Check | Command | Result (runs 25 and 27) | Seen to fail |
 |---|---|---|---|
 | Fill reading: both modes, three corners, filled and bare | `make fill-reading` | 12 of 12 pass in both layouts | `make fill-reading-damaged`, run 22 |
 | Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner in both layouts | `runs/17_scan_shift.rst` |
-| Scan capture, twelve patterns against the netlist with no delay but the flops', three corners | `make scan-capture` | FAIL in both layouts: 206 of 102,216 bits and 206 memory words differ (listed miss) | `make scan-capture-damaged`, runs 22 and 24 |
+| Scan capture, twelve patterns against the netlist with no delay but the flops', three corners | `make scan-capture` | pass on the change, 0 of 102,216 bits; FAIL on the base, 206 bits and 206 memory words (listed miss, finding E2) | `make scan-capture-damaged`, runs 22 and 24 |
+| Memory test-port selects against the window of the pins they select, both modes, three corners, hold and setup | `make bist-select` | 12 of 12 pass on the change; 6 of 12 on the base (listed miss, finding E2) | the base itself, run 27 |
 | Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | 6 of 6 pass in both layouts | `make test-timing-damaged`, run 22 |
 | No control output unknown after reset (four-state), frozen and patched copy | `make xcheck`, `make eco-xcheck` | pass | `runs/15_recorded_signoff.rst` |
 | Clock gates pulse only with their enable (12 runs), frozen and patched copy | `make gate-check`, `make eco-gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
@@ -293,13 +299,13 @@ inner makes pointed at `build/eco/`, on the changed layout.
 | Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views`, `make eco-check-views` | FAIL by 0.5 ps in both layouts: the slow late models read the setup of `smp_valid` 20.5 ps pessimistic against a 20 ps tolerance (listed miss); all other arcs within | `make check-views-damaged`, run 22 |
 | LEF of both layouts against release 1.1's, antenna lines aside | `make lef-compare` | equal, 464 pins | `make lef-compare-damaged` |
 | Mask XOR of the changed GDS against the base | `make mask-xor` | pass: metal and via masks only | `make mask-xor-damaged` (one cell moved by a site) |
-| Length and slack of every net of the patch | `make eco-nets` | 43 nets, +0.919 ns setup (slow), +0.249 ns hold (fast) | `make eco-nets-damaged` (a net that the layout lacks) |
+| Length and slack of every net of the patch | `make eco-nets` | 49 nets, +0.917 ns setup (slow), +0.220 ns hold (fast); the 5 nets of the select chains have no checked path, which the report says | `make eco-nets-damaged` (a net that the layout lacks) |
 | Committed patch list equal to the one the base gives | `make eco-patch-compare` | equal | `make eco-patch-compare-damaged` (one gate on another spare) |
 | Stand-alone SDC against the project's constraints | `make views` | pass, within 1 ps | `runs/20_views.rst` |
 | Floorplan, spare cell and scan targets of the placed design | `make check-floorplan` | 25 of 25 pass | `runs/02_checks_fail.rst`; `make check-floorplan-damaged` for the spare rule |
 | Constraints match and cover every endpoint | `make check-constraints` | pass | `runs/02_checks_fail.rst` |
 | Equivalence of the stitched netlist with the RTL, and of the changed netlist with the patched RTL | `make ci-equivalence`, `make eco-equivalence` | equivalent | `runs/02_checks_fail.rst` |
-| Power at every corner of the kit | `make power-corners` | not run on the layouts of release 1.2 | `make power-damaged`, run 22 |
+| Power at every corner of the kit | `make power-corners`, `make eco-power-corners` | 6 of 6 corners on both layouts: 42.51 mW at typical, 58.19 uW leakage at the slow corner (the change; the base within 0.01 mW) | `make power-damaged`, run 22 |
 
 The worst paths of release 1.0 by class are listed in
 `runs/19_worst_paths.rst` (`scripts/worst_paths.tcl`), and the measured
@@ -329,8 +335,8 @@ reading, the clock check, the scan shift and capture simulations and the
 tester budgets and the base's views (`build/views/`), and then the change
 of release 1.2: the netlist patch, the metal-only route and fill, and its
 views (`build/eco/views/`). `make signoff` adds every own check on both
-layouts and both whole sign-off runs. `make power-corners` computes the
-power at every corner of the kit, and the newer own checks have `-damaged`
+layouts and both whole sign-off runs. `make power-corners` and `make eco-power-corners`
+compute the power of each layout at every corner of the kit, and the newer own checks have `-damaged`
 targets that must fail.
 
 The project needs the installed `signoff` command, which is its sign-off: only
