@@ -243,6 +243,37 @@ $(BACKEND_DIR)/clocks/$(1)_$(2).txt: $(BACKEND_LAYOUT).def $(READING_DIR)/filled
 endef
 $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_check,$(mode),$(corner)))))
 
+# Where the insertion delay of core_clk comes from, and which cells the tree
+# builder takes for the placed design. Reports that judge nothing; not part
+# of backend. clock-trace reads the final layout (openroad, filled reading,
+# slow corner); cts-probe reruns the tree builder (laypnr) on the placed
+# database, as is and with groups of spare cells deleted, one session each.
+.PHONY: clock-trace cts-probe
+CTS_PROBES := none: buffers-inverters:^sg13g2_[bi][un][fv]_ tie-cells:^sg13g2_tie flops:^sg13g2_sdf all-spares:.
+
+clock-trace: $(BACKEND_DIR)/clocks/trace_core_clk.txt
+	@cat $<
+
+$(BACKEND_DIR)/clocks/trace_core_clk.txt: $(BACKEND_LAYOUT).def $(READING_DIR)/filled_slow.spef scripts/clock_trace.tcl $(BACKEND_COMMON)
+	@mkdir -p $(BACKEND_DIR)/clocks
+	$(call run_openroad,scripts/clock_trace.tcl,$(BACKEND_LOGS)/clock_trace.log,\
+	    MODE=func CORNER=slow LAYOUT_DEF=$(BACKEND_LAYOUT).def SPEF_FILE=$(READING_DIR)/filled_slow.spef REPORT=$@)
+
+cts-probe: $(BACKEND_DIR)/probe/cts_probe.txt
+	@cat $<
+
+$(BACKEND_DIR)/probe/cts_probe.txt: $(FLOW_DIR)/detail_place.odb flow/cts.tcl scripts/cts_probe.tcl $(BACKEND_COMMON)
+	@mkdir -p $(BACKEND_DIR)/probe $(BACKEND_LOGS)
+	@rm -f $@.run
+	@for probe in $(foreach probe,$(CTS_PROBES),'$(probe)'); do \
+	    name=$${probe%%:*}; pattern=$${probe#*:}; \
+	    PROBE_NAME=$$name PROBE_DELETE="$$pattern" PROBE_REPORT=$@.run \
+	        laypnr -threads $(BACKEND_THREADS) -no_splash -exit scripts/cts_probe.tcl > $(BACKEND_LOGS)/cts_probe_$$name.log 2>&1 \
+	        || { tail -n 20 $(BACKEND_LOGS)/cts_probe_$$name.log; exit 1; }; \
+	    grep -h 'CTS-0934\|CTS-0946' $(BACKEND_LOGS)/cts_probe_$$name.log | sed "s/^/$$name: /" >> $@.notes || true; \
+	done
+	@{ cat $@.run; echo; echo "Tree builder notes on the cells it kept to:"; cat $@.notes 2>/dev/null; } > $@; rm -f $@.run $@.notes
+
 # ----------------------------------------------------------------------------
 # Test-port select of the memories on the final layout
 # ----------------------------------------------------------------------------
