@@ -207,4 +207,7 @@ E1 and Q1 to Q5 changed no RTL of the base. The change of E1 is a patch in
 runs 25 (the base with spare cells) and 26 (the change) cover them. E2
 changed no RTL either: the netlist patch also carries its delay cells, and
 run 27 covers it. The base itself keeps E2, which the check and the capture
-simulation show failing on it.
+simulation show failing on it. Rebuilt from their commits, releases 1.0 and
+1.1 fail the select check too, on the second history memory alone, by up
+to 0.083 and 0.129 ns (run 28), while release 1.1's capture simulation
+passed; release 1.2 is the first release that passes the check.

@@ -681,7 +681,13 @@ for them.
   cause is that the history memories' test-port selects (BIST_EN), which
   the memories' Liberty does not time, change inside the hold window of the
   pins they select (design review, finding E2, run 27). The delivered
-  layout delays them with spare cells and passes. The simulation applies twelve
+  layout delays them with spare cells and passes. The earlier releases,
+  rebuilt from their commits, fail the select check on the second history
+  memory too, by up to 0.129 ns (release 1.1) and 0.083 ns (release 1.0),
+  although release 1.1's capture simulation passed (run 28): a chip that
+  holds release 1.0 or 1.1 carries the hazard at the edges where
+  ``bist_en`` changes, on entering and leaving memory test and in every
+  scan shift cycle. The simulation applies twelve
   random patterns, so it exercises only the paths that these patterns
   sensitize. It compares the netlist with
   itself at unit delays, so it finds timing and race faults, not logic

@@ -149,7 +149,11 @@ checks, and run 23 (`runs/23_release_signoff.rst`) its whole sign-off run,
 which ended in SIGNOFF PASS with `goals` 3 of 3.
 
 Release 1.1's views were those of its own layout; release 1.2 replaces
-them (above).
+them (above). Rebuilt from its commit, release 1.1's layout fails the
+select check of release 1.2 on the second history memory, whose BIST_EN
+changes up to 0.129 ns inside the hold window of the pins it selects
+(finding E2, run 28), although its capture simulation passed. Release 1.0
+fails it there too, by up to 0.083 ns.
 
 ## Release 1.0
 
@@ -256,8 +260,13 @@ These points are written down here and in the specification or the
 integration notes:
 
 - The insertion delay of the base is 0.73 ns above release 1.1's and 82 ps
-  under its limit. The spare registers account for about 0.15 ns of it at
-  placement; the rest was not traced.
+  under its limit. The tree builder built core_clk of buffers alone, where
+  release 1.1's tree is of inverters, so that the paths to all registers
+  are made of the same cells, which it estimates adds 35% to the tree's
+  latency; rebuilding the tree on the placed base with some spare cells
+  deleted gave an inverter tree as fast as release 1.1's (run 28, `make
+  clock-trace` and `make cts-probe`). The stage does not name its tree
+  cells, and the delivered layout keeps this tree.
 - Mutants 31 and 111 survive the sign-off mutant check of the base, which
   passes its bars with them. Both only open a clock gate more often and
   change no port. The project's gate check (`make gate-check`) fails on
