@@ -10,9 +10,46 @@ Run 28: release 1.2 from a clean clone, and two questions it left
 1. Release 1.2 from a clean clone
 =================================
 
-A clean clone of the release commit a3c52f2 was started on ``make
-signoff`` from an empty build folder, pinned to eight cores. Its result
-is not yet recorded here.
+A clean clone of the release commit a3c52f2 ran ``make signoff`` from an
+empty build folder, pinned to eight of the machine's fifteen cores, while
+the checks of sections 2 and 3 ran on others. It took 151.6 minutes (wall
+clock) and built the base, the change and the views of both, ran every own
+check on both layouts, and both whole sign-off runs:
+
+=====================================  ==========================  ==========================
+Step                                   Base                        Change (delivered)
+=====================================  ==========================  ==========================
+Whole sign-off run                     SIGNOFF PASS, 30 passed     SIGNOFF PASS, 31 passed,
+                                       (lock, frozen, levels and   frozen 7 of 7 (lock, levels
+                                       faults not applicable)      and faults not applicable)
+Record check                           20 of 20                    20 of 20
+Setup, func, slow                      +0.694 ns                   +0.694 ns
+Hold, fast                             +0.092 ns                   +0.091 ns
+Nets rerouted, cells changed           n/a                         68; 0 added, removed,
+                                                                   resized or moved
+Fill reading, func slow filled         setup +0.655 ns             setup +0.655 ns
+Select check                           FAIL, 6 of 12 (E2)          PASS, 12 of 12
+Capture simulation, three corners      FAIL, 206 of 102,216 bits   PASS, 0 wrong
+View check                             FAIL, 20.5 ps on one arc    FAIL, 20.5 ps on one arc
+Mask XOR against the base              n/a                         PASS, metal and via masks
+=====================================  ==========================  ==========================
+
+``28_signoff_summary.txt`` holds the lines that both sign-off runs
+printed. Every other own check passed on both layouts, and each ``-damaged`` demo
+failed as it must. The command exited 2, as it must while these listed
+misses stand (``signoff/pending``): the base's select check and capture
+simulation, and the view check on both. Lock was not applicable because
+the clone lies outside the folder of the locked limits. Every figure above
+equals that of runs 25 and 27 in the working checkout to the last digit
+that the reports print.
+
+The sign-off extraction was retried in this run, as the pending row
+``own:fill_parasitics`` asks (signoff 1.6d): sign-off's setup of the
+changed layout, +0.694 ns, equals the bare reading again and not the
+filled one, +0.655 ns, so the row stays.
+
+CI (``.ci/run``) passed in a clean clone of commit 6c14795 with an empty
+HOME: 10 of 10 steps in 5.4 minutes.
 
 2. Finding E2 in releases 1.0 and 1.1
 =====================================

@@ -56,6 +56,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``25_spare_cells_base``       whole sign-off      0.694     0.000     0.092      913       0    2.78
 ``26_metal_eco``              whole sign-off      0.694     0.000     0.092      n/a       0    2.78
 ``27_select_repair``          whole sign-off      0.694     0.000     0.091      n/a       0    2.78
+``28_release_checks``         whole sign-off      0.694     0.000     0.091      n/a       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup

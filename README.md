@@ -73,10 +73,14 @@ out as the command does for a release of over 10,000 cells
 b3687b7, passed the same run, but its capture simulation failed (runs 25
 and 26); the cause is finding E2, which the release commit repairs.
 
-CI (`.ci/run`) passed in a clean clone of commit 3c51a30, whose build
-inputs equal those of the release commit, with an empty HOME: 10 of 10
-steps in 280 s. A `make signoff` from a clean clone of the release commit
-has not yet been recorded here.
+A clean clone of the release commit ran `make signoff` from empty in 152
+minutes on eight cores (run 28, `runs/28_release_checks.rst`). It built
+the base and the change, ran every own check on both, and both whole
+sign-off runs ended in SIGNOFF PASS: the base with 30 checks passed and the
+change with 31, the frozen check and record (20 of 20) among them, and
+every figure equal to runs 25 and 27. The command exited 2 because of the
+listed misses below. CI (`.ci/run`) passed in a clean clone of commit
+6c14795 with an empty HOME: 10 of 10 steps in 5.4 minutes.
 
 `make` writes the hand-off views of release 1.2 into `build/eco/views/`
 (those of the base into `build/views/`):
@@ -251,7 +255,7 @@ Four items stand in the sign-off pending list (`signoff/pending`):
   the twelve models is within it.
 - `own:fill_parasitics`, a limit of the sign-off command: its extraction
   skips the fill, so its timing of the filled layout is that of the
-  unfilled one (retried in runs 25 and 27 with signoff 1.6d: sign-off's
+  unfilled one (retried in runs 25, 27 and 28 with signoff 1.6d: sign-off's
   setup of the changed layout, +0.694 ns, equals the bare reading, not the
   filled one, +0.655 ns). The project's fill
   reading stands in and runs in `make` on every layout.
