@@ -146,6 +146,11 @@ record_timing cts
 repair_all_nets $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Test-port selects of the memories, which no check of the views times
+source flow/select_delay.tcl
+repair_select_hold $backend_reports/select_delay.txt
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
