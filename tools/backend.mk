@@ -42,7 +42,7 @@ finish: $(BACKEND_DIR)/final.gds
 eco: $(BACKEND_DIR)/eco.gds
 
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/detail_place.stamp
-	@$(STAMP) $@ flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/detail_place.stamp
+	@$(STAMP) $@ flow/cts.tcl flow/select_delay.tcl $(BACKEND_COMMON) $(FLOW_DIR)/detail_place.stamp
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp | $(FLOW_DIR)/detail_place.odb
 	$(call run_backend,flow/cts.tcl,$(BACKEND_LOGS)/cts.log)
