@@ -53,6 +53,49 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_sdc constraints/limits.sdc
 
+# ----------------------------------------------------------------------------
+# Input wires
+# ----------------------------------------------------------------------------
+# A chip times its driver into the pin's capacitance, and that delay stands
+# for the wire to the first cell inside. The model therefore takes the data
+# inputs' wires with their extracted capacitance but without resistance.
+# Otherwise it times each wire a second time, from an ideal ramp at the pin,
+# and the inputs whose first cell lies far from the port read pessimistic
+# for setup and optimistic for hold.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} { dict set data_inputs $name 1 }
+}
+
+set handle [open $spef_file]
+set reading_text [read $handle]
+close $handle
+set first_net [string first "\n*D_NET " $reading_text]
+set lumped_text [string range $reading_text 0 $first_net-1]
+set lumped_count 0
+foreach net [lrange [split [string map [list "\n*D_NET " \x00] [string range $reading_text $first_net end]] \x00] 1 end] {
+    if {![regexp {\n\*P (\S+) I[ \n]} $net -> port] || ![dict exists $data_inputs $port]} continue
+    set resistors [string first "\n*RES\n" $net]
+    set net_end [string first "\n*END" $net $resistors]
+    if {$resistors < 0 || $net_end < 0} { error "$spef_file: net of $port has no resistor section" }
+    set lines [lmap line [split [string range $net $resistors+6 $net_end-1] \n] { regsub {\S+\s*$} $line 0.001 }]
+    append lumped_text "\n*D_NET " [string range $net 0 $resistors+5] [join $lines \n] [string range $net $net_end end]
+    incr lumped_count
+}
+unset reading_text
+if {$lumped_count == 0} { error "$spef_file holds no net of a data input" }
+set lumped_file $views_dir/lumped_$view.spef
+set handle [open $lumped_file w]
+puts -nonewline $handle $lumped_text
+close $handle
+read_spef $lumped_file
+file delete $lumped_file
+
 # Inputs that the model leaves untimed: held by case analysis in this mode,
 # or read by no cell.
 source flow/test_nets.tcl
