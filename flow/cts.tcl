@@ -66,6 +66,16 @@ set cts_max_skew      0.15
 set cts_cluster_span  120
 set cts_wire_span     600
 
+# Left to itself, the tree builder keeps to one family of buffers, so that
+# every clock path has the same kind of cells, at the cost of about a third
+# more latency. Naming inverters and buffers gives a tree of inverters with
+# buffers where the polarity needs them, and keeps the insertion delay well
+# inside its limit.
+set cts_tree_cells {
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+}
+
 # cfg_clk reaches only the register file by the south pins, so its tree comes
 # out far shorter than that of core_clk. Buffers at its root delay it to the
 # mean of core_clk, because cfg-to-core paths are timed in one core cycle.
@@ -86,7 +96,8 @@ set hold_margin       0.10
 # Clock trees
 # ----------------------------------------------------------------------------
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
-clock_tree_synthesis -max_skew $cts_max_skew -distance_between_buffers $cts_wire_span
+clock_tree_synthesis -max_skew $cts_max_skew -distance_between_buffers $cts_wire_span \
+    -buf_list $cts_tree_cells
 report_cts -out_file $backend_reports/cts.txt
 
 # Port budgets count from the mean register arrival once the tree exists.

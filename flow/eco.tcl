@@ -67,7 +67,7 @@ proc record_timing {label} {
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $grt_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

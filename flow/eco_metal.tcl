@@ -18,7 +18,7 @@ set eco_dir    $::env(ECO_DIR)
 file mkdir $eco_dir/reports
 set block [ord::get_db_block]
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $grt_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

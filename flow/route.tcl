@@ -49,10 +49,14 @@ proc record_timing {label} {
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# Signals use Metal2 to Metal5 and the clock nets Metal3 to Metal5, off the
-# crowded Metal2. TopMetal1 carries only the supply straps and TopMetal2
-# belongs to the chip.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal3-$max_signal_layer
+# Signals and clock nets use Metal2 to Metal5. TopMetal1 carries only the
+# supply straps and TopMetal2 belongs to the chip. The history memories close
+# Metal1 to Metal4 over a row 1.6 mm wide, so a clock net with loads on both
+# sides of it must pass a column gap; with the clock trunks kept to Metal3 to
+# Metal5, Metal4 alone ran upright there and was full, and one trunk went
+# 1.6 mm round the row, with 0.46 ns of slew at its far end on the global
+# routes.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $grt_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

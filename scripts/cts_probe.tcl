@@ -28,7 +28,7 @@ if {$cut < 0} { error "flow/cts.tcl has no Clock trees section" }
 set head [string range $stage 0 $cut]
 set cut [string last "\n# ------" $head]
 eval [string range $head 0 $cut]
-foreach name {cts_cluster_size cts_cluster_span cts_max_skew cts_wire_span} {
+foreach name {cts_cluster_size cts_cluster_span cts_max_skew cts_wire_span cts_tree_cells} {
     if {![info exists $name]} { error "flow/cts.tcl sets no $name above its Clock trees section" }
 }
 
@@ -52,7 +52,8 @@ if {$probe_delete ne ""} {
 }
 
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
-clock_tree_synthesis -max_skew $cts_max_skew -distance_between_buffers $cts_wire_span
+clock_tree_synthesis -max_skew $cts_max_skew -distance_between_buffers $cts_wire_span \
+    -buf_list $cts_tree_cells
 estimate_parasitics -placement
 
 # The core_clk tree from its port to the registers and memories
