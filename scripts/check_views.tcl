@@ -3,10 +3,9 @@
 # ============================================================================
 
 # Tolerance on each port's slack difference, model minus block, and on each
-# clock tree arc. The views of the filled layout came within 12 ps of the
-# block timed with the reading of each side, in both modes and at all three
-# corners. smp_valid differs most (11.5 ps pessimistic for setup and 8.8 ps
-# optimistic for hold at the slow corner), every other port within 6.2 ps.
+# clock tree arc. The views of both layouts of release 1.2 came within
+# 7.4 ps of the block timed with the reading of each side, in both modes and
+# at all three corners (scan_out[4], pessimistic for setup; runs 29 and 30).
 # 20 ps is 0.23% of the core_clk period, and a 1% error in a clock-to-output
 # arc at the slow corner (3.5 ns to 3.7 ns) already exceeds it.
 set tolerance 0.020
