@@ -21,8 +21,9 @@ their fixes are in the constraints, the flow and the views of release 1.1.
 Finding E1 comes from a review of the register map, and Q1 to Q5 from the
 review of the plan of release 1.2, which puts spare cells into the layout
 and makes the fix of E1 in metal only. Finding E2 comes from the capture
-simulation of the base with spare cells, and its fix is in the same
-metal-only change.
+simulation of the first base with spare cells. A metal-only change repaired
+it on that base, and the base of release 1.2 now repairs it in its own
+clock tree stage.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -172,14 +173,14 @@ Q5    medium  The base's ECO rounds remove and place fillers  A separate metal-o
                                                               the route (14.4).
 E2    medium  The memories' Liberty gives BIST_EN no check,   Each port's BIST_EN must change   ``make bist-select`` in both
               but it selects in front of the port's input     after the latest hold and before  modes at three corners, which
-              latches, whose hold window ends up to 1.08 ns   the earliest setup of the pins    fails on the base and passes on
-              after the clock (slow). On the base with        it selects (8). The change puts   the change; capture simulation
-              spare cells the history memories' BIST_EN       two spare delay cells in front    of the change at three
-              changes 0.56 ns (slow) and 0.14 ns (fast)       of each history memory's BIST_EN  corners. Run 27.
-              inside it, so in scan shift, and at the edge    (14.3).
-              that registers ``bist_en``, the memory may
-              take either port's access: the capture
-              simulation differs from its reference in 206
+              latches, whose hold window ends up to 1.08 ns   the earliest setup of the pins    failed on the first base with
+              after the clock (slow). On the base with        it selects (8). The clock tree    spare cells and passes on the
+              spare cells the history memories' BIST_EN       stage puts delay cells in front   base of run 29 and on the
+              changes 0.56 ns (slow) and 0.14 ns (fast)       of each select until it leaves    change; capture simulation of
+              inside it, so in scan shift, and at the edge    0.2 ns (8); the patch of the      both at three corners. Runs
+              that registers ``bist_en``, the memory may      change adds a spare chain where   27, 29 and 30.
+              take either port's access: the capture          the base's margin is under 0.1
+              simulation differs from its reference in 206    ns (14.3).
               bits and 206 memory words.
 ====  ======  ==============================================  ================================  ==============================
 
@@ -204,10 +205,12 @@ layout.
 
 E1 and Q1 to Q5 changed no RTL of the base. The change of E1 is a patch in
 ``eco/`` that the netlist patch carries onto spare cells of the base, and
-runs 25 (the base with spare cells) and 26 (the change) cover them. E2
-changed no RTL either: the netlist patch also carries its delay cells, and
-run 27 covers it. The base itself keeps E2, which the check and the capture
-simulation show failing on it. Rebuilt from their commits, releases 1.0 and
-1.1 fail the select check too, on the second history memory alone, by up
-to 0.083 and 0.129 ns (run 28), while release 1.1's capture simulation
-passed; release 1.2 is the first release that passes the check.
+runs 25 (the first base with spare cells) and 26 (the change) cover them.
+E2 changed no RTL either. On the first base the netlist patch carried two
+spare delay cells in front of each history memory's select (run 27). The
+base of release 1.2 was laid out again with the selects timed in its clock
+tree stage, and its select check and capture simulation pass (run 29), as
+do those of the change made on it (run 30). Rebuilt from their commits,
+releases 1.0 and 1.1 fail the select check, on the second history memory
+alone, by up to 0.083 and 0.129 ns (run 28), while release 1.1's capture
+simulation passed; release 1.2 is the first release that passes the check.

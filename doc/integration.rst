@@ -12,15 +12,16 @@ Rooibos-BDP integration notes
 Rooibos-BDP (``rooibos_bdp``) is a flat hard macro on IHP SG13G2 that turns
 the channelizer's 16 carriers into timestamped burst packets on a 32-bit
 AXI4-Stream, with its registers on AXI4-Lite. It is built with
-``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 40,895 cells in its final
-netlist. Its ports, registers and packet format are given in the Rooibos-BDP
+``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 42,359 cells in its final
+netlist, 959 of them spare cells. Its ports, registers and packet format are given in the Rooibos-BDP
 interface specification, and its design in the Rooibos-BDP block
-specification. These notes describe release 1.1. Every timing figure below
-comes from run 22, which read the delivered layout, fill included, with the
-project's own scripts on two extractions of it (section 7), unless another
-run is named. Run 23 is the whole sign-off run of the same layout. The
-outline and every pin are those of release 1.0, and only the antenna areas
-of the LEF view changed.
+specification. These notes describe release 1.2 (section 10). The figures
+of sections 3, 4, 7 and 8 come from runs 29 and 30, which read the base and
+the delivered layout, fill included, with the project's own scripts on two
+extractions of each (section 7), and ran the whole sign-off of both. A
+figure that names run 22 or an earlier one was read on the layout of
+release 1.1 or 1.0 and not measured again. The outline and every pin are
+those of release 1.0, and only the antenna areas of the LEF view changed.
 
 The outline is listed below in the coordinates of the block's DEF and GDS.
 
@@ -161,15 +162,17 @@ filled reading of section 7, which is the late bound. The corners are slow
 Corner   core_clk  core_clk  core_clk  cfg_clk   cfg_clk   cfg_clk   Skew over
          earliest  mean      latest    earliest  mean      latest    both
 =======  ========  ========  ========  ========  ========  ========  =========
-slow     1.702     1.792     1.891     1.750     1.772     1.801     0.190
-typical  1.077     1.129     1.189     1.090     1.107     1.126     0.111
-fast     0.716     0.752     0.816     0.722     0.735     0.746     0.099
+slow     1.687     1.819     1.957     1.749     1.773     1.805     0.270
+typical  1.062     1.144     1.240     1.081     1.096     1.112     0.179
+fast     0.707     0.758     0.832     0.705     0.714     0.726     0.127
 =======  ========  ========  ========  ========  ========  ========  =========
 
-The largest slew in the clock network, tree cells included, is 0.252 ns at
-the slow corner and 0.167 ns at the typical corner, against the limit of
+The largest slew in the clock network, tree cells included, is 0.258 ns at
+the slow corner and 0.177 ns at the typical corner, against the limit of
 0.3 ns that the block's constraints set at every corner (block
-specification, section 11.1).
+specification, section 11.1). These figures are those of the layout of
+release 1.2 (implementation runs 29 and 30), whose change leaves the trees
+as they are.
 
 The port budgets of section 4 count from the mean arrival of each tree,
 because the channelizer and the framer exchange data with the block on
@@ -191,13 +194,14 @@ the two readings of section 7. The last two columns follow from it.
 Corner   cfg to core  cfg to core  core to cfg  core to cfg  cfg_clk may  cfg_clk may
          setup        hold         setup        hold         be late by   be early by
 =======  ===========  ===========  ===========  ===========  ===========  ===========
-slow     1.098        0.494        6.031        0.523        0.523        0.494
-typical  3.895        0.272        6.865        0.323        0.323        0.272
-fast     5.491        0.144        7.336        0.201        0.201        0.144
+slow     0.822        0.602        5.359        0.687        0.687        0.602
+typical  3.715        0.339        6.507        0.416        0.416        0.339
+fast     5.394        0.195        7.139        0.259        0.259        0.195
 =======  ===========  ===========  ===========  ===========  ===========  ===========
 
-At every corner, ``cfg_clk`` may therefore reach its pin from 0.144 ns before
-to 0.201 ns after ``core_clk`` reaches its own. Hold at the fast corner binds
+At every corner, ``cfg_clk`` may therefore reach its pin from 0.195 ns before
+to 0.259 ns after ``core_clk`` reaches its own (delivered layout of release
+1.2, run 30; release 1.1 allowed 0.144 ns and 0.201 ns). Hold at the fast corner binds
 in both directions. The window comes on top of the clock uncertainties that
 the constraints already take off (3% of the period for setup, 0.05 ns for
 hold).
@@ -205,9 +209,10 @@ hold).
 The same window holds in test mode. Both clocks pulse together in the
 capture cycle at 25 MHz, and the functional paths between the domains then
 capture as in mode ``func``. ``scripts/test_timing.tcl`` read them in mode
-``shift`` (``make test-timing``) and found the same hold slacks at every
-corner: ``cfg_clk`` may be 0.144 ns early and 0.201 ns late at the fast
-corner, and the 40 ns period leaves more than 31 ns of setup slack. During
+``shift`` (``make test-timing``) on the delivered layout: ``cfg_clk`` may
+be 0.202 ns early and 0.199 ns late at the fast corner, and the 40 ns
+period leaves more than 31 ns of setup slack. In both modes together the
+window is therefore 0.195 ns early to 0.199 ns late. During
 shift no chain mixes the two clocks.
 
 4. Port budgets and handshakes
@@ -224,22 +229,24 @@ edge on, and an output holds until the edge. The block's constraints assume
 an ``sg13g2_buf_2`` driving each input and 15 fF on each port. The budgets
 are listed below, with the block's own worst slack behind each group, setup
 at the slow corner and hold at the fast corner, the smaller of the two
-readings of section 7 (``scripts/budget_slack.tcl``). That slack is the
-margin inside the block and gives the chip nothing beyond its budget.
+readings of section 7 (``scripts/budget_slack.tcl`` on the delivered layout
+of release 1.2, run 30; the reset row from the view check's timing of the
+block on the filled reading). That slack is the margin inside the block and
+gives the chip nothing beyond its budget.
 
 ==============================  =====  ==========================  ======  =======  =======
 Ports                           Dir    Clock                       Budget  Setup    Hold
                                                                    (ns)    slack    slack
 ==============================  =====  ==========================  ======  =======  =======
-``smp_*``                       in     ``core_clk``                3.50    +3.149   +0.119
-``m_axis_tready``               in     ``core_clk``                4.35    +1.353   +0.165
-``m_axis_*`` outputs            out    ``core_clk``                4.35    +3.320   +0.172
-``tmr_*``                       in     ``core_clk``                3.90    +3.205   +0.197
-``bist_*`` inputs               in     ``core_clk``                3.90    +3.195   +0.125
-``bist_rdata``                  out    ``core_clk``                3.90    +2.860   +0.171
-``s_axil_*`` inputs             in     ``cfg_clk``                 7.80    +8.014   +0.100
-``s_axil_*`` outputs            out    ``cfg_clk``                 7.80    +8.364   +0.139
-``core_rst_n``, ``cfg_rst_n``   in     none (asynchronous)         none    +7.808   none
+``smp_*``                       in     ``core_clk``                3.50    +3.086   +0.104
+``m_axis_tready``               in     ``core_clk``                4.35    +1.505   +0.149
+``m_axis_*`` outputs            out    ``core_clk``                4.35    +3.302   +0.169
+``tmr_*``                       in     ``core_clk``                3.90    +3.301   +0.123
+``bist_*`` inputs               in     ``core_clk``                3.90    +3.302   +0.115
+``bist_rdata``                  out    ``core_clk``                3.90    +2.979   +0.174
+``s_axil_*`` inputs             in     ``cfg_clk``                 7.80    +8.073   +0.097
+``s_axil_*`` outputs            out    ``cfg_clk``                 7.80    +8.428   +0.137
+``core_rst_n``, ``cfg_rst_n``   in     none (asynchronous)         none    +7.863   none
 ==============================  =====  ==========================  ======  =======  =======
 
 The reset ports have no budget in mode ``func``. Inside the block each
@@ -250,8 +257,8 @@ applies.
 The block's constraints hold every data transition to 1.0 ns and every
 clock transition to 0.3 ns, in both modes and at every corner (block
 specification, section 11.1). Inside the block the worst transitions are
-0.915 ns on data and 0.252 ns on clock nets at the slow corner (sections 3
-and 7). The limits assume the driving cell and load above, and the chip
+0.833 ns on data and 0.258 ns on clock nets at the slow corner (section 3,
+and the fill reading of the delivered layout of release 1.2, run 30). The limits assume the driving cell and load above, and the chip
 should hold the transitions at the block's input pins to the same limits.
 
 In test mode (``scan_mode`` at 1, mode ``shift``) both clocks run at 40 ns
@@ -264,19 +271,19 @@ timed against ``core_clk``, and each reset port against its own clock,
 since with ``scan_mode`` at 1 it bypasses its synchronizer and acts on
 every register of its domain. The table below gives the block's worst
 slack for each test port group in mode ``shift`` from ``make
-test-timing``, setup at the slow corner and hold at the fast corner, the
-smaller of the two readings.
+test-timing`` on the delivered layout (run 30), setup at the slow corner and
+hold at the fast corner, the smaller of the two readings.
 
 ===============  =====  ==========================  ======  =======  =======
 Ports            Dir    Clock                       Budget  Setup    Hold
                                                     (ns)    slack    slack
 ===============  =====  ==========================  ======  =======  =======
-``scan_en``      in     ``core_clk``                16.0    +19.275  +0.448
-``core_rst_n``   in     ``core_clk``                16.0    +21.615  +0.204
-``cfg_rst_n``    in     ``cfg_clk``                 16.0    +18.553  +0.130
-``scan_in``      in     ``cfg_clk`` for chain 0,    16.0    +21.099  +0.279
+``scan_en``      in     ``core_clk``                16.0    +18.380  +0.572
+``core_rst_n``   in     ``core_clk``                16.0    +21.370  +0.178
+``cfg_rst_n``    in     ``cfg_clk``                 16.0    +18.622  +0.144
+``scan_in``      in     ``cfg_clk`` for chain 0,    16.0    +21.401  +0.143
                         ``core_clk`` for 1 to 7
-``scan_out``     out    as ``scan_in``              16.0    +21.890  +0.244
+``scan_out``     out    as ``scan_in``              16.0    +21.891  +0.234
 ===============  =====  ==========================  ======  =======  =======
 
 The capture cycle therefore needs no more than any shift cycle: ``scan_en``
@@ -380,11 +387,12 @@ end with the same netlist with no delay but its flip-flops', which switch
 2 ns after their clock. Each of the ten memory read ports is captured by
 the chains in at least one pattern, and the run fails otherwise. On release
 1.1's layout it passed at all three corners with six patterns (run 24) and
-with twelve (run 25). On the delivered layout of release 1.2 it passes at
-all three corners with every one of the 102,216 compared bits and 2,176
-memory words right (run 27). On the base of release 1.2 it fails at all
-three corners with 206 bits wrong, all in the capture registers of the
-second history memory, and 206 wrong memory words (section 11). A ``scan_en``
+with twelve (run 25). On both layouts of release 1.2, the base and the
+delivered change, it passes at all three corners with every one of the
+102,216 compared bits and 2,176 memory words right (runs 29 and 30). On the
+first base of release 1.2, whose memory selects were not timed, it failed
+with 206 bits wrong, all in the capture registers of the second history
+memory, and 206 wrong memory words (section 11). A ``scan_en``
 fall moved to 0.2 ns before the capture edge fails it at the scan enable
 pins, and one inverted expected bit in the second pattern fails it with
 that bit alone.
@@ -442,29 +450,31 @@ block's ECO rounds repairs setup, slew and load on the filled reading and
 hold on both, and ``make fill-reading`` times the delivered layout in both
 modes at the three corners on both readings and fails on any negative slack
 and any slew, capacitance or fanout over its limit. Its figures for the
-layout of release 1.1 are listed below in ns (run 22).
+delivered layout of release 1.2 are listed below in ns (run 30).
 
 =======  =======  =============  =============  ============  ============  ==========
 Mode     Corner   Setup filled   Setup bare     Hold filled   Hold bare     Worst slew
 =======  =======  =============  =============  ============  ============  ==========
-func     slow     +0.683         +0.753         +0.275        +0.271        0.915
-func     typical  +2.470         +2.485         +0.164        +0.163        0.684
-func     fast     +3.029         +3.036         +0.096        +0.095        0.601
-shift    slow     +15.692        +15.861        +0.275        +0.271        0.915
-shift    typical  +18.524        +18.625        +0.164        +0.163        0.684
-shift    fast     +20.040        +20.100        +0.096        +0.095        0.601
+func     slow     +0.822         +0.909         +0.291        +0.278        0.833
+func     typical  +2.543         +2.562         +0.155        +0.151        0.582
+func     fast     +3.053         +3.070         +0.097        +0.090        0.465
+shift    slow     +15.872        +16.009        +0.291        +0.278        0.833
+shift    typical  +18.542        +18.624        +0.155        +0.151        0.582
+shift    fast     +20.005        +20.059        +0.097        +0.090        0.465
 =======  =======  =============  =============  ============  ============  ==========
 
-The fill costs 0.070 ns of setup at the slow corner, against 0.338 ns on the
-layout of release 1.0 (+0.424 ns bare and +0.086 ns grounded in run 18). No
-pin of the block has a slew over 1.0 ns in either reading, and the worst
-slew of the filled reading, 0.915 ns, is at a reset pin of a register that
-has none, behind a tie cell. Over the 3,727 worst setup endpoints the fill
-costs 0.09 ns at the median. It costs most on the memory test read-back into
-``bist_rdata`` (0.42 ns at ``bist_rdata[17]``, which keeps +1.43 ns), and
+The fill costs 0.087 ns of setup at the slow corner, against 0.070 ns on
+the layout of release 1.1 (run 22) and 0.338 ns on that of release 1.0
+(+0.424 ns bare and +0.086 ns grounded in run 18). No pin of the block has
+a slew over 1.0 ns in either reading. On release 1.1's layout the worst
+slew of the filled reading, 0.915 ns, was at a reset pin of a register that
+has none, behind a tie cell, and over its 3,727 worst setup endpoints the fill
+cost 0.09 ns at the median. It cost most on the memory test read-back into
+``bist_rdata`` (0.42 ns at ``bist_rdata[17]``, which kept +1.43 ns), and
 the lag registers of the 24 contexts, which the configuration fan-out
-reaches and which were the worst filled paths of release 1.0, lose up to
-0.24 ns and keep at least +1.07 ns.
+reaches and which were the worst filled paths of release 1.0, lost up to
+0.24 ns and kept at least +1.07 ns. These endpoints were not counted again
+on the layout of release 1.2.
 
 The LEF view gives each signal pin the antenna areas that the chip's router
 needs to judge the nets that cross the block's edge: the gate area that an
@@ -486,31 +496,32 @@ busy, 27,613 core cycles) is listed below for every corner that the kit
 characterizes, in mode ``func``, for the delivered layout of release 1.2.
 The changed netlist was simulated without delays with the bench of the
 change, and each corner read that activity and the filled parasitics in a
-session of its own (``make eco-power-corners``, run 27). The activity of
-98.3% of all pins comes from the simulation, and the ungated clock tree
+session of its own (``make eco-power-corners``, run 30). The activity of
+98.4% of all pins comes from the simulation, and the ungated clock tree
 takes the constraints' clock. Power is in mW and leakage in uW.
 
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
 Cell corner        Memory set   Cells     Cells      Cells    Memories  Memories  Block   Block
                                 internal  switching  leakage  internal  leakage   total   leakage
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
-slow 1.08 V 125 C  slow 1.08 V  15.229    8.841      49.91    11.635    8.28      35.762  58.19
-typ 1.20 V 25 C    typ 1.20 V   18.181    10.560     11.08    13.759    1.37      42.511  12.46
-fast 1.32 V -40 C  fast 1.32 V  22.431    12.436     23.92    17.636    3.85      52.529  27.77
-slow 1.35 V 125 C  slow 1.08 V  24.437    14.267     79.15    11.635    8.28      50.425  87.43
-typ 1.50 V 25 C    typ 1.20 V   28.996    17.131     31.96    13.759    1.37      59.918  33.34
-fast 1.65 V -40 C  fast 1.32 V  36.305    20.283     97.86    17.636    3.85      74.323  101.71
+slow 1.08 V 125 C  slow 1.08 V  14.419    9.019      47.33    11.635    8.28      35.128  55.61
+typ 1.20 V 25 C    typ 1.20 V   17.140    10.808     10.58    13.759    1.37      41.717  11.95
+fast 1.32 V -40 C  fast 1.32 V  21.131    12.789     22.93    17.636    3.85      51.581  26.78
+slow 1.35 V 125 C  slow 1.08 V  23.147    14.588     75.08    11.635    8.28      49.452  83.35
+typ 1.50 V 25 C    typ 1.20 V   27.355    17.576     30.54    13.759    1.37      58.721  31.91
+fast 1.65 V -40 C  fast 1.32 V  34.265    20.870     93.68    17.636    3.85      72.866  97.53
 =================  ===========  ========  =========  =======  ========  ========  ======  =======
 
-At the block's 1.2 V supply the workload takes 35.8 mW at the slow corner,
-42.5 mW at the typical corner and 52.5 mW at the fast corner, and the
-leakage is highest at the slow corner, 58.2 uW. Over all the kit's cell
-sets the highest leakage it models is 101.7 uW, at the fast process at
+At the block's 1.2 V supply the workload takes 35.1 mW at the slow corner,
+41.7 mW at the typical corner and 51.6 mW at the fast corner, and the
+leakage is highest at the slow corner, 55.6 uW. Over all the kit's cell
+sets the highest leakage it models is 97.5 uW, at the fast process at
 1.65 V and -40 C, which lies outside the block's supply. The base of
 release 1.2 gives the same figures within 0.01 mW and 0.02 uW (``make
-power-corners``, run 27), and release 1.1 gave 35.2, 41.8 and 51.7 mW and
-55.6 uW (run 22); the difference between the releases was not broken
-down by cause. The kit has no
+power-corners``, run 30). The first base of release 1.2, with a clock tree
+of buffers alone, gave 35.8, 42.5 and 52.5 mW and 58.2 uW (run 27), and
+release 1.1 35.2, 41.8 and 51.7 mW and 55.6 uW (run 22); the differences
+were not broken down by cause. The kit has no
 fast-process Liberty at 125 C, so the leakage of a fast part at high
 temperature, which would exceed every figure here, is not modelled. The
 memories are characterized only at 1.08 V, 1.20 V and 1.32 V, and their
@@ -619,14 +630,14 @@ clock tree's reach also hold a scan flip-flop on a ``core_clk`` chain,
 clocked from the tree with its D input tied low. The spares take
 10,614 um2 (0.39% of the core), and their leakage is 0.54 uW at the slow
 1.08 V 125 C corner, 0.14 uW at typical and 0.33 uW at the fast corner.
-The change uses 24 of their 702 gates and diodes in seven clusters, and
-none of the spare registers: 20 gates for the counters and ``ID`` in four
-clusters, and four delay cells in front of the test-port selects (BIST_EN)
-of the two history memories. The memories' Liberty gives BIST_EN no timing
-check, and on the base these selects changed inside the hold window of the
-pins that they select (design review, finding E2); the change delays them
-past it at every corner. This changes no function and no timing at the
-block's pins.
+The change uses 20 of their 702 gates and diodes, in four clusters, and
+none of the spare registers. The memories' Liberty gives the test-port
+selects (BIST_EN) no timing check, so the base's clock tree stage puts
+delay cells in front of each until it changes after the hold window of the
+pins that it selects (design review, finding E2). On the first base of
+release 1.2 this stage did not exist, and that change carried four spare
+delay cells for the two history memories instead; the present base needs
+none in the change.
 
 The change alters these masks, from an XOR of the base and changed GDS
 files layer by layer (``make mask-xor``):
@@ -646,9 +657,9 @@ and TopMetal1 are the base's. A later fix of function can use the unused
 spares in the same way, with new metal and via masks alone.
 
 The sign-off of the change computes power and static IR drop at the fast
-corner (1.32 V, -40 C), the corner of the highest workload power: 52.96 mW
-and a drop of 0.066% (0.87 mV) on VDD and 0.042% on VSS, against 0.064% at
-the typical corner for the base (runs 25 and 26).
+corner (1.32 V, -40 C), the corner of the highest workload power: 51.88 mW
+and a drop of 0.049% (0.64 mV), against 0.048% (0.58 mV) at 41.85 mW at the
+typical corner for the base (runs 29 and 30).
 
 11. What was not checked
 ========================
@@ -674,23 +685,19 @@ for them.
 * Mutants 31 and 111 survive sign-off's mutant check, which passes its bars
   with them (96.7% and 95%). Both only open a clock gate more often and
   change no port, and the project's clock gate check fails on both.
-* The capture simulation of the base of release 1.2, which is not
-  delivered, fails: 206 of its 102,216 compared bits, all in the capture
-  registers of the second history memory, and 206 memory words differ from
-  its reference, the netlist with no delay but the flops' (run 25). The
-  cause is that the history memories' test-port selects (BIST_EN), which
-  the memories' Liberty does not time, change inside the hold window of the
-  pins they select (design review, finding E2, run 27). The delivered
-  layout delays them with spare cells and passes. The earlier releases,
-  rebuilt from their commits, fail the select check on the second history
-  memory too, by up to 0.129 ns (release 1.1) and 0.083 ns (release 1.0),
-  although release 1.1's capture simulation passed (run 28): a chip that
-  holds release 1.0 or 1.1 carries the hazard at the edges where
-  ``bist_en`` changes, on entering and leaving memory test and in every
-  scan shift cycle. The simulation applies twelve
-  random patterns, so it exercises only the paths that these patterns
-  sensitize. It compares the netlist with
-  itself at unit delays, so it finds timing and race faults, not logic
+* The memories' test-port selects (BIST_EN) have no timing check in the
+  memories' Liberty. The block times them with its own select check
+  (design review, finding E2), and in release 1.2 they change at least
+  0.153 ns after the hold window of the pins that they select (runs 29 and
+  30). The earlier releases, rebuilt from their commits, fail that check on
+  the second history memory, by up to 0.129 ns (release 1.1) and 0.083 ns
+  (release 1.0), although release 1.1's capture simulation passed (run
+  28): a chip that holds release 1.0 or 1.1 carries the hazard at the edges
+  where ``bist_en`` changes, on entering and leaving memory test and in
+  every scan shift cycle.
+* The capture simulation applies twelve random patterns, so it exercises
+  only the paths that these patterns sensitize. It compares the netlist
+  with itself at unit delays, so it finds timing and race faults, not logic
   faults, which the equivalence check covers. It is not a fault coverage
   figure, and no test patterns are delivered.
 * IR drop was computed at the typical corner for the base and at the fast

@@ -386,6 +386,14 @@ with the chains' bits on their pins. A select that changes inside the
 window lets the port take either set of pins at that edge (design review,
 finding E2).
 
+The clock tree stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) in
+front of each select, one at a time after hold repair, until the select
+changes at least 0.2 ns after that window at the slow and the fast corner on
+the placement's wire estimate. In the base of release 1.2 the history
+memories' selects have one and two such cells, the ring memories' one or
+none. The select check of section 13.3 then holds the final layout to the
+window at three corners in both modes.
+
 9. Clocks, resets and modes
 ===========================
 
@@ -742,7 +750,14 @@ Signals may use Metal1 to Metal5, and the router took Metal2 to Metal5, with
 Metal1 left to the cells' pins and rails. The macros block Metal1 to Metal4 and
 Metal5 runs horizontally, and no route can cross a macro from north to south.
 The clock therefore enters at the south centre and climbs through the column
-gaps and the strips.
+gaps and the strips. Clock nets may use Metal2 to Metal5 like signals. With
+the clock trunks held to Metal3 to Metal5, Metal4 alone ran upright for them
+in the column gaps, and a trunk that found it full was routed round the
+history row.
+
+The tree builder is given the kit's inverters and buffers by name. Left to
+itself it builds the tree of buffers alone, so that every clock path has the
+same kind of cells, which takes about a third more insertion delay.
 
 The power grid uses Metal5 horizontal straps and TopMetal1 vertical straps.
 The Metal5 straps also cross each macro's Metal4 supply pins (VDD!, VDDARRAY!
@@ -1002,17 +1017,16 @@ the base already has. The ``ID`` change moves the constant's low bit from
 read data bit 0 to bit 1 when word 0x000 is read out of reset, and the base
 already has that decode as one net.
 
-The change also repairs finding E2 of the design review. On the base, the
-BIST_EN pins of both history memories change inside the hold window of the
-pins that they select (section 8): by up to 0.559 ns at the slow corner,
-0.349 ns at the typical and 0.238 ns at the fast one. Each gets a chain of
-spare delay cells (``sg13g2_dlygate4sd3_1``) in front of its pin, from the
-clusters nearest to it. The patch script sizes each chain from the base's
-hold margins at the three corners and the cell's smallest delay in the
-kit's Liberty (the first entry of its tables: 0.538, 0.345 and 0.240 ns at
-the slow, typical and fast corners), for a margin of at least 0.1 ns; both
-chains have two cells. The function is unchanged, and the ring memories'
-selects, whose margins are positive, stay as they are.
+The patch script also puts a chain of spare delay cells in front of any
+memory test-port select whose hold margin in the base's select reports is
+under 0.1 ns at some corner (finding E2). It sizes each chain from those
+margins and the cell's smallest delay in the kit's Liberty (the first entry
+of its tables: 0.538, 0.345 and 0.240 ns at the slow, typical and fast
+corners). The base of release 1.2 times its selects in the clock tree stage
+(section 8) and passes the select check with at least 0.153 ns at every
+corner, so the patch adds no chain. An earlier base, laid out without that
+stage, needed two cells in front of each history memory's select, and its
+change carried them in metal.
 
 The RTL, model and bench of the frozen design stay as they are, so that
 ``make`` rebuilds the base. The change is a patch in ``eco/``, which ``make``

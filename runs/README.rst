@@ -57,6 +57,8 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``26_metal_eco``              whole sign-off      0.694     0.000     0.092      n/a       0    2.78
 ``27_select_repair``          whole sign-off      0.694     0.000     0.091      n/a       0    2.78
 ``28_release_checks``         whole sign-off      0.694     0.000     0.091      n/a       0    2.78
+``29_base_select_tree``       whole sign-off      0.909     0.000     0.088      1217      0    2.78
+``30_change_release``         whole sign-off      0.909     0.000     0.090      n/a       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -66,18 +68,18 @@ global-route wires), runs 12 and 14 the flow's routed timing on extracted
 wires, and run 10 the figure after the trial repair round (+0.887 ns
 before it).
 
-``signoff.csv`` holds the main figures of run 25 under the name
-``rooibos_bdp`` (the base of release 1.2) and of run 27 under
-``rooibos_bdp_eco`` (its changed layout), and ``25_signoff_summary.txt`` and
-``27_signoff_summary.txt`` the lines that those sign-off runs printed (the
-files of runs 15, 21, 23 and 26 those of the earlier runs). The sign-off
+``signoff.csv`` holds the main figures of run 29 under the name
+``rooibos_bdp`` (the base of release 1.2) and of run 30 under
+``rooibos_bdp_eco`` (its changed layout), and ``29_signoff_summary.txt`` and
+``30_signoff_summary.txt`` the lines that those sign-off runs printed (the
+files of runs 15, 21, 23 and 25 to 28 those of the earlier runs). The sign-off
 command wrote the figures with ``--record``, and each later whole run of a
 configuration is held within 2% of its own.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of runs 25 and 27 from the checkout, the hand-
+``make`` rebuilds every result of runs 29 and 30 from the checkout, the hand-
 off views of both layouts included, and ``make signoff`` adds every own check
 on both layouts and both whole sign-off runs. ``make power-corners`` gives
 the power figures of the base at every corner of the kit. The placement reports are in ``build/flow/reports``:

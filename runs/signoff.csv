@@ -3,35 +3,35 @@ rooibos_bdp,bench_contexts,24
 rooibos_bdp,bench_cycles,27613
 rooibos_bdp,bench_idle_beats,0
 rooibos_bdp,bench_max_grant_wait,23
-rooibos_bdp,cell_area_um2,867555
+rooibos_bdp,cell_area_um2,848805
 rooibos_bdp,core_area_um2,2.71289e+06
 rooibos_bdp,die_area_um2,2.78107e+06
 rooibos_bdp,excepted_endpoints,8
 rooibos_bdp,exceptions,7
 rooibos_bdp,grant_wait_excess,0
-rooibos_bdp,hold_slack_ns,0.092105
+rooibos_bdp,hold_slack_ns,0.087969
 rooibos_bdp,max_delays_ns,8.695
 rooibos_bdp,period_ns,8.695
-rooibos_bdp,power_mw,42.7204
-rooibos_bdp,setup_slack_ns,0.693794
+rooibos_bdp,power_mw,41.8514
+rooibos_bdp,setup_slack_ns,0.909405
 rooibos_bdp,synth_cells,28724
 rooibos_bdp,timed_endpoints,45329
-rooibos_bdp,wire_length_um,3.29714e+06
+rooibos_bdp,wire_length_um,3.31679e+06
 rooibos_bdp_eco,bench_contexts,24
 rooibos_bdp_eco,bench_cycles,27613
 rooibos_bdp_eco,bench_idle_beats,0
 rooibos_bdp_eco,bench_max_grant_wait,23
-rooibos_bdp_eco,cell_area_um2,867555
+rooibos_bdp_eco,cell_area_um2,848805
 rooibos_bdp_eco,core_area_um2,2.71289e+06
 rooibos_bdp_eco,die_area_um2,2.78107e+06
 rooibos_bdp_eco,excepted_endpoints,8
 rooibos_bdp_eco,exceptions,7
 rooibos_bdp_eco,grant_wait_excess,0
-rooibos_bdp_eco,hold_slack_ns,0.091446
+rooibos_bdp_eco,hold_slack_ns,0.090156
 rooibos_bdp_eco,max_delays_ns,8.695
 rooibos_bdp_eco,period_ns,8.695
-rooibos_bdp_eco,power_mw,52.9585
-rooibos_bdp_eco,setup_slack_ns,0.693794
+rooibos_bdp_eco,power_mw,51.8764
+rooibos_bdp_eco,setup_slack_ns,0.909405
 rooibos_bdp_eco,synth_cells,28756
 rooibos_bdp_eco,timed_endpoints,45329
-rooibos_bdp_eco,wire_length_um,3.30209e+06
+rooibos_bdp_eco,wire_length_um,3.32159e+06
