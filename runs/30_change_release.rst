@@ -107,6 +107,12 @@ Sign-off's extraction skips the fill again (pending row
 ``own:fill_parasitics``): its setup of the base, +0.909 ns, equals the
 project's bare reading and not the filled one, +0.824 ns.
 
+``signoff run signoff/rooibos_bdp_eco.toml --release`` at commit 576e4d1,
+which holds the records of both runs, ended in SIGNOFF PASS in 16 minutes
+in the working checkout, with 32 checks passed, lock, frozen and record (20
+of 20) among them, and the kit's extra DRC rules left out, as the command
+does for a release of over 10,000 cells (``30_release_summary.txt``).
+
 4. Open
 =======
 

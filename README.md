@@ -23,37 +23,33 @@ would hide the wiring. `make layout-image` draws it
 ![Spare cell clusters and the release 1.2 patch](runs/spares.png)
 
 The second picture shows the 39 spare cell clusters (teal) over the die and
-memories, the 24 spare gates that the change of release 1.2 uses (red) and
+memories, the 20 spare gates that the change of release 1.2 uses (red) and
 its wiring (yellow), drawn from the changed layout by
 `scripts/spares_png.py` (`make eco-spares-image`).
 
 ## Release 1.2
 
-Release 1.2 is commit a3c52f2. It has two layouts:
+Release 1.2 is commit 576e4d1. It has two layouts:
 
 - The base: the netlist of release 1.1 (RTL frozen at 41735ad), laid out
   again with 39 spare cell clusters (specification, section 14), so that a
-  later fix needs new metal masks alone. Run 25
-  (`runs/25_spare_cells_base.rst`) records it, and its whole sign-off run
-  ended in SIGNOFF PASS (30 passed, `goals` 3 of 3).
+  later fix needs new metal masks alone. Its clock tree stage also times
+  the memories' test-port selects (BIST_EN), which the memories' Liberty
+  leaves untimed, and delays each with delay cells until it changes after
+  the hold window of the pins that it selects (design review, finding E2;
+  specification, section 8). Run 29 (`runs/29_base_select_tree.rst`)
+  records it, and its whole sign-off run ended in SIGNOFF PASS (30 passed,
+  `goals` 3 of 3).
 - The change, which is the delivered layout, made on the base in metal
-  alone with no cell added, removed, moved or resized:
-  - The five event counters stop at 0xFFFF_FFFF, an event at all ones is
-    not counted, a clear clears and wins, and `ID` reads 0x4244_5002
-    (design review, finding E1: a counter that can advance every cycle
-    wraps in 37.3 s). It is a patch in `eco/` to a copy of the RTL, model
-    and bench, carried onto 20 spare gates by a netlist patch (run 26,
-    `runs/26_metal_eco.rst`).
-  - The test-port selects (BIST_EN) of both history memories go through
-    two spare delay cells each (finding E2). The memories' Liberty gives
-    BIST_EN no timing check, and on the base these selects changed inside
-    the hold window of the pins that they select, by up to 0.559 ns at the
-    slow corner, so a memory could take the other port's pins in scan shift
-    and at the edge that registers `bist_en`. This was the cause of the
-    capture simulation's miss in runs 25 and 26. The function is unchanged.
-  Run 27 (`runs/27_select_repair.rst`) records the layout with both, and
-  its whole sign-off run under `signoff/rooibos_bdp_eco.toml` ended in
-  SIGNOFF PASS (31 passed, `goals` 3 of 3, the frozen check among them).
+  alone with no cell added, removed, moved or resized. The five event
+  counters stop at 0xFFFF_FFFF, an event at all ones is not counted, a
+  clear clears and wins, and `ID` reads 0x4244_5002 (design review,
+  finding E1: a counter that can advance every cycle wraps in 37.3 s). It
+  is a patch in `eco/` to a copy of the RTL, model and bench, carried onto
+  20 spare gates by a netlist patch. Run 30 (`runs/30_change_release.rst`)
+  records it, and its whole sign-off run under
+  `signoff/rooibos_bdp_eco.toml` ended in SIGNOFF PASS (31 passed, `goals`
+  3 of 3, the frozen check among them).
 
 The hand-off views of release 1.2 are those of the changed layout
 (`views/`, rebuilt into `build/eco/views/`); the base's stay buildable
@@ -65,22 +61,25 @@ TopMetal1 are unchanged. The outline, the rows, the macros and all pins
 are those of release 1.1; only antenna areas differ in the LEF
 (`make lef-compare`).
 
-`signoff run signoff/rooibos_bdp_eco.toml --release` at commit a3c52f2 in
+`signoff run signoff/rooibos_bdp_eco.toml --release` at commit 576e4d1 in
 the working checkout ended in SIGNOFF PASS with 32 checks passed, lock,
 frozen and record (20 of 20) among them, and the kit's extra DRC rules left
 out as the command does for a release of over 10,000 cells
-(`runs/27_release_summary.txt`). The first candidate of release 1.2, commit
-b3687b7, passed the same run, but its capture simulation failed (runs 25
-and 26); the cause is finding E2, which the release commit repairs.
+(`runs/30_release_summary.txt`). A clean clone of the release commit runs
+`make signoff` from empty in run 31.
 
-A clean clone of the release commit ran `make signoff` from empty in 152
-minutes on eight cores (run 28, `runs/28_release_checks.rst`). It built
-the base and the change, ran every own check on both, and both whole
-sign-off runs ended in SIGNOFF PASS: the base with 30 checks passed and the
-change with 31, the frozen check and record (20 of 20) among them, and
-every figure equal to runs 25 and 27. The command exited 2 because of the
-listed misses below. CI (`.ci/run`) passed in a clean clone of commit
-6c14795 with an empty HOME: 10 of 10 steps in 5.4 minutes.
+Two earlier commits were signed off as release 1.2 and are replaced by
+this one, with new base masks. Commit b3687b7 (runs 25 and 26) failed its
+capture simulation. Commit a3c52f2 (runs 27 and 28) repaired finding E2 in
+the change's metal with four spare delay cells, but its base kept the
+select miss and the capture miss, its views missed the view check by 0.5
+ps on one arc, and its clock tree of buffers alone reached 2.618 ns of its
+2.7 ns insertion limit. The present base times the selects in its own
+flow, is given the kit's inverters and buffers for the tree (1.957 ns at
+the slow corner), routes clock trunks on Metal2 to Metal5 so that none is
+led round the history row, and writes its Liberty models with the input
+wires lumped at the pin; every own check passes on both layouts (runs 29
+and 30).
 
 `make` writes the hand-off views of release 1.2 into `build/eco/views/`
 (those of the base into `build/views/`):
@@ -96,15 +95,15 @@ listed misses below. CI (`.ci/run`) passed in a clean clone of commit
 | Stand-alone constraints | `rooibos_bdp_{func,shift}.sdc` | both modes |
 | Scan netlist and chain description | `rooibos_bdp_scan.v`, `scan_chains.txt` | eight chains |
 
-The integration notes (`doc/integration.rst`) say how the chip reads each
+Each Liberty model is written in a session of its own with only its
+corner's libraries loaded, so that no model takes another corner's delays,
+and with the data inputs' wires lumped at the pin, as a chip times its
+driver into them. The integration notes (`doc/integration.rst`) say how the chip reads each
 view, and give the slew limits, the capture timing for the tester, the
 clock window in both modes and the power at every corner of the kit.
 
-One own check fails on the delivered layout and stands in
-`signoff/pending`: the view check finds one arc of the slow late models
-20.5 ps pessimistic against its 20 ps tolerance. The base, which is not
-delivered, keeps finding E2: its select check and its capture simulation
-fail (both listed there too).
+Every own check passes on both layouts (runs 29 and 30). The pending list
+holds one row, a limit of the sign-off command (see Open items below).
 
 ## Release 1.1
 
@@ -173,15 +172,15 @@ its views described mode `func` only, and it set no transition limit.
 
 ## Status
 
-The figures below come from run 27, the whole sign-off run with `--record`
+The figures below come from run 30, the whole sign-off run with `--record`
 of the changed layout of release 1.2 under `signoff/rooibos_bdp_eco.toml`,
-and from the project's own checks on it, with the base's figures (run 25)
-beside them where they differ. `make` built the base at commit dddb919 and
-the changed layout at commit 8814ddb, and no layout step has changed up to
-the release commit a3c52f2. The verdict of run 27 was SIGNOFF PASS, with 31
-checks passed, the frozen check among them, and levels, faults and record
-not applicable (the record was written), and that of the base's run 25
-SIGNOFF PASS, with 30 checks passed.
+and from the project's own checks on it, with the base's figures (run 29)
+beside them where they differ. `make` built the base at commit 8ad416c and
+the changed layout with its views at commit 625747e, and no layout step has
+changed up to the release commit 576e4d1. The verdict of run 30 was SIGNOFF
+PASS, with 31 checks passed, the frozen check among them, and levels,
+faults and record not applicable (the record was written), and that of the
+base's run 29 SIGNOFF PASS, with 30 checks passed.
 
 The RTL of the base is frozen at commit 41735ad, and the change of release
 1.2 is the patch in `eco/`. A later change of function needs a reason from
@@ -189,45 +188,45 @@ a report, a review finding or a failing test.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.694 ns (sign-off), +0.655 ns with the fill (both layouts) | yes |
-| Hold at every corner in both modes | slack >= 0 | +0.091 ns (fast, sign-off; the base +0.092 ns), +0.093 ns with the fill | yes |
-| Data and clock transitions, every mode and corner | <= 1.0 ns and <= 0.3 ns | 0.854 ns and 0.259 ns (slow, filled) | yes |
-| Insertion delay, each clock, every corner | <= 2.7 ns | 2.618 ns (slow, filled; 1.891 ns in release 1.1) | yes |
-| Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.260 ns (slow, filled) | yes |
-| Memory capture registers against the memory clock pin (review finding R9) | within 0.2 ns | -0.025 to 0.196 ns (slow) | yes |
+| core_clk 115 MHz, setup in `func` at the slow corner | slack >= 0 | +0.909 ns (sign-off), +0.822 ns with the fill (the base +0.824 ns) | yes |
+| Hold at every corner in both modes | slack >= 0 | +0.090 ns (fast, sign-off; the base +0.088 ns), +0.097 ns with the fill | yes |
+| Data and clock transitions, every mode and corner | <= 1.0 ns and <= 0.3 ns | 0.833 ns and 0.258 ns (slow, filled) | yes |
+| Insertion delay, each clock, every corner | <= 2.7 ns | 1.957 ns (slow, filled; 2.618 ns on the first base of release 1.2, 1.891 ns in release 1.1) | yes |
+| Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.270 ns (slow, filled) | yes |
+| Memory capture registers against the memory clock pin (review finding R9) | within 0.2 ns | 0.037 to 0.177 ns (slow) | yes |
 | Stream idle beats in the sustained workload | 0 | 0 | yes |
 | Largest grant wait in the sustained workload | <= contexts - 1 = 23 | 23 | yes |
-| Static IR drop per rail | <= 3% | 0.066% (0.87 mV) at the fast corner, 1.32 V, 52.96 mW; the base 0.064% at typical | yes |
+| Static IR drop per rail | <= 3% | 0.049% (0.64 mV) at the fast corner, 1.32 V, 51.88 mW; the base 0.048% (0.58 mV) at typical, 41.85 mW | yes |
 | DRC (kit deck, no waiver) and router violations | 0 | 0 and 0, with the fill in | yes |
 | LVS | clean | clean, memories as black boxes | yes |
-| Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | yes |
+| Routing layers | signals up to Metal5, supply pins on TopMetal1 | signals and clock nets on Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | Line and branch coverage | >= 90% | 100% and 100% | yes |
 | Mutants caught (sign-off check) | sign-off's bars | 96.7% and 95.0% (control), both layouts | yes |
-| Metal-only change (sign-off's frozen check, mask XOR) | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0, 0; 68 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed | yes |
+| Metal-only change (sign-off's frozen check, mask XOR) | no cell added, removed, resized or moved; base layers unchanged | 0, 0, 0, 0; 60 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed | yes |
 | Spare cells within the floorplan check's utilization | 53% +/- 0.5% | 53.31% at floorplan with 10,614 um2 of spares (52.92% without) | yes |
 | Outline and pins of release 1.1 | unchanged | equal, only antenna areas differ in the LEF | yes |
-| Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis, 43,479 placed with the 959 spare cells (40,895 in release 1.1) | yes |
+| Cells at `NUM_CONTEXTS` = 24, the top of the 12 to 24 range (specification, section 1) | 28,724, the planned size from the first estimate of about 32,000 | 28,724 at synthesis, 42,359 placed with the 959 spare cells (40,895 in release 1.1) | yes |
 | Core outline | 1.5:1, whole rows | 2016.00 x 1345.68 um (1.498:1), die 2036.16 x 1365.84 um, 2.78 mm2 | yes |
 | Registers, all on scan chains | every flop a scan flop, 8 chains | 8,374 on 8 chains (8,343 of the design, 31 spares) | yes |
-| Scan capture simulation, three corners | pass | pass, 0 of 102,216 bits and 0 of 2,176 memory words wrong; the base fails with 206 and 206 (finding E2, listed in `signoff/pending`) | yes |
-| Memory test-port selects (BIST_EN) against the window of the pins they select, both modes, three corners | margins >= 0 | hold +0.169 ns (fast), setup +5.011 ns (slow); the base fails, hold -0.559 ns (slow, listed in `signoff/pending`) | yes |
-| Liberty views against the block, 20 ps tolerance | every arc within it | one arc over by 0.5 ps: `smp_valid` setup in the slow late models, 20.5 ps pessimistic (listed in `signoff/pending`) | no |
-| Power in the workload run | no limit | 52.96 mW at the fast corner, 1.32 V (run 27); the base 42.72 mW at typical (run 25, 41.97 mW in release 1.1) | n/a |
+| Scan capture simulation, three corners | pass | pass, 0 of 102,216 bits and 0 of 2,176 memory words wrong, in both layouts | yes |
+| Memory test-port selects (BIST_EN) against the window of the pins they select, both modes, three corners | margins >= 0 | hold +0.153 ns (fast), setup +4.757 ns (slow), in both layouts | yes |
+| Liberty views against the block, 20 ps tolerance | every arc within it | within 7.4 ps in both layouts | yes |
+| Power in the workload run | no limit | 51.88 mW at the fast corner, 1.32 V (sign-off, run 30); 41.72 mW at typical (`make eco-power-corners`); the base 41.85 mW at typical (sign-off, run 29) | n/a |
 
 Worst slack per mode and corner, in ns, of the changed layout. Sign-off's
-columns are those of run 27, on the extraction that skips the fill, and
+columns are those of run 30, on the extraction that skips the fill, and
 the filled columns those of the fill reading, with every fill shape drawn
-as grounded metal. The base's figures equal these to the picosecond except
-where the base's are given in parentheses.
+as grounded metal. The base's figures (run 29) equal these to the
+picosecond except where the base's are given in parentheses.
 
 | Mode | Corner | Setup, sign-off | Setup, filled | Hold, sign-off | Hold, filled |
 |---|---|---|---|---|---|
-| func | slow | +0.694 | +0.655 | +0.275 (+0.276) | +0.284 (+0.286) |
-| func | typical | +2.432 | +2.435 | +0.157 (+0.158) | +0.159 (+0.160) |
-| func | fast | +3.023 | +3.037 | +0.091 (+0.092) | +0.093 |
-| shift | slow | +15.983 (+15.984) | +15.860 | +0.275 (+0.276) | +0.284 (+0.286) |
-| shift | typical | +18.601 | +18.518 | +0.157 (+0.158) | +0.159 (+0.160) |
-| shift | fast | +20.099 | +20.050 | +0.091 (+0.092) | +0.093 |
+| func | slow | +0.909 | +0.822 (+0.824) | +0.278 | +0.291 |
+| func | typical | +2.513 | +2.543 | +0.171 | +0.155 |
+| func | fast | +3.067 | +3.053 | +0.090 (+0.088) | +0.097 |
+| shift | slow | +16.003 (+16.004) | +15.872 | +0.278 | +0.291 |
+| shift | typical | +18.574 (+18.575) | +18.542 | +0.171 | +0.155 |
+| shift | fast | +20.055 | +20.005 | +0.090 (+0.088) | +0.097 |
 
 Insertion delay and skew per corner from the project's clock check on the
 filled reading (mode `func`; mode `shift` reads the same), in ns, equal in
@@ -235,42 +234,31 @@ both layouts:
 
 | Corner | core_clk insertion | cfg_clk insertion | Skew, both trees | Capture minus memory pin |
 |---|---|---|---|---|
-| slow | 2.359 to 2.618 | 2.402 to 2.447 | 0.260 | -0.025 to 0.196 |
-| typical | 1.449 to 1.655 | 1.493 to 1.521 | 0.207 | -0.050 to 0.147 |
-| fast | 0.933 to 1.100 | 0.987 to 1.011 | 0.166 | -0.058 to 0.114 |
+| slow | 1.687 to 1.957 | 1.749 to 1.805 | 0.270 | 0.037 to 0.177 |
+| typical | 1.062 to 1.240 | 1.081 to 1.112 | 0.179 | 0.007 to 0.098 |
+| fast | 0.707 to 0.832 | 0.705 to 0.726 | 0.127 | -0.011 to 0.056 |
 
 ### Open items
 
-Four items stand in the sign-off pending list (`signoff/pending`):
+One item stands in the sign-off pending list (`signoff/pending`):
 
-- `own:scan_capture` and `own:bist_select`, on the base only: the base's
-  history memories' test-port selects change inside the hold window of the
-  pins they select (finding E2; hold margin -0.559 ns at the slow corner),
-  and its capture simulation differs from its reference in 206 bits and
-  206 memory words at each corner (runs 25 and 27). The base's masks are
-  those of the change, which repairs both in metal (run 27).
-- `own:check_views`: the slow late Liberty models of both modes, in both
-  layouts, read the setup of `smp_valid` 20.5 ps more pessimistic than the
-  block, against the view check's tolerance of 20 ps. Every other arc of
-  the twelve models is within it.
 - `own:fill_parasitics`, a limit of the sign-off command: its extraction
   skips the fill, so its timing of the filled layout is that of the
-  unfilled one (retried in runs 25, 27 and 28 with signoff 1.6d: sign-off's
-  setup of the changed layout, +0.694 ns, equals the bare reading, not the
-  filled one, +0.655 ns). The project's fill
-  reading stands in and runs in `make` on every layout.
+  unfilled one (retried in runs 25 and 27 to 30 with signoff 1.6d: sign-off's
+  setup of both layouts, +0.909 ns, equals the bare reading, not the
+  filled one, +0.824 ns on the base and +0.822 ns on the change). The
+  project's fill reading stands in and runs in `make` on every layout.
 
 These points are written down here and in the specification or the
 integration notes:
 
-- The insertion delay of the base is 0.73 ns above release 1.1's and 82 ps
-  under its limit. The tree builder built core_clk of buffers alone, where
-  release 1.1's tree is of inverters, so that the paths to all registers
-  are made of the same cells, which it estimates adds 35% to the tree's
-  latency; rebuilding the tree on the placed base with some spare cells
-  deleted gave an inverter tree as fast as release 1.1's (run 28, `make
-  clock-trace` and `make cts-probe`). The stage does not name its tree
-  cells, and the delivered layout keeps this tree.
+- The select delay of the clock tree stage judges the memories' test-port
+  selects on the placement's wire estimate, with 0.2 ns in hand; the
+  final margin (+0.153 ns at the fast corner) rests on the select check of
+  the final layout, which runs in `make`.
+- The clock trunks now share Metal2 with the signals. Global-route
+  overflow after repair rose from 913 to 1,217 gcell tracks, and detailed
+  routing ended clean (run 29).
 - Mutants 31 and 111 survive the sign-off mutant check of the base, which
   passes its bars with them. Both only open a clock gate more often and
   change no port. The project's gate check (`make gate-check`) fails on
@@ -278,9 +266,6 @@ integration notes:
   bench's time; the inside test (`make eco-inside`) covers it.
 - The capture simulation applies twelve random patterns and is no fault
   coverage figure.
-- The base's flow gives the memories' test-port selects no constraint, so a
-  new base laid out from these scripts would need the select check to pass
-  again; the change repairs this base only.
 - The power figures leave out glitches and the switching behind the memory
   outputs (integration notes, section 8).
 - The test models give no Liberty mode definition; the chip sets
@@ -295,30 +280,30 @@ proof. The drop with the chip's grid in place was estimated, not computed.
 
 The project's own scripts cover what the sign-off command does not measure.
 Each was seen to fail once on a bad input, as the run record or target
-named in the table shows. The results are those of runs 25 and 27. `make signoff` runs them on the base and, through
+named in the table shows. The results are those of runs 29 and 30. `make signoff` runs them on the base and, through
 inner makes pointed at `build/eco/`, on the changed layout.
 
-| Check | Command | Result (runs 25 and 27) | Seen to fail |
+| Check | Command | Result (runs 29 and 30) | Seen to fail |
 |---|---|---|---|
 | Fill reading: both modes, three corners, filled and bare | `make fill-reading` | 12 of 12 pass in both layouts | `make fill-reading-damaged`, run 22 |
 | Scan shift through all eight chains of the final netlist, slow, typical and fast delays | `make scan-shift` | pass at each corner in both layouts | `runs/17_scan_shift.rst` |
-| Scan capture, twelve patterns against the netlist with no delay but the flops', three corners | `make scan-capture` | pass on the change, 0 of 102,216 bits; FAIL on the base, 206 bits and 206 memory words (listed miss, finding E2) | `make scan-capture-damaged`, runs 22 and 24 |
-| Memory test-port selects against the window of the pins they select, both modes, three corners, hold and setup | `make bist-select` | 12 of 12 pass on the change; 6 of 12 on the base (listed miss, finding E2) | the base itself, run 27 |
+| Scan capture, twelve patterns against the netlist with no delay but the flops', three corners | `make scan-capture` | pass in both layouts, 0 of 102,216 bits and 0 of 2,176 memory words wrong | `make scan-capture-damaged`, runs 22 and 24; the first base of release 1.2, run 25 |
+| Memory test-port selects against the window of the pins they select, both modes, three corners, hold and setup | `make bist-select` | 12 of 12 pass in both layouts, hold +0.153 ns (fast) | the first base of release 1.2, run 27 |
 | Tester budgets of mode `shift`, three corners, both readings | `make test-timing` | 6 of 6 pass in both layouts | `make test-timing-damaged`, run 22 |
 | No control output unknown after reset (four-state), frozen and patched copy | `make xcheck`, `make eco-xcheck` | pass | `runs/15_recorded_signoff.rst` |
 | Clock gates pulse only with their enable (12 runs), frozen and patched copy | `make gate-check`, `make eco-gate-check` | pass, 245 gates | `runs/13_gate_check.rst` |
 | Saturation and clear at all ones of the five counters, from inside | `make eco-inside` | 40 of 40 cases pass on the patched copy | `make eco-inside-damaged`: the five at-all-ones cases fail on the frozen RTL |
 | Insertion delay, skew, local skew and clock slew per mode and corner | `make check-clocks` | pass in both layouts | `runs/09_own_checks.rst`, and run 22 on a trial tree |
-| Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views`, `make eco-check-views` | FAIL by 0.5 ps in both layouts: the slow late models read the setup of `smp_valid` 20.5 ps pessimistic against a 20 ps tolerance (listed miss); all other arcs within | `make check-views-damaged`, run 22 |
+| Liberty and LEF views against the block, both modes, both readings, per port and corner | `make check-views`, `make eco-check-views` | 12 of 12 pass in both layouts, every arc within 7.4 ps | `make check-views-damaged`, run 22; the models of the first base of release 1.2, run 28 |
 | LEF of both layouts against release 1.1's, antenna lines aside | `make lef-compare` | equal, 464 pins | `make lef-compare-damaged` |
 | Mask XOR of the changed GDS against the base | `make mask-xor` | pass: metal and via masks only | `make mask-xor-damaged` (one cell moved by a site) |
-| Length and slack of every net of the patch | `make eco-nets` | 49 nets, +0.917 ns setup (slow), +0.220 ns hold (fast); the 5 nets of the select chains have no checked path, which the report says | `make eco-nets-damaged` (a net that the layout lacks) |
+| Length and slack of every net of the patch | `make eco-nets` | 43 nets, +0.885 ns setup (slow), +0.244 ns hold (fast) | `make eco-nets-damaged` (a net that the layout lacks) |
 | Committed patch list equal to the one the base gives | `make eco-patch-compare` | equal | `make eco-patch-compare-damaged` (one gate on another spare) |
 | Stand-alone SDC against the project's constraints | `make views` | pass, within 1 ps | `runs/20_views.rst` |
 | Floorplan, spare cell and scan targets of the placed design | `make check-floorplan` | 25 of 25 pass | `runs/02_checks_fail.rst`; `make check-floorplan-damaged` for the spare rule |
 | Constraints match and cover every endpoint | `make check-constraints` | pass | `runs/02_checks_fail.rst` |
 | Equivalence of the stitched netlist with the RTL, and of the changed netlist with the patched RTL | `make ci-equivalence`, `make eco-equivalence` | equivalent | `runs/02_checks_fail.rst` |
-| Power at every corner of the kit | `make power-corners`, `make eco-power-corners` | 6 of 6 corners on both layouts: 42.51 mW at typical, 58.19 uW leakage at the slow corner (the change; the base within 0.01 mW) | `make power-damaged`, run 22 |
+| Power at every corner of the kit | `make power-corners`, `make eco-power-corners` | 6 of 6 corners on both layouts: 41.72 mW at typical, 55.61 uW leakage at the slow corner (the change; the base within 0.01 mW) | `make power-damaged`, run 22 |
 
 The worst paths of release 1.0 by class are listed in
 `runs/19_worst_paths.rst` (`scripts/worst_paths.tcl`), and the measured
