@@ -116,5 +116,6 @@ does for a release of over 10,000 cells (``30_release_summary.txt``).
 4. Open
 =======
 
-* A clean clone of the release commit is run with ``make signoff`` in run
-  31.
+* A clean clone of the release commit ran ``make signoff`` in run 31.
+* The select stage judges on the placement estimate, and the final
+  margins rest on the select check of the final layout (run 29).

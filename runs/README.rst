@@ -59,6 +59,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``28_release_checks``         whole sign-off      0.694     0.000     0.091      n/a       0    2.78
 ``29_base_select_tree``       whole sign-off      0.909     0.000     0.088      1217      0    2.78
 ``30_change_release``         whole sign-off      0.909     0.000     0.090      n/a       0    2.78
+``31_clean_clone``            whole sign-off      0.909     0.000     0.090      n/a       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup

@@ -65,8 +65,16 @@ are those of release 1.1; only antenna areas differ in the LEF
 the working checkout ended in SIGNOFF PASS with 32 checks passed, lock,
 frozen and record (20 of 20) among them, and the kit's extra DRC rules left
 out as the command does for a release of over 10,000 cells
-(`runs/30_release_summary.txt`). A clean clone of the release commit runs
-`make signoff` from empty in run 31.
+(`runs/30_release_summary.txt`).
+
+A clean clone of the release commit ran `make signoff` from empty in 158
+minutes on eight cores (run 31, `runs/31_clean_clone.rst`). It built the
+base and the change, whose DEF files equal the working checkout's byte for
+byte, ran every own check on both, and both whole sign-off runs ended in
+SIGNOFF PASS: the base with 30 checks passed and the change with 31, the
+frozen check and record (20 of 20) among them, with the figures of runs 29
+and 30. The command exited 0. CI (`.ci/run`) passed in a clean clone of
+commit 7b6efb1 with an empty HOME: 10 of 10 steps in 5.7 minutes.
 
 Two earlier commits were signed off as release 1.2 and are replaced by
 this one, with new base masks. Commit b3687b7 (runs 25 and 26) failed its
