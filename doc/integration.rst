@@ -392,7 +392,7 @@ delivered change, it passes at all three corners with every one of the
 102,216 compared bits and 2,176 memory words right (runs 29 and 30). On the
 first base of release 1.2, whose memory selects were not timed, it failed
 with 206 bits wrong, all in the capture registers of the second history
-memory, and 206 wrong memory words (section 11). A ``scan_en``
+memory, and 206 wrong memory words (design review, finding E2). A ``scan_en``
 fall moved to 0.2 ns before the capture edge fails it at the scan enable
 pins, and one inverted expected bit in the second pattern fails it with
 that bit alone.
