@@ -5,11 +5,11 @@
 # laypnr on four threads, so that their results repeat; the checks run in
 # openroad and the shift simulation in poppy.
 
-BACKEND_DIR     := build/backend
+BACKEND_DIR     := $(BUILD)/backend
 BACKEND_LOGS    := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 4
-BACKEND_COMMON  := flow/settings.tcl flow/load.tcl flow/spare_cells.tcl flow/test_nets.tcl flow/tie_nets.tcl constraints/func.sdc constraints/shift.sdc constraints/limits.sdc
+BACKEND_COMMON  := flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/$(LAYOUT_VARIANT).tcl) flow/load.tcl flow/spare_cells.tcl flow/test_nets.tcl flow/tie_nets.tcl constraints/func.sdc constraints/shift.sdc constraints/limits.sdc
 
 # The layout that the checks and sign-off judge: the ECO stage's with the
 # block's own metal and Activ fill.

@@ -7,10 +7,10 @@
 # corner and side. Stamps hold the checksums of every input, so a rebuilt
 # layout, reading or view is picked up by its content.
 
-VIEWCHECK_VIEWS    = $(or $(VIEWS_DIR),build/views)
-VIEWCHECK_LAYOUT   = $(or $(VIEWS_LAYOUT),$(BACKEND_LAYOUT),build/backend/fill)
-VIEWCHECK_READINGS = $(or $(VIEWS_READINGS),$(READING_DIR),build/backend/reading)
-VIEWCHECK_DIR     ?= build/viewcheck
+VIEWCHECK_VIEWS    = $(or $(VIEWS_DIR),$(BUILD)/views)
+VIEWCHECK_LAYOUT   = $(or $(VIEWS_LAYOUT),$(BACKEND_LAYOUT),$(BUILD)/backend/fill)
+VIEWCHECK_READINGS = $(or $(VIEWS_READINGS),$(READING_DIR),$(BUILD)/backend/reading)
+VIEWCHECK_DIR     ?= $(BUILD)/viewcheck
 VIEWCHECK_CORNERS := slow typical fast
 VIEWCHECK_MODES   := func shift
 VIEWCHECK_SIDES   := late early

@@ -8,7 +8,7 @@
 # the readings and the output folder can be pointed elsewhere on the command
 # line (VIEWS_LAYOUT, VIEWS_READINGS, VIEWS_DIR).
 
-VIEWS_DIR      ?= build/views
+VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_LOGS      = $(VIEWS_DIR)/logs
 VIEWS_THREADS  := 4
 VIEWS_CORNERS  := slow typical fast
