@@ -10,15 +10,28 @@ include tools/flow.mk
 SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 
+# A derivative layout (LAYOUT_VARIANT=compact) is built from the patched copy
+# of the RTL under a folder of its own, with flow/NAME.tcl over the settings.
+LAYOUT_VARIANT ?=
+ifeq ($(LAYOUT_VARIANT),)
+BUILD      := $(or $(LAYOUT_BUILD),build)
 RTL        := $(sort $(wildcard rtl/*.sv))
-SYNTH_DIR  := build/synth
-FLOW_DIR   := build/flow
+else
+BUILD      := $(or $(LAYOUT_BUILD),build/$(LAYOUT_VARIANT))
+RTL        := $(sort $(wildcard build/eco/source/rtl/*.sv))
+endif
+LAYOUT_BUILD := $(BUILD)
+export LAYOUT_VARIANT LAYOUT_BUILD
+
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
 LOG_DIR    := $(FLOW_DIR)/logs
 REPORT_DIR := $(FLOW_DIR)/reports
 STAMP      := scripts/stamp.sh
 NETLIST    := $(SYNTH_DIR)/rooibos_bdp.v
 
-COMMON     := flow/settings.tcl flow/load.tcl flow/spare_cells.tcl flow/tie_nets.tcl constraints/func.sdc constraints/limits.sdc
+COMMON     := flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/$(LAYOUT_VARIANT).tcl) flow/load.tcl flow/spare_cells.tcl \
+              flow/tie_nets.tcl constraints/func.sdc constraints/limits.sdc
 
 EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -30,7 +43,11 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: report image check-floorplan check-constraints ci-equivalence backend views eco-layout eco-views
+ifeq ($(LAYOUT_VARIANT),)
+all: report image check-floorplan check-constraints ci-equivalence backend views eco-layout eco-views compact
+else
+all: report image check-floorplan check-constraints ci-equivalence backend views
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -38,9 +55,10 @@ all: report image check-floorplan check-constraints ci-equivalence backend views
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) tools/synth.tcl tools/cell_counts.py flow/settings.tcl constraints/func.sdc
+	@$(STAMP) $@ $(RTL) tools/synth.tcl tools/cell_counts.py flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/$(LAYOUT_VARIANT).tcl) constraints/func.sdc
 
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@[ -n "$(RTL)" ] || { echo "no RTL files for this layout"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	$(call run_synthesis,$(SYNTH_DIR),$(RTL))
 	@cat $(SYNTH_DIR)/unit_counts.txt
@@ -53,12 +71,14 @@ define layout_stage
 $(1): $(5)
 
 $(FLOW_DIR)/$(1).stamp: FORCE $(3)
-	@$$(STAMP) $$@ $(2) $(COMMON) $(3)
+	@$$(STAMP) $$@ $(2) $(COMMON) $(STAGE_INPUTS_$(1)) $(3)
 
 $(5): $(FLOW_DIR)/$(1).stamp | $(4)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$$(call run_layout,$(2),$(LOG_DIR)/$(1).log)
 endef
+
+STAGE_INPUTS_pins := flow/pins_ordered.tcl $(if $(LAYOUT_VARIANT),views/base/rooibos_bdp.lef)
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.stamp,$(NETLIST),$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/floorplan.stamp,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/macros.odb))
@@ -134,8 +154,9 @@ signoff:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
 	signoff run signoff/rooibos_bdp.toml; status=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	echo "base: own checks exit $$own, sign-off exit $$status; release 1.2 change: exit $$eco"; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory compact-signoff; compact=$$?; \
+	echo "base: own checks exit $$own, sign-off exit $$status; release 1.2 change: exit $$eco; compact derivative: exit $$compact"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$compact -eq 0 ]
 
 # Four-state run of the reset sequence: no control output unknown after reset
 xcheck:
@@ -199,3 +220,61 @@ $(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scri
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Compact derivative (release 1.3)
+# ----------------------------------------------------------------------------
+# The same flow and checks on the patched copy, in the derivative's outline
+# and under build/compact. Its pins keep release 1.2's sides, layers and
+# order along each edge.
+RELEASE_12     := 576e4d1
+COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
+COMPACT_CHECKS := all check-views check-floorplan-damaged
+
+.PHONY: compact compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
+        floorplan-targets-damaged
+
+ifeq ($(LAYOUT_VARIANT),)
+compact: eco-source
+	@$(COMPACT_MAKE) all
+
+compact-views: eco-source
+	@$(COMPACT_MAKE) views
+
+compact-views-update: eco-source
+	@$(COMPACT_MAKE) views-update VIEWS_COMMITTED=views/compact
+
+compact-signoff: eco-source
+	@$(COMPACT_MAKE) -k $(COMPACT_CHECKS); own=$$?; \
+	$(MAKE) --no-print-directory -k pin-order pin-order-damaged floorplan-targets-damaged; own_top=$$?; \
+	signoff run signoff/rooibos_bdp-compact.toml; status=$$?; \
+	echo "compact derivative: own checks exit $$own and $$own_top, sign-off exit $$status"; \
+	[ $$own -eq 0 ] && [ $$own_top -eq 0 ] && [ $$status -eq 0 ]
+
+pin-order: compact-views
+	@mkdir -p build/pin_order
+	git show $(RELEASE_12):views/rooibos_bdp.lef > build/pin_order/release_1.2.lef
+	python3 scripts/pin_order.py build/pin_order/release_1.2.lef build/compact/views/rooibos_bdp.lef
+
+# The first two south pins swapped in place must fail the order.
+pin-order-damaged: compact-views
+	@mkdir -p build/pin_order
+	git show $(RELEASE_12):views/rooibos_bdp.lef > build/pin_order/release_1.2.lef
+	python3 scripts/pin_swap.py build/compact/views/rooibos_bdp.lef build/pin_order/swapped.lef
+	! python3 scripts/pin_order.py build/pin_order/release_1.2.lef build/pin_order/swapped.lef \
+	    && echo "pin order failed the swapped pins, as it must"
+
+# Each layout's floorplan check fails the other's placement on utilization:
+# 53% for release 1.2, 65% for the derivative.
+floorplan-targets-damaged: $(FLOW_DIR)/detail_place.odb eco-source
+	@$(COMPACT_MAKE) detail_place
+	@mkdir -p build/floorplan_targets
+	-$(call run_layout,scripts/check_floorplan.tcl,build/floorplan_targets/base_on_compact.log,\
+	    FLOORPLAN_DEF=build/compact/flow/placed.def FLOORPLAN_REPORT=build/floorplan_targets/base_on_compact.txt)
+	-$(call run_layout,scripts/check_floorplan.tcl,build/floorplan_targets/compact_on_base.log,\
+	    LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact FLOORPLAN_DEF=build/flow/placed.def \
+	    FLOORPLAN_REPORT=build/floorplan_targets/compact_on_base.txt)
+	@grep '^FAIL  utilization' build/floorplan_targets/base_on_compact.txt \
+	    && grep '^FAIL  utilization' build/floorplan_targets/compact_on_base.txt \
+	    && echo "each floorplan check failed the other layout's utilization, as it must"
+endif

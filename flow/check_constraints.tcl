@@ -7,7 +7,7 @@
 source flow/settings.tcl
 set mode $::env(MODE)
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
-set flow_dir   build/flow
+set flow_dir   $build_dir/flow
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 

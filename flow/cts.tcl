@@ -4,11 +4,11 @@
 
 source flow/settings.tcl
 set thread_count 4
-set stage_input build/flow/detail_place.odb
+set stage_input $build_dir/flow/detail_place.odb
 source flow/load.tcl
 source flow/test_nets.tcl
 
-set backend_dir build/backend
+set backend_dir $build_dir/backend
 set backend_reports $backend_dir/reports
 file mkdir $backend_reports
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/scan_stitch.odb
+set stage_input $build_dir/flow/scan_stitch.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]

@@ -18,7 +18,7 @@ source flow/tie_nets.tcl
 set eco_rc     $::env(ECO_RC)
 set eco_output $::env(ECO_OUTPUT)
 set eco_label  $::env(ECO_LABEL)
-set backend_dir build/backend
+set backend_dir $build_dir/backend
 set backend_reports $backend_dir/reports
 file mkdir $backend_reports
 set block [ord::get_db_block]

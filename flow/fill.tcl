@@ -5,10 +5,10 @@
 source flow/settings.tcl
 set thread_count 4
 set ::clock_tree_built 1
-set stage_input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "build/backend/eco.odb"}]
+set stage_input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "$build_dir/backend/eco.odb"}]
 source flow/load.tcl
 
-set fill_dir [expr {[info exists ::env(FILL_DIR)] ? $::env(FILL_DIR) : "build/backend"}]
+set fill_dir [expr {[info exists ::env(FILL_DIR)] ? $::env(FILL_DIR) : "$build_dir/backend"}]
 file mkdir $fill_dir/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

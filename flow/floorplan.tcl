@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/synth/$design_top.v
+set stage_input $build_dir/synth/$design_top.v
 source flow/load.tcl
 
 # ----------------------------------------------------------------------------
@@ -32,6 +32,18 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+}
+
+# A layout that plans its spare clusters at the floorplan counts each at the
+# area of a full cluster.
+set spare_area 0.0
+if {[info exists spare_planned_clusters]} {
+    foreach cell [join $spare_cluster] {
+        set master [$lib_db findMaster $cell]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set spare_area [expr {$spare_area * $spare_planned_clusters}]
+    set cell_area  [expr {$cell_area + $spare_area}]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,6 +80,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set report [open $report_dir/floorplan.txt w]
 puts $report [format "%-26s %12d" "flops (swapped for area)" $flop_count]
 puts $report [format "%-26s %12.1f um2" "cell area with scan" $cell_area]
+if {[info exists spare_planned_clusters]} {
+    puts $report [format "%-26s %12.1f um2" "of which planned spares" $spare_area]
+}
 puts $report [format "%-26s %12.1f um2" "macro area" $macro_area]
 puts $report [format "%-26s %12d" "rows" $rows]
 puts $report [format "%-26s %12d" "sites" $sites]

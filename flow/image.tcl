@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set flow_dir build/flow
+set flow_dir $build_dir/flow
 
 read_lef $tech_lef
 read_lef $cell_lef

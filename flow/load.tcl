@@ -4,7 +4,7 @@
 # A stage sets stage_input (a netlist for the first stage, else the database
 # of the stage before) and then sources this file.
 
-set flow_dir   build/flow
+set flow_dir   $build_dir/flow
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
@@ -40,6 +40,6 @@ set_dont_use $layout_dont_use
 # Spare cells: unchanged since they were placed, and kept from repair
 source flow/spare_cells.tcl
 if {[llength [spare_insts]]} {
-    check_spare_cells build/flow/reports/spare_cells.txt
+    check_spare_cells $build_dir/flow/reports/spare_cells.txt
     keep_spare_cells
 }

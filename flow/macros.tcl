@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/floorplan.odb
+set stage_input $build_dir/flow/floorplan.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -57,12 +57,33 @@ set ring_east_x [on_sites [expr {$ring_west_x + $ring_w + $ring_column_gap + $si
 set hist_west_x [on_sites [expr {($core_w - 2 * $hist_w - $hist_column_gap) / 2}]]
 set hist_east_x [on_sites [expr {$hist_west_x + $hist_w + $hist_column_gap + $site_width - 1e-6}]]
 
-# Top ring row at the core top with its pins (south edge, R0) facing down;
-# the lower row mirrored (MX) so that its pins face up across the channel;
-# the history row below that, pins facing the south band.
-set ring_top_y   [on_rows [expr {$core_h - $ring_h}]]
-set ring_lower_y [on_rows [expr {$ring_top_y - $ring_channel - $ring_h}]]
-set hist_y       [on_rows [expr {$ring_lower_y - $hist_ring_gap - $hist_h}]]
+# History memories against the west and east core edges instead
+if {$hist_at_core_edges} {
+    set hist_west_x 0.0
+    set hist_east_x [on_sites [expr {$core_w - $hist_w}]]
+}
+
+switch $macro_arrangement {
+    history_south {
+        # Top ring row at the core top with its pins (south edge, R0) facing
+        # down; the lower row mirrored (MX) so that its pins face up across
+        # the channel; the history row below that, pins facing the south band.
+        set ring_top_y   [on_rows [expr {$core_h - $ring_h}]]
+        set ring_lower_y [on_rows [expr {$ring_top_y - $ring_channel - $ring_h}]]
+        set hist_y       [on_rows [expr {$ring_lower_y - $hist_ring_gap - $hist_h}]]
+    }
+    history_north {
+        # History row at the core top, pins facing down into the detector
+        # band; the top ring row below the band, pins facing down into the
+        # channel, and the lower ring row mirrored across it.
+        set hist_y       [on_rows [expr {$core_h - $hist_h}]]
+        set ring_top_y   [on_rows [expr {$hist_y - $detector_band - $ring_h}]]
+        set ring_lower_y [on_rows [expr {$ring_top_y - $ring_channel - $ring_h}]]
+    }
+    default {
+        error "unknown macro arrangement $macro_arrangement"
+    }
+}
 
 set placement [list \
     [dict get $rings 0] $ring_west_x $ring_top_y   R0 \
@@ -139,7 +160,9 @@ soft_blockage $block [$hist0 xMax] [$hist0 yMin] [$hist1 xMin] [$hist0 yMax]
 
 # Band between the lower ring row and the history row, whose facing edges
 # both have no pins
-soft_blockage $block [$ring2 xMin] [$hist0 yMax] [$ring3 xMax] [$ring2 yMin]
+if {$macro_arrangement eq "history_south"} {
+    soft_blockage $block [$ring2 xMin] [$hist0 yMax] [$ring3 xMax] [$ring2 yMin]
+}
 
 # No rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -155,7 +178,12 @@ foreach {inst x y orient} $placement {
         [expr {double([$box xMax]) / $dbu - $core_x0}] [expr {double([$box yMax]) / $dbu - $core_y0}]]
 }
 puts $report [format "%-40s %10.2f um" "ring channel" [expr {double([$ring0 yMin] - [$ring2 yMax]) / $dbu}]]
-puts $report [format "%-40s %10.2f um" "south band" [expr {double([$hist0 yMin] - [$core yMin]) / $dbu}]]
+if {$macro_arrangement eq "history_south"} {
+    puts $report [format "%-40s %10.2f um" "south band" [expr {double([$hist0 yMin] - [$core yMin]) / $dbu}]]
+} else {
+    puts $report [format "%-40s %10.2f um" "detector band" [expr {double([$hist0 yMin] - [$ring0 yMax]) / $dbu}]]
+    puts $report [format "%-40s %10.2f um" "south band" [expr {double([$ring2 yMin] - [$core yMin]) / $dbu}]]
+}
 close $report
 
 write_db $flow_dir/macros.odb

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/scan_swap.odb
+set stage_input $build_dir/flow/scan_swap.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -51,8 +51,12 @@ set_io_pin_constraint -pin_names $clock_ports -region bottom:$clock_from-$clock_
 # Horizontal pins on Metal3 and vertical ones on Metal2, well below the
 # block's top signal layer. The north edge stays free of pins, since the
 # top ring row lies along it.
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
-    -corner_avoidance $pin_corner_gap -exclude top:*
+if {![info exists pin_reference]} {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+        -corner_avoidance $pin_corner_gap -exclude top:*
+} else {
+    source flow/pins_ordered.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Record

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/spares.odb
+set stage_input $build_dir/flow/spares.odb
 source flow/load.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer

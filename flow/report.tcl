@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/detail_place.odb
+set stage_input $build_dir/flow/detail_place.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]

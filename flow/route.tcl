@@ -5,12 +5,12 @@
 source flow/settings.tcl
 set thread_count 4
 set ::clock_tree_built 1
-set stage_input build/backend/cts.odb
+set stage_input $build_dir/backend/cts.odb
 source flow/load.tcl
 source flow/test_nets.tcl
 source flow/tie_nets.tcl
 
-set backend_dir build/backend
+set backend_dir $build_dir/backend
 set backend_reports $backend_dir/reports
 file mkdir $backend_reports
 set block [ord::get_db_block]

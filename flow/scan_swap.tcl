@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/macros.odb
+set stage_input $build_dir/flow/macros.odb
 source flow/load.tcl
 
 set block  [ord::get_db_block]

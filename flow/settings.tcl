@@ -8,6 +8,14 @@
 set design_top        rooibos_bdp
 set thread_count      8
 
+# A derivative layout, named by LAYOUT_VARIANT, builds under build/NAME and
+# takes the settings of flow/NAME.tcl after these.
+set layout_variant    [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
+set build_dir         [expr {$layout_variant eq "" ? "build" : "build/$layout_variant"}]
+if {[info exists ::env(LAYOUT_BUILD)]} {
+    set build_dir $::env(LAYOUT_BUILD)
+}
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
@@ -88,9 +96,12 @@ set max_signal_layer  Metal5
 # Macros
 # ----------------------------------------------------------------------------
 # Distances in um, measured from the core edges and between macro edges.
+# The history row lies south of the ring rows, facing the south band.
+set macro_arrangement history_south
 set ring_channel      450.0
 set ring_column_gap   60.0
 set hist_column_gap   40.0
+set hist_at_core_edges 0
 set hist_ring_gap     30.0
 
 # Hard halo around every macro, then soft blockages over the pin-less gaps.
@@ -177,4 +188,11 @@ set grt_adjustment {
     Metal3 0.50
     Metal4 0.15
     Metal5 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+if {$layout_variant ne ""} {
+    source flow/$layout_variant.tcl
 }

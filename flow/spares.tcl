@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/pdn.odb
+set stage_input $build_dir/flow/pdn.odb
 source flow/load.tcl
 
 set block  [ord::get_db_block]

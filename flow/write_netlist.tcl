@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input build/flow/scan_stitch.odb
+set stage_input $build_dir/flow/scan_stitch.odb
 source flow/load.tcl
 
 write_verilog $flow_dir/scan_stitch.v

@@ -1,15 +1,16 @@
 # ============================================================================
 # check_floorplan.tcl: placed design held to the floorplan and scan targets
 # ============================================================================
-# Reads the placed DEF named by FLOORPLAN_DEF (default build/flow/placed.def)
-# and the flow's settings, prints one line per rule and fails if any rule
-# fails. Utilization is judged at floorplan: the synthesized netlist, with
+# Reads the placed DEF named by FLOORPLAN_DEF (default: that of the layout
+# being built) and the settings of that layout, its utilization target
+# among them, prints one line per rule and fails if any rule fails.
+# Utilization is judged at floorplan: the synthesized netlist, with
 # every flop at the area of its scan twin, plus the macros, over the core.
 
 source flow/settings.tcl
-set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "build/flow/placed.def"}]
-set netlist  build/synth/$design_top.v
-set report_dir build/flow/reports
+set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/flow/placed.def"}]
+set netlist  $build_dir/synth/$design_top.v
+set report_dir $build_dir/flow/reports
 file mkdir $report_dir
 
 read_lef $tech_lef
@@ -149,15 +150,24 @@ if {[dict size $macros] == 6} {
         rule orientation_$name [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], planned $orient"
     }
 
-    # Top ring row against the core top, pins down; lower row mirrored with
-    # its pins up across the channel; history row below with pins down.
+    # Lower ring row mirrored with its pins up across the channel from the
+    # top ring row. The history row lies under the lower ring row with its
+    # pins down, or along the core top with its pins down over the detector
+    # band.
     set row [expr {round($row_height * $dbu)}]
-    set top_gap [expr {[$core yMax] - [[dict get $box u_ring0] yMax]}]
-    rule ring_row_at_top [expr {$top_gap >= 0 && $top_gap < $row}] [format "%.2f um below the core top" [um $top_gap]]
     set channel [expr {[[dict get $box u_ring0] yMin] - [[dict get $box u_ring2] yMax]}]
     rule ring_channel [expr {[um $channel] >= $ring_channel}] [format "%.2f um, at least %.1f" [um $channel] $ring_channel]
-    set band [expr {[[dict get $box u_ring2] yMin] - [[dict get $box u_hist0] yMax]}]
-    rule history_row_below [expr {[um $band] >= $hist_ring_gap}] [format "%.2f um under the lower ring row" [um $band]]
+    if {$macro_arrangement eq "history_south"} {
+        set top_gap [expr {[$core yMax] - [[dict get $box u_ring0] yMax]}]
+        rule ring_row_at_top [expr {$top_gap >= 0 && $top_gap < $row}] [format "%.2f um below the core top" [um $top_gap]]
+        set band [expr {[[dict get $box u_ring2] yMin] - [[dict get $box u_hist0] yMax]}]
+        rule history_row_below [expr {[um $band] >= $hist_ring_gap}] [format "%.2f um under the lower ring row" [um $band]]
+    } else {
+        set top_gap [expr {[$core yMax] - [[dict get $box u_hist0] yMax]}]
+        rule history_row_at_top [expr {$top_gap >= 0 && $top_gap < $row}] [format "%.2f um below the core top" [um $top_gap]]
+        set band [expr {[[dict get $box u_hist0] yMin] - [[dict get $box u_ring0] yMax]}]
+        rule detector_band [expr {[um $band] >= $detector_band}] [format "%.2f um over the top ring row, at least %.1f" [um $band] $detector_band]
+    }
     set aligned [expr {[[dict get $box u_ring0] yMin] == [[dict get $box u_ring1] yMin] &&
                        [[dict get $box u_ring2] yMin] == [[dict get $box u_ring3] yMin] &&
                        [[dict get $box u_hist0] yMin] == [[dict get $box u_hist1] yMin] &&
@@ -207,8 +217,10 @@ if {[dict size $macros] == 6} {
     set gaps [list \
         [list [[dict get $box u_ring0] xMax] [[dict get $box u_ring0] yMin] [[dict get $box u_ring1] xMin] [[dict get $box u_ring0] yMax]] \
         [list [[dict get $box u_ring2] xMax] [[dict get $box u_ring2] yMin] [[dict get $box u_ring3] xMin] [[dict get $box u_ring2] yMax]] \
-        [list [[dict get $box u_hist0] xMax] [[dict get $box u_hist0] yMin] [[dict get $box u_hist1] xMin] [[dict get $box u_hist0] yMax]] \
-        [list [[dict get $box u_ring2] xMin] [[dict get $box u_hist0] yMax] [[dict get $box u_ring3] xMax] [[dict get $box u_ring2] yMin]]]
+        [list [[dict get $box u_hist0] xMax] [[dict get $box u_hist0] yMin] [[dict get $box u_hist1] xMin] [[dict get $box u_hist0] yMax]]]
+    if {$macro_arrangement eq "history_south"} {
+        lappend gaps [list [[dict get $box u_ring2] xMin] [[dict get $box u_hist0] yMax] [[dict get $box u_ring3] xMax] [[dict get $box u_ring2] yMin]]
+    }
     set kept 0
     foreach gap $gaps {
         if {[covered $soft {*}$gap]} { incr kept }

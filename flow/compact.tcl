@@ -1,0 +1,70 @@
+# ============================================================================
+# compact.tcl: settings of the compact derivative
+# ============================================================================
+# Sourced after flow/settings.tcl when LAYOUT_VARIANT is compact. The netlist
+# is synthesized from the patched copy; everything not set here is the
+# base's.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized with the planned spare clusters counted, so that the
+# floorplan check, which counts the placed spares, reads the same band.
+set target_util            0.65
+set spare_planned_clusters 28
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Ring rows round a channel of 440 um, with 160 um between the ring columns.
+# The history memories stand against the west and east core edges, so that
+# the routes between the south band and the channel share one passage of
+# 258 um under the ring column gap.
+set macro_arrangement history_south
+set ring_channel      440.0
+set ring_column_gap   160.0
+set hist_at_core_edges 1
+
+# Floorplans tried at placement and global route (COMPACT_TRIAL), as
+# recorded with the derivative's first layout
+set floorplan_trial   passage
+if {[info exists ::env(COMPACT_TRIAL)]} {
+    set floorplan_trial $::env(COMPACT_TRIAL)
+}
+switch $floorplan_trial {
+    passage {}
+    release_1_2 {
+        set ring_channel       362.0
+        set ring_column_gap    60.0
+        set hist_at_core_edges 0
+    }
+    detector_band {
+        set macro_arrangement  history_north
+        set detector_band      240.0
+        set ring_channel       390.0
+        set ring_column_gap    60.0
+        set hist_at_core_edges 0
+    }
+    wide_gaps {
+        set ring_column_gap    100.0
+        set hist_column_gap    100.0
+        set hist_at_core_edges 0
+    }
+    default {
+        error "unknown floorplan trial $floorplan_trial"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Release 1.2's pins in the same order along each edge, from its LEF view
+set pin_reference     views/base/rooibos_bdp.lef
+set pin_min_tracks    2
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# 8 x 6 points at 228 um by 203 um over the smaller core
+set spare_columns     8
+set spare_rows        6
