@@ -231,22 +231,31 @@ RELEASE_12     := 576e4d1
 COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
 COMPACT_CHECKS := all check-views check-floorplan-damaged
 
-.PHONY: compact compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
+.PHONY: cell-area compact compact-ci compact-power-corners compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
         floorplan-targets-damaged
 
 ifeq ($(LAYOUT_VARIANT),)
 compact: eco-source
 	@$(COMPACT_MAKE) all
 
+# Flow to placement with its checks, for CI
+compact-ci: eco-source
+	@$(COMPACT_MAKE) ci-flow check-floorplan
+
+# Power of the workload at every corner, with the patched bench
+compact-power-corners: eco-source
+	@$(COMPACT_MAKE) POWER_BENCH="$(ECO_POWER_BENCH)" power-corners
+
 compact-views: eco-source
 	@$(COMPACT_MAKE) views
 
 compact-views-update: eco-source
+	@mkdir -p views/compact
 	@$(COMPACT_MAKE) views-update VIEWS_COMMITTED=views/compact
 
 compact-signoff: eco-source
 	@$(COMPACT_MAKE) -k $(COMPACT_CHECKS); own=$$?; \
-	$(MAKE) --no-print-directory -k pin-order pin-order-damaged floorplan-targets-damaged; own_top=$$?; \
+	$(MAKE) --no-print-directory -k pin-order pin-order-damaged floorplan-targets-damaged compact-power-corners cell-area; own_top=$$?; \
 	signoff run signoff/rooibos_bdp-compact.toml; status=$$?; \
 	echo "compact derivative: own checks exit $$own and $$own_top, sign-off exit $$status"; \
 	[ $$own -eq 0 ] && [ $$own_top -eq 0 ] && [ $$status -eq 0 ]
@@ -255,6 +264,23 @@ pin-order: compact-views
 	@mkdir -p build/pin_order
 	git show $(RELEASE_12):views/rooibos_bdp.lef > build/pin_order/release_1.2.lef
 	python3 scripts/pin_order.py build/pin_order/release_1.2.lef build/compact/views/rooibos_bdp.lef
+
+# Standard cell area after each stage, release 1.2's base beside the
+# derivative
+STAGE_AREA_DBS = $(foreach stage,floorplan scan_swap spares global_place detail_place,$(1)/flow/$(stage).odb) \
+                 $(foreach stage,cts route final eco1 eco2 eco fill,$(1)/backend/$(stage).odb)
+
+cell-area: $(BACKEND_DIR)/fill.odb compact
+	@mkdir -p build/cell_area
+	@rm -f build/cell_area/base.txt build/cell_area/compact.txt
+	@$(foreach db,$(call STAGE_AREA_DBS,build),$(call run_layout,scripts/stage_area.tcl,build/cell_area/stage.log,\
+	    STAGE_DB=$(db) STAGE_REPORT=build/cell_area/base.txt);) true
+	@$(foreach db,$(call STAGE_AREA_DBS,build/compact),$(call run_layout,scripts/stage_area.tcl,build/cell_area/stage.log,\
+	    STAGE_DB=$(db) STAGE_REPORT=build/cell_area/compact.txt);) true
+	@paste build/cell_area/base.txt build/cell_area/compact.txt | \
+	    awk 'BEGIN { printf "%-14s %10s %12s %10s %12s %8s\n", "stage", "cells 1.2", "um2 1.2", "cells 1.3", "um2 1.3", "change" } \
+	         { printf "%-14s %10d %12.1f %10d %12.1f %+7.2f%%\n", $$1, $$2, $$3, $$6, $$7, 100 * ($$7 - $$3) / $$3 }' \
+	    | tee build/cell_area/compare.txt
 
 # The first two south pins swapped in place must fail the order.
 pin-order-damaged: compact-views

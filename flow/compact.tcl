@@ -23,7 +23,7 @@ set spare_planned_clusters 28
 set macro_arrangement history_south
 set ring_channel      440.0
 set ring_column_gap   160.0
-set hist_at_core_edges 1
+set hist_edge_gap     40.0
 
 # Floorplans tried at placement and global route (COMPACT_TRIAL), as
 # recorded with the derivative's first layout
@@ -33,22 +33,28 @@ if {[info exists ::env(COMPACT_TRIAL)]} {
 }
 switch $floorplan_trial {
     passage {}
+    passage_flush {
+        set hist_edge_gap      0.0
+    }
+    passage_60 {
+        set hist_edge_gap      60.0
+    }
     release_1_2 {
         set ring_channel       362.0
         set ring_column_gap    60.0
-        set hist_at_core_edges 0
+        set hist_edge_gap      ""
     }
     detector_band {
         set macro_arrangement  history_north
         set detector_band      240.0
         set ring_channel       390.0
         set ring_column_gap    60.0
-        set hist_at_core_edges 0
+        set hist_edge_gap      ""
     }
     wide_gaps {
         set ring_column_gap    100.0
         set hist_column_gap    100.0
-        set hist_at_core_edges 0
+        set hist_edge_gap      ""
     }
     default {
         error "unknown floorplan trial $floorplan_trial"
@@ -68,3 +74,24 @@ set pin_min_tracks    2
 # 8 x 6 points at 228 um by 203 um over the smaller core
 set spare_columns     8
 set spare_rows        6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# At a bound of 0.15 ns the capture registers of three memory ports came up
+# to 0.24 ns after their memory clock pins (slow corner, filled), over the
+# local goal of 0.2 ns.
+set cts_max_skew      0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The first layout kept +0.98 ns of setup at the slow corner with the fill,
+# against the +0.42 ns required, so cells on paths with slack are made
+# smaller on the global routes down to 0.6 ns.
+set recover_setup_margin 0.60
+
+# At the bound of 0.10 ns the tree builder drove one trunk of 1,256 um with
+# an sg13g2_inv_4, 0.332 ns at its far inverters against the clock limit of
+# 0.3 ns, so the ECO rounds upsize clock drivers too.
+set eco_clock_slew_limit 0.27

@@ -50,22 +50,6 @@ proc record_timing {label} {
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too, so no tree cell
-# drives more than 8 sinks. The tree builder spends all the skew it is
-# allowed, and at 0.30 ns the memory capture registers came up to 0.31 ns
-# after their memory clock pins, so the bound is set below the local goal of
-# 0.2 ns.
-set cts_cluster_size  8
-set cts_max_skew      0.15
-
-# A sink cluster spans at most 120 um and no tree wire runs over 600 um
-# between cells. Without them the tree hung sinks from both sides of a
-# memory on one net, which the router took 2.6 mm round the macros, and the
-# slow corner saw 0.59 ns of clock slew with the fill. A span of 300 um
-# kept the slew too, but its extra levels took the insertion delay to 3.2 ns.
-set cts_cluster_span  120
-set cts_wire_span     600
-
 # Left to itself, the tree builder keeps to one family of buffers, so that
 # every clock path has the same kind of cells, at the cost of about a third
 # more latency. Naming inverters and buffers gives a tree of inverters with

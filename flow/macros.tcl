@@ -57,10 +57,11 @@ set ring_east_x [on_sites [expr {$ring_west_x + $ring_w + $ring_column_gap + $si
 set hist_west_x [on_sites [expr {($core_w - 2 * $hist_w - $hist_column_gap) / 2}]]
 set hist_east_x [on_sites [expr {$hist_west_x + $hist_w + $hist_column_gap + $site_width - 1e-6}]]
 
-# History memories against the west and east core edges instead
-if {$hist_at_core_edges} {
-    set hist_west_x 0.0
-    set hist_east_x [on_sites [expr {$core_w - $hist_w}]]
+# History memories at a set distance from the west and east core edges
+# instead
+if {$hist_edge_gap ne ""} {
+    set hist_west_x [on_sites $hist_edge_gap]
+    set hist_east_x [on_sites [expr {$core_w - $hist_w - $hist_edge_gap}]]
 }
 
 switch $macro_arrangement {

@@ -90,6 +90,14 @@ global_route -start_incremental
 repair_all_nets $design_margin
 size_constant_trees
 repair_timing -setup -setup_margin $setup_margin
+if {$recover_setup_margin ne ""} {
+    # The memories' test-port selects have no timing check, so their delay
+    # cells would go as slack to spare.
+    set select_delays [get_cells -quiet select_delay_*]
+    set_dont_touch $select_delays
+    repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+    unset_dont_touch $select_delays
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

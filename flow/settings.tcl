@@ -101,7 +101,7 @@ set macro_arrangement history_south
 set ring_channel      450.0
 set ring_column_gap   60.0
 set hist_column_gap   40.0
-set hist_at_core_edges 0
+set hist_edge_gap     ""
 set hist_ring_gap     30.0
 
 # Hard halo around every macro, then soft blockages over the pin-less gaps.
@@ -175,6 +175,25 @@ set spare_cluster {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so no tree cell
+# drives more than 8 sinks. The tree builder spends all the skew it is
+# allowed, and at 0.30 ns the memory capture registers came up to 0.31 ns
+# after their memory clock pins, so the bound is set below the local goal of
+# 0.2 ns.
+set cts_cluster_size  8
+set cts_max_skew      0.15
+
+# A sink cluster spans at most 120 um and no tree wire runs over 600 um
+# between cells. Without them the tree hung sinks from both sides of a
+# memory on one net, which the router took 2.6 mm round the macros, and the
+# slow corner saw 0.59 ns of clock slew with the fill. A span of 300 um
+# kept the slew too, but its extra levels took the insertion delay to 3.2 ns.
+set cts_cluster_span  120
+set cts_wire_span     600
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.62
@@ -189,6 +208,18 @@ set grt_adjustment {
     Metal4 0.15
     Metal5 0.15
 }
+
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Setup slack to keep when cell area is taken back on the global routes,
+# after their repair; empty leaves the repaired cells as they are.
+set recover_setup_margin ""
+
+# Clock-net transition above which an ECO round upsizes the driver; empty
+# leaves clock nets to the data limit of the round.
+set eco_clock_slew_limit ""
 
 # ----------------------------------------------------------------------------
 # Derivative

@@ -46,6 +46,11 @@ step eco-source make -s eco-source
 step signoff-eco signoff run signoff/rooibos_bdp_eco.toml --only lock,design,bench --out build/ci/signoff-eco
 step eco-counters make -s eco-inside eco-inside-damaged
 
+# Compact derivative: flow to placement with its checks, and each layout's
+# floorplan check failing the other's utilization
+step compact-to-placement make -s compact-ci
+step floorplan-target-each make -s floorplan-targets-damaged
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
