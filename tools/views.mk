@@ -57,7 +57,8 @@ views: $(VIEWS_ALL)
 	    $(VIEWS_DIR)/sdc_check.txt | grep -E '^(PASS|FAIL)'
 
 # Copies the built LEF and Liberty files over the committed ones: views/base
-# for the base layout, views/ for the changed layout of release 1.2.
+# for the base layout, views/ for the changed layout of release 1.2 and
+# views/compact for the compact derivative.
 VIEWS_COMMITTED ?= views/base
 
 views-update: $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_LIBS)
