@@ -40,7 +40,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 .PHONY: all synth floorplan macros scan_swap pins pdn spares global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
         ci-flow ci-equivalence ci-early ci xcheck gate-check signoff tools-present tool-versions \
-        clean-flow FORCE
+        clean-flow density FORCE
 .DELETE_ON_ERROR:
 
 ifeq ($(LAYOUT_VARIANT),)
@@ -148,7 +148,7 @@ ci:
 # metal-only change of release 1.2 under its own configuration.
 # The own checks run first, each also after another has failed; both
 # sign-off runs follow in any case, and the target fails if anything failed.
-OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged
+OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged density
 
 signoff:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
@@ -185,6 +185,18 @@ include tools/scan.mk
 include tools/views.mk
 include tools/viewcheck.mk
 include tools/power.mk
+
+# The kit's density deck on the filled GDS of the layout. TM2.c belongs to
+# the chip, whose TopMetal2 covers the block, and is left to it.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_DIR   = $(BACKEND_DIR)/density
+
+density: $(BACKEND_LAYOUT).gds scripts/density_rules.py
+	@mkdir -p $(DENSITY_DIR)
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(BACKEND_LAYOUT).gds) -rd topcell=rooibos_bdp \
+	    -rd report=$(abspath $(DENSITY_DIR))/density.lyrdb -rd log=$(abspath $(DENSITY_DIR))/density.log \
+	    -rd threads=4 > $(DENSITY_DIR)/run.out 2>&1
+	python3 scripts/density_rules.py $(DENSITY_DIR)/density.lyrdb $(DENSITY_DIR)/run.out TM2.c
 
 # Mask XOR of the changed layout against the base: only metal and via may change
 mask-xor: $(METAL_BASE).gds $(METAL_LAYOUT).gds
@@ -229,7 +241,7 @@ $(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scri
 # order along each edge.
 RELEASE_12     := 576e4d1
 COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
-COMPACT_CHECKS := all check-views check-floorplan-damaged
+COMPACT_CHECKS := all check-views check-floorplan-damaged density
 
 .PHONY: cell-area compact compact-ci compact-power-corners compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
         floorplan-targets-damaged

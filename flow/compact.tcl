@@ -95,3 +95,14 @@ set recover_setup_margin 0.60
 # an sg13g2_inv_4, 0.332 ns at its far inverters against the clock limit of
 # 0.3 ns, so the ECO rounds upsize clock drivers too.
 set eco_clock_slew_limit 0.27
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# With release 1.2's fill, 1.5 um squares at least 1.0 um from other metal,
+# the denser routing left Metal2 to Metal4 at 27.8%, 31.1% and 34.4% of the
+# die (M2.j to M4.j ask for 35%). Here those layers also take 1.0 um
+# squares, Metal4 keeps 0.6 um from other metal as Metal1 does, and Metal2
+# and Metal3 keep the kit's 0.42 um to other metal and fill (MnFil.a1,
+# MnFil.b and MnFil.c); 0.6 um left Metal2 at 33.5%.
+set fill_rules        flow/fill_rules_compact.json

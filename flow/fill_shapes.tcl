@@ -19,7 +19,7 @@ proc add_block_fill {} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     if {[llength [$block getFills]]} { error "the layout already holds fill" }
-    density_fill -rules flow/fill_rules.json -area [list \
+    density_fill -rules $::fill_rules -area [list \
         [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
         [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
