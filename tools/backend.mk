@@ -64,7 +64,7 @@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKE
 # wires: the fill is drawn on a copy (laypnr), both readings are extracted
 # (openroad, as sign-off extracts), and the round repairs on them (laypnr).
 ECO_DIR    := $(BACKEND_DIR)/eco_rounds
-ECO_INPUTS := flow/eco.tcl flow/eco_fill.tcl flow/fill_shapes.tcl flow/fill_rules.json \
+ECO_INPUTS := flow/eco.tcl flow/eco_fill.tcl flow/fill_shapes.tcl $(wildcard flow/fill_rules*.json) \
               flow/rc_extract.tcl flow/gds_merge.py scripts/slew_pins.tcl $(BACKEND_COMMON)
 
 # openroad's slew above which a cell input's driver is upsized in a round
@@ -110,7 +110,7 @@ $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco.def $(BACKEND_DIR)/eco.v $(BACKEND_DIR
 fill: $(BACKEND_DIR)/fill.gds
 
 $(BACKEND_DIR)/fill.stamp: FORCE $(BACKEND_DIR)/eco.stamp
-	@$(STAMP) $@ flow/fill.tcl flow/fill_rules.json flow/fill_activ.py flow/gds_merge.py $(BACKEND_COMMON) $(BACKEND_DIR)/eco.stamp
+	@$(STAMP) $@ flow/fill.tcl $(wildcard flow/fill_rules*.json) flow/fill_activ.py flow/gds_merge.py $(BACKEND_COMMON) $(BACKEND_DIR)/eco.stamp
 
 $(BACKEND_DIR)/fill.odb $(BACKEND_DIR)/fill.def $(BACKEND_DIR)/fill.v $(BACKEND_DIR)/fill.gds $(BACKEND_DIR)/fill_grounded.def &: \
         $(BACKEND_DIR)/fill.stamp | $(BACKEND_DIR)/eco.odb

@@ -14,7 +14,7 @@ METAL_LAYOUT      := $(METAL_LAYOUT_DIR)/fill
 METAL_CHECK_DIR   := $(METAL_DIR)/checks
 METAL_BASE        := $(BACKEND_DIR)/fill
 METAL_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-METAL_FILL_INPUTS := flow/fill.tcl flow/fill_rules.json flow/fill_activ.py flow/fill_shapes.tcl flow/gds_merge.py
+METAL_FILL_INPUTS := flow/fill.tcl $(wildcard flow/fill_rules*.json) flow/fill_activ.py flow/fill_shapes.tcl flow/gds_merge.py
 
 .PHONY: eco-patch eco-patch-compare eco-layout eco-checks
 
@@ -161,12 +161,16 @@ eco-check-views: $(METAL_LAYOUT).def
 # of the patched bench on the changed netlist, then one openroad session a
 # corner on its filled reading. Not part of make or of the own checks, as
 # for the base.
-.PHONY: eco-power-corners
+.PHONY: eco-power-corners eco-density
 ECO_POWER_BENCH = $(ECO_SOURCE)/model/bdp_model_pkg.sv $(ECO_SOURCE)/tb/bdp_bench_pkg.sv \
                   $(ECO_SOURCE)/tb/tb_rooibos_bdp.sv scripts/power_dump.sv
 
 eco-power-corners: $(METAL_LAYOUT).def $(ECO_SOURCE)/patched.txt
 	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) POWER_BENCH="$(ECO_POWER_BENCH)" power-corners
+
+# The kit's density deck on the changed layout's filled GDS
+eco-density: $(METAL_LAYOUT).gds
+	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) density
 
 # ----------------------------------------------------------------------------
 # Sign-off of the change
@@ -175,7 +179,7 @@ eco-power-corners: $(METAL_LAYOUT).def $(ECO_SOURCE)/patched.txt
 # sign-off run follows in any case, and the target fails if either failed.
 ECO_OWN_CHECKS := eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check \
                   eco-inside eco-inside-damaged eco-views eco-check-views mask-xor \
-                  eco-nets-damaged eco-patch-compare-damaged
+                  eco-nets-damaged eco-patch-compare-damaged eco-density
 
 .PHONY: eco-own-checks
 
