@@ -21,20 +21,20 @@ rooibos_bdp-compact,bench_contexts,24
 rooibos_bdp-compact,bench_cycles,27613
 rooibos_bdp-compact,bench_idle_beats,0
 rooibos_bdp-compact,bench_max_grant_wait,23
-rooibos_bdp-compact,cell_area_um2,846421
+rooibos_bdp-compact,cell_area_um2,846526
 rooibos_bdp-compact,core_area_um2,2.22244e+06
 rooibos_bdp-compact,die_area_um2,2.28419e+06
 rooibos_bdp-compact,excepted_endpoints,8
 rooibos_bdp-compact,exceptions,7
 rooibos_bdp-compact,grant_wait_excess,0
-rooibos_bdp-compact,hold_slack_ns,0.087514
+rooibos_bdp-compact,hold_slack_ns,0.08737
 rooibos_bdp-compact,max_delays_ns,8.695
 rooibos_bdp-compact,period_ns,8.695
-rooibos_bdp-compact,power_mw,51.8874
-rooibos_bdp-compact,setup_slack_ns,0.698201
+rooibos_bdp-compact,power_mw,51.8911
+rooibos_bdp-compact,setup_slack_ns,0.698193
 rooibos_bdp-compact,synth_cells,28756
 rooibos_bdp-compact,timed_endpoints,45320
-rooibos_bdp-compact,wire_length_um,3.27643e+06
+rooibos_bdp-compact,wire_length_um,3.27682e+06
 rooibos_bdp_eco,bench_contexts,24
 rooibos_bdp_eco,bench_cycles,27613
 rooibos_bdp_eco,bench_idle_beats,0
