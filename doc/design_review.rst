@@ -23,7 +23,8 @@ review of the plan of release 1.2, which puts spare cells into the layout
 and makes the fix of E1 in metal only. Finding E2 comes from the capture
 simulation of the first base with spare cells. A metal-only change repaired
 it on that base, and the base of release 1.2 now repairs it in its own
-clock tree stage.
+clock tree stage. Findings D1 to D5 come from the review of
+release 1.2 and of the plan of the compact derivative of release 1.3.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -182,6 +183,46 @@ E2    medium  The memories' Liberty gives BIST_EN no check,   Each port's BIST_E
               take either port's access: the capture          the base's margin is under 0.1
               simulation differs from its reference in 206    ns (14.3).
               bits and 206 memory words.
+
+D1    high    At a starting utilization of 70% the plan       The derivative starts at 65% +/-  Run 32: the limits, the
+              divided the routed cell area by every row of    0.5% (15.1). Each region's        estimate by unit and every
+              the core. Over the logic rows alone that is     density is estimated by unit      candidate's region densities
+              59% at start and at least 66% after routing,    over the logic rows, and limits   and peak bin at placement. Run
+              with the channel and the south band near 69%,   per region and for the peak 100   33: the routed densities.
+              beyond any density this design has routed.      um bin are set before candidates
+                                                              are compared (15.2).
+
+D2    high    Every net between the south band and the        The crossing nets are counted in  Run 32: 326 crossing nets of
+              channel passes beside the history row. At a     release 1.2's routed layout and   release 1.2 by unit and
+              1760 um core the passage is 192 um, about 480   each candidate is judged by them  passage, each candidate's
+              tracks, against an estimated 400 to 650         against its passages' tracks.     crossings per track. Run 33:
+              crossing nets and the clock trunks; release     The memory test logic, half of    routed crossings, clock check.
+              1.2 already overflowed there, and a core_clk    the crossings, sits under one
+              net went round the row and broke the clock      177 um passage below a 160 um
+              slew limit (run 25).                            ring column gap (15.2). Detailed
+                                                              routing starts only with no edge
+                                                              over its real track count.
+
+D3    medium  The 64x64 memory's supply pins are vertical     No memory is turned in any        Floorplan check (orientation
+              Metal4 stripes. Turned, they lie parallel to    candidate. The history memories   of every memory), the grid
+              the Metal5 straps and get no via, so the        stay R0, 40 um from the west and  stage's stripe check and
+              grid's stripe check stops the flow, and a       east core edges and below the     sign-off's grid check. Runs 32
+              turned memory at the west edge blocks the       sample pins (15.2).               and 33.
+              sample pins.
+
+D4    medium  A die bound computed at the band's centre       The core is sized with the        Floorplan check (0.6499 with
+              fails at its lower edge, and a core sized       planned spare clusters counted    the 28 placed clusters) and
+              without the spares reads about 0.5 points       (15.1). The die bound of          sign-off's die area goal. Run
+              higher with them and can leave the band.        2,310,000 um2 is computed at      33.
+                                                              64.5% and stands in the
+                                                              derivative's limits.
+
+D5    medium  The floorplan check and its CI run hold         The check reads the target of     ``make floorplan-targets-damaged``
+              utilization to 53% +/- 0.5% for every layout,   the layout that it checks: 53%    in CI: each layout's
+              so the derivative fails it on its first         for release 1.2, 65% for the      check fails the other's
+              landing, or the check is loosened for release   derivative (15.1).                placement on utilization.
+              1.2 as well.
+
 ====  ======  ==============================================  ================================  ==============================
 
 3. Status
@@ -214,3 +255,16 @@ do those of the change made on it (run 30). Rebuilt from their commits,
 releases 1.0 and 1.1 fail the select check, on the second history memory
 alone, by up to 0.083 and 0.129 ns (run 28), while release 1.1's capture
 simulation passed; release 1.2 is the first release that passes the check.
+
+D1 to D5 come from the review of release 1.2 and of the plan of release 1.3,
+the compact derivative, and changed no RTL. Run 32 covers D1 and D2 with
+the crossing nets and the region densities by unit of release 1.2's routed
+layout and the figures of every floorplan candidate against limits set
+before the comparison, and run 33 with the routed derivative, whose own
+checks pass. No memory is turned, which answers D3. The floorplan check
+passes the derivative at 0.6499 with its 28 spare clusters, sign-off's
+die area goal passes at 2,284,192 um2 (D4), and each layout's check fails
+the other's placement (D5). The review's remark that metal fill density
+is not at risk at the smaller outline did not hold: release 1.2's fill
+left Metal2 to Metal4 under 35% on the derivative, and its fill is denser
+there (run 33).

@@ -15,7 +15,8 @@ AXI4-Stream, with its registers on AXI4-Lite. It is built with
 ``NUM_CONTEXTS`` = 24 and holds six SRAM macros and 42,359 cells in its final
 netlist, 959 of them spare cells. Its ports, registers and packet format are given in the Rooibos-BDP
 interface specification, and its design in the Rooibos-BDP block
-specification. These notes describe release 1.2 (section 10). The figures
+specification. These notes describe release 1.2 (section 10), and section
+11 the compact derivative of release 1.3. The figures
 of sections 3, 4, 7 and 8 come from runs 29 and 30, which read the base and
 the delivered layout, fill included, with the project's own scripts on two
 extractions of each (section 7), and ran the whole sign-off of both. A
@@ -661,7 +662,113 @@ corner (1.32 V, -40 C), the corner of the highest workload power: 51.88 mW
 and a drop of 0.049% (0.64 mV), against 0.048% (0.58 mV) at 41.85 mW at the
 typical corner for the base (runs 29 and 30).
 
-11. What was not checked
+11. Compact derivative (release 1.3)
+====================================
+
+Release 1.3 adds a derivative of the block for a chip with less room:
+release 1.2's function (``ID`` 0x4244_5002), ports, clocks, modes, budgets
+and memories in a die 17.9% smaller (block specification, section 15). Its
+views are in ``views/compact/`` and rebuilt into ``build/compact/views/``
+(``make compact``), with the same files, modes and readings as section 9.
+The figures below come from run 33, on the derivative's filled
+layout with the project's own scripts and its whole sign-off run.
+
+======================  ================================================================
+Item                    Value
+======================  ================================================================
+Die                     1846.08 um by 1237.32 um (2.28 mm2), from (0, 1.26) to
+                        (1846.08, 1238.58)
+Core (rows)             1825.92 um by 1217.16 um, from (10.08, 11.34) to (1836.00, 1228.50)
+Die to core             10.08 um on every side
+Placement point         lower left corner of the die (ORIGIN 0 -1.26 in the LEF view)
+Cells                   42,631 in the final netlist, 700 of them spare cells in 28 clusters
+======================  ================================================================
+
+The pins keep release 1.2's sides, layers and order along each edge at the
+same least pitch (0.84 um on Metal3, 0.96 um on Metal2); only their
+positions follow the smaller outline, so a chip's pin assignment of release
+1.2 maps one to one. The chip's wiring to each edge must be placed again.
+
+=====  ======  =====  ======================  ================================================
+Side   Layer   Pins   Span (um)               Note
+=====  ======  =====  ======================  ================================================
+west   Metal3  37     y 458.64 to 1111.32     centred on the channel, sample ingress
+east   Metal3  40     y 720.72 to 849.24      centred on the channel, stream output
+south  Metal2  385    x 50.40 to 1796.64      ``core_clk`` at x = 942.24 um, ``cfg_clk`` at
+                                              950.40 um
+=====  ======  =====  ======================  ================================================
+
+The supply follows section 2 on the smaller outline: 23 VDD straps at
+x = 70.08 + 80 k um and 23 VSS straps at x = 30.08 + 80 k um (k = 0 to 22),
+4 um wide on TopMetal1 over the full core height, and one short strap of
+each net in the 40 um passages beside the history memories (VDD at
+x = 19.70 um, VSS at x = 1816.34 um, y = 241 to 322 um). The chip joins them
+from TopMetal2 as in section 2.
+
+The clock trees are listed below in ns as in section 3 (``make
+check-clocks``, filled reading, mode ``func``; mode ``shift`` reads the
+same).
+
+=======  ========  ========  ========  ========  =========  =================
+Corner   core_clk  core_clk  cfg_clk   cfg_clk   Skew over  Capture minus
+         earliest  latest    earliest  latest    both       memory pin
+=======  ========  ========  ========  ========  =========  =================
+slow     2.029     2.384     2.260     2.319     0.354      0.015 to 0.146
+typical  1.237     1.474     1.422     1.456     0.237      -0.013 to 0.093
+fast     0.799     0.984     0.966     0.990     0.191      -0.034 to 0.063
+=======  ========  ========  ========  ========  =========  =================
+
+The largest clock slew is 0.266 ns and the largest data slew 0.816 ns at
+the slow corner with the fill. ``cfg_clk`` may reach its pin from 0.286 ns
+before to 0.159 ns after ``core_clk`` reaches its own in mode ``func``
+(``scripts/budget_slack.tcl``, fast corner, the smaller of the two
+readings; hold binds in both directions), and within the same window in
+mode ``shift`` (``make test-timing``: 0.286 ns early, 0.159 ns late at the
+fast corner). The window is wider than release 1.2's (0.195 ns early to
+0.199 ns late) on the early side and narrower on the late side.
+
+The port budgets of section 4 hold unchanged. The block's worst slack
+behind each group is listed below, setup at the slow and hold at the fast
+corner, the smaller of the two readings (``scripts/budget_slack.tcl``).
+
+==============================  =====  ======  =======  =======
+Ports                           Dir    Budget  Setup    Hold
+                                       (ns)    slack    slack
+==============================  =====  ======  =======  =======
+``smp_*``                       in     3.50    +3.198   +0.102
+``m_axis_tready``               in     4.35    +1.185   +0.095
+``m_axis_*`` outputs            out    4.35    +2.921   +0.292
+``tmr_*``                       in     3.90    +3.069   +0.121
+``bist_*`` inputs               in     3.90    +3.033   +0.111
+``bist_rdata``                  out    3.90    +3.036   +0.241
+``s_axil_*`` inputs             in     7.80    +7.777   +0.087
+``s_axil_*`` outputs            out    7.80    +8.070   +0.170
+==============================  =====  ======  =======  =======
+
+The power of the workload run at every corner of the kit is listed below
+as in section 8, from the patched bench on the derivative's netlist with
+its filled reading (``make compact-power-corners``). Power is in mW and
+leakage in uW.
+
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
+Cell corner        Memory set   Cells     Cells      Cells    Memories  Memories  Block   Block
+                                internal  switching  leakage  internal  leakage   total   leakage
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
+slow 1.08 V 125 C  slow 1.08 V  14.341    9.235      46.86    11.635    8.28      35.266  55.13
+typ 1.20 V 25 C    typ 1.20 V   17.026    11.034     10.48    13.759    1.37      41.829  11.86
+fast 1.32 V -40 C  fast 1.32 V  20.991    13.013     22.76    17.636    3.85      51.665  26.61
+slow 1.35 V 125 C  slow 1.08 V  23.018    14.919     74.31    11.635    8.28      49.652  82.58
+typ 1.50 V 25 C    typ 1.20 V   27.183    17.920     30.30    13.759    1.37      58.892  31.67
+fast 1.65 V -40 C  fast 1.32 V  34.048    21.206     93.01    17.636    3.85      72.985  96.86
+=================  ===========  ========  =========  =======  ========  ========  ======  =======
+
+The derivative takes 0.1 to 0.2 mW more than release 1.2's delivered layout
+at the block's supply, in the cells' switching, and 0.5 uW less leakage at
+the slow corner. Sign-off computes 51.89 mW and a static IR drop of 0.056%
+(0.745 mV, VSS) at the fast corner, against 0.049% for release 1.2. The
+parts left out are those of section 8.
+
+12. What was not checked
 ========================
 
 The points below were not checked or are open, and the chip should plan
@@ -714,3 +821,6 @@ for them.
   on the chip's wiring and on the LEF view's areas.
 * The clock window of section 3 and the slack of section 4 were read on the
   block alone. Timing of the chip with the block in place was not run.
+* The compact derivative's density figures come from the kit's deck on its
+  filled GDS (run 33); release 1.2's delivered layout was read by the same
+  deck in that run (Metal2 at 35.89%), not only in run 22.

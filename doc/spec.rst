@@ -32,6 +32,7 @@ Process         IHP SG13G2, slow corner 1.08 V and 125 C, hold also at the fast 
 Carriers        16 at 7.1875 Msps each, two samples per symbol
 Size            28,724 cells and 8,343 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
 Core            2016.00 um by 1345.68 um, 1.5:1, 52.9% starting utilization
+Derivative      1825.92 um by 1217.16 um, 1.5:1, 65.0% starting utilization (section 15)
 Modes           ``func``, and ``shift`` at 25 MHz
 ==============  ===========================================================================
 
@@ -1056,3 +1057,124 @@ Sign-off                    ``signoff/rooibos_bdp_eco.toml``, whose frozen table
 Masks                       an XOR of the base and changed GDS, layer by layer, lists the masks
                             that change and fails on any base layer
 ==========================  ========================================================================
+
+15. Compact derivative
+======================
+
+Release 1.3 adds a derivative of release 1.2 for a chip with less room. It
+has release 1.2's function (the patched copy, ``ID`` 0x4244_5002), ports,
+clocks, modes, budgets, memories and pin sides in a smaller outline, and
+every target of release 1.2 holds. Release 1.2 stays the delivered block for
+the chip that has it. The derivative is built by ``make compact`` under
+``build/compact``, with ``flow/compact.tcl`` read after the settings of
+release 1.2, and signed off under ``signoff/rooibos_bdp-compact.toml``,
+whose limits add a die area bound of 2,310,000 um2.
+
+15.1 Outline
+------------
+
+The core is sized as in section 12.1 from the netlist synthesized from the
+patched copy, with the planned spare clusters counted, because the floorplan
+check counts the placed spares:
+
+* The netlist has 732,863 um2 of cells with every flip-flop at its scan
+  twin, and 28 spare clusters of 286.7 um2 add 8,027 um2. With the 703,579
+  um2 of memories the core needs 1,444,469 / 0.65 = 2,222,260 um2.
+* A 1.5:1 rectangle of that area is 1825.75 um wide. The height is 322.0
+  rows of 3.78 um (1217.16 um) and the width 3803.6 sites of 0.48 um,
+  rounded to 3804 (1825.92 um).
+* The starting utilization is 0.6499 with the spares (0.6463 without), inside
+  the band of 0.65 +/- 0.005 that the floorplan check holds for this layout.
+* With the margin of 10.08 um the die is 1846.08 um by 1237.32 um, 2,284,192
+  um2, against 2,781,069 um2 for release 1.2 (17.9% less).
+
+Sized for the band's lower edge of 64.5%, the same netlist would take 3818
+sites by 323 rows and a die of 2,299,510 um2, so the bound holds across the
+band. The floorplan check reads the target of the layout that it
+checks, 0.53 for release 1.2 and 0.65 here, and ``make
+floorplan-targets-damaged`` shows each failing the other's placement.
+
+15.2 Floorplan
+--------------
+
+The rows keep release 1.2's order: the top ring row against the core top,
+the lower ring row mirrored across the channel, the history row under it and
+the south band along the south pins. Two things differ. The channel is
+440 um, which leaves a 238 um south band, and the history memories stand
+40 um from the west and east core edges instead of side by side in the
+middle, so that the routes between the south band and the channel share one
+177 um passage under a ring column gap widened to 160 um. Two 40 um side
+passages carry the west and east strips' own routes to the south band and
+their clock trunks. Implementation run 32 compares this arrangement with
+release 1.2's and with the history row along the north edge, and gives the
+reasons.
+
+======================================  ===========  ====================
+Instance                                Orientation  Core lower left (um)
+======================================  ===========  ====================
+``u_ring.u_ring0.u_macro``              R0           (147.36, 994.14)
+``u_ring.u_ring1.u_macro``              R0           (993.12, 994.14)
+``u_ring.u_ring2.u_macro``              MX           (147.36, 332.64)
+``u_ring.u_ring3.u_macro``              MX           (993.12, 332.64)
+``u_history.u_hist0.u_macro``           R0           (39.84, 238.14)
+``u_history.u_hist1.u_macro``           R0           (1001.28, 238.14)
+======================================  ===========  ====================
+
+The gaps are listed below.
+
+=========================================  ===============  ================================================
+Gap                                        Width            Use
+=========================================  ===============  ================================================
+central channel, between the ring rows     441.73 um        capture registers, contexts, arbiter, ingress,
+                                                            detector's products
+column gap between the rings               160.27 um        clock trunk, memory test bus, detector to
+                                                            contexts
+passage between the history memories      176.96 um        as the column gap
+west and east passages beside them         39.84, 40.16 um  strips to the south band, clock trunks
+history row to bottom ring row             30.14 um         buffers (no pins on either side)
+west and east strips (beside the rings)    147.36, 147.31   contexts, packetizer and output FIFO, sample
+                                           um               and stream pins
+south band, below the history memories     238.14 um        detector, registers, timer, memory test
+=========================================  ===============  ================================================
+
+The pins keep release 1.2's sides, layers and order along each edge
+(``flow/pins_ordered.tcl``, from release 1.2's LEF view). Each edge's
+positions are release 1.2's scaled about an anchor, the die's middle for
+the south edge and the channel's middle for the sample and stream pins, and
+put on the next free track at least two track pitches from the pin before
+(0.96 um on Metal2, 0.84 um on Metal3). The south pins then span 1746.24 um
+and the sample pins 652.68 um, both at the same least pitch as in release
+1.2, and the stream pins keep their 128.52 um. ``make pin-order`` compares
+the derivative's LEF view with release 1.2's.
+
+The spare clusters follow section 14 on a grid of 8 columns by 6 rows,
+at 228 um by 203 um, which puts 28 points on logic rows. Every cluster lies
+within the span of the memories, so every cluster has a register.
+
+15.3 Clock tree, area and fill
+------------------------------
+
+Three settings of the derivative differ from release 1.2's, each for a miss
+of its first layouts (implementation run 33):
+
+=====================================  ============  ==========  =============================================
+Setting (``flow/compact.tcl``)         Release 1.2   Derivative  Reason
+=====================================  ============  ==========  =============================================
+Skew bound of the tree builder         0.15 ns       0.10 ns     capture registers of three memory ports came
+                                                                 up to 0.24 ns after their memory clock pins
+Setup kept when cell area is taken     none          0.6 ns      the first layout kept +0.98 ns with the fill
+back on the global routes                                        against the +0.42 ns required
+Clock-net slew at which an ECO round   none          0.27 ns     the tighter tree drove one 1,256 um trunk
+upsizes the driver                                               from an ``sg13g2_inv_4`` (0.332 ns)
+Metal2 to Metal4 fill                  1.5 to 5 um,  1.0 to 5    release 1.2's fill left Metal2 to Metal4 at
+                                       1.0 um to     um, 0.42    27.8%, 31.1% and 34.4% of the die, under the
+                                       other metal   um (Metal4  35% of M2.j to M4.j
+                                                     0.6 um)
+=====================================  ============  ==========  =============================================
+
+The area recovery sets the delay cells in front of the memories' test-port
+selects as not to be touched, because their paths carry no timing check and
+would count as slack to spare. The kit's density deck runs on the filled
+GDS of every layout in ``make density`` and passes every rule but TM2.c,
+which belongs to the chip.
+

@@ -27,6 +27,84 @@ memories, the 20 spare gates that the change of release 1.2 uses (red) and
 its wiring (yellow), drawn from the changed layout by
 `scripts/spares_png.py` (`make eco-spares-image`).
 
+## Release 1.3
+
+Release 1.3 adds the compact derivative: release 1.2's function (the
+patched copy, `ID` 0x4244_5002), ports, clocks, modes, budgets, memories
+and pin sides in a 1.5:1 outline at 65% starting utilization, for a chip
+with less room. Its die is 1846.08 x 1237.32 um (2.28 mm2), 17.9% smaller
+than release 1.2's, against a bound of 2.31 mm2 in its own limits
+(`signoff/rooibos_bdp-compact.limits.toml`). Release 1.2 is unchanged and
+stays the delivered block for the chip that has it: its flow reads the same
+settings, and its base rebuilt with the present scripts gives a filled DEF
+equal to run 31's byte for byte (the change was not rebuilt in the working
+checkout; the clean-clone run of section Status, Open items, covers both).
+
+![Placement of the compact derivative, coloured by unit](runs/compact_units.png)
+
+The placement shows the data flow: the ring memories in two rows round the
+channel, where the contexts (red), the ring capture and the detector's
+products (pink) sit between the ring pins; the packetizer and output FIFO
+(green and blue) in the east strip under the stream pins; the detector's
+peak logic, registers, counters and memory test along the south pins, and
+the history memories near the west and east edges with the 177 um passage
+between them. `scripts/unit_png.py` draws it from the placed DEF.
+
+![Routed layout of the compact derivative](runs/compact_layout.png)
+
+`make compact` builds the derivative under `build/compact` with
+`flow/compact.tcl` over the settings of release 1.2, and `make signoff`
+signs it off under `signoff/rooibos_bdp-compact.toml` after release 1.2's
+two layouts. What differs from release 1.2, and why:
+
+- The core is sized from the patched copy's netlist with its 28 planned
+  spare clusters counted, at 0.6499 (specification, section 15.1; design
+  review, finding D4), and the floorplan check reads each layout's own
+  target (finding D5).
+- The floorplan was designed again (run 32, finding D2). Half of the nets
+  between the south band and the channel belong to the memory test logic,
+  and release 1.2's 40 um gap between the history memories carried 0.74 of
+  them per track. The history memories now stand 40 um from the west and
+  east edges, so that the middle passage is 177 um wide under a ring
+  column gap of 160 um, and the channel is 440 um. Release 1.2's
+  arrangement and a history row along the north edge were placed and
+  globally routed beside it and failed on the peak bin, crossing density,
+  overflow or setup.
+- The pins keep release 1.2's sides, layers and order along each edge at
+  the same least pitch (`make pin-order`).
+- The clock tree is built to a skew bound of 0.10 ns, cells on paths with
+  slack are made smaller on the global routes, the ECO rounds upsize clock
+  drivers above 0.27 ns, and Metal2 to Metal4 take a denser fill, each for
+  a miss of the first layouts (run 33).
+
+The table compares the derivative with release 1.2. Release 1.2's figures
+are those of the delivered layout (the change, run 30) or of its base (run
+29) where named; the derivative's come from run 33.
+
+| Figure | Release 1.2 | Release 1.3 (compact) |
+|---|---|---|
+| Core | 2016.00 x 1345.68 um, 1.5:1 | 1825.92 x 1217.16 um, 1.5:1 |
+| Die | 2036.16 x 1365.84 um, 2,781,069 um2 | 1846.08 x 1237.32 um, 2,284,192 um2 (bound 2,310,000) |
+| Utilization at start, with spares | 53.31% (52.92% without) | 64.99% (64.63% without) |
+| Utilization after routing (cells without fill, spares and memories over the core) | 57.22% | 69.75% |
+| Cell area after the fill stage, spares apart | 838,191 um2 (run 29) | 838,500 um2 (+0.04%) |
+| Density routed: channel, south band, west strip, east strip | 60.6%, 41.5%, 23.1%, 35.4% (base, run 29) | 61.2%, 62.4%, 62.6%, 62.6% |
+| Peak 100 um bin routed | 76.1% (base) | 82.6% (east strip) |
+| Nets across the history row, routed: signal (clock) | 326 (11): 104 west, 123 gap, 74 east, 25 over a memory (base) | 420 (61): 85 west, 251 middle, 66 east, 19 over a memory |
+| Widest crossing per free track | 0.74 in the 40 um gap | 0.52 in the 40 um west passage, 0.34 in the middle |
+| Wire length | 3.322 m (sign-off, run 30) | 3.277 m (sign-off) |
+| Vias of the signal routes | 353,906 (base) | 345,671 |
+| Global-route overflow after repair (adjusted capacity; none over the real one) | 1,217 (base) | 930 |
+| Setup, slow: sign-off / filled reading | +0.909 / +0.822 ns | +0.698 / +0.578 ns |
+| Hold, fast: sign-off / filled reading | +0.090 / +0.097 ns | +0.087 / +0.088 ns |
+| core_clk insertion, slow, filled | 1.687 to 1.957 ns | 2.029 to 2.384 ns |
+| Skew over both trees, slow, filled | 0.270 ns | 0.354 ns |
+| Capture registers minus memory clock pin, slow | 0.037 to 0.177 ns | 0.015 to 0.146 ns |
+| Power, workload: slow, typical, fast at the block's supply | 35.13, 41.72, 51.58 mW (run 30) | 35.27, 41.83, 51.67 mW; sign-off 51.89 mW at fast |
+| Leakage, slow 1.08 V 125 C | 55.61 uW | 55.13 uW |
+| Static IR drop at the fast corner (sign-off) | 0.049% (0.64 mV) | 0.056% (0.745 mV) |
+| Metal2, Metal3, Metal4 density with fill (kit's deck) | 35.9%, 37.7%, 40.1% (the change, read in run 33) | 38.6%, 38.2%, 39.2% |
+
 ## Release 1.2
 
 Release 1.2 is commit 576e4d1. It has two layouts:
@@ -246,6 +324,33 @@ both layouts:
 | typical | 1.062 to 1.240 | 1.081 to 1.112 | 0.179 | 0.007 to 0.098 |
 | fast | 0.707 to 0.832 | 0.705 to 0.726 | 0.127 | -0.011 to 0.056 |
 
+### Compact derivative
+
+The derivative's figures come from run 33: its whole sign-off run with
+`--record` under `signoff/rooibos_bdp-compact.toml` on the layout that
+`make compact` builds from commit af18084 (views committed at b791def), and
+the project's own checks on it. The verdict was SIGNOFF PASS, with 30
+checks passed and `goals` 3 of 3, the die area among them.
+
+| Target | Required | Measured | Met |
+|---|---|---|---|
+| Die area | <= 2,310,000 um2 | 2,284,192 um2 | yes |
+| Starting utilization, spares counted | 65% +/- 0.5% | 64.99% with 8,027 um2 in 28 spare clusters | yes |
+| Setup in `func` at the slow corner | >= +0.42 ns with the fill | +0.578 ns filled, +0.698 ns sign-off | yes |
+| Hold at every corner, both modes, both readings | >= 0 | +0.087 ns (fast, sign-off and bare), +0.088 ns filled | yes |
+| Data and clock transitions | <= 1.0 ns and <= 0.3 ns | 0.816 ns and 0.266 ns (slow, filled) | yes |
+| Insertion delay, every corner | <= 2.7 ns | 2.384 ns (slow, filled) | yes |
+| Skew over both trees | <= 0.6 ns | 0.354 ns (slow, filled) | yes |
+| Capture registers against the memory clock pin | within 0.2 ns | 0.015 to 0.146 ns (slow) | yes |
+| Memory test-port selects, both modes, three corners | margins >= 0 | hold +0.157 ns (fast), 12 of 12 | yes |
+| Scan shift and capture, three corners | pass | pass, 0 of 102,180 bits wrong | yes |
+| Tester budgets of mode `shift`, three corners, both readings | pass | 6 of 6 | yes |
+| Static IR drop at the fast corner | <= 3% | 0.056% (0.745 mV) | yes |
+| DRC, LVS, density with the fill | clean | 0 markers, clean (memories as black boxes), every density rule but TM2.c (the chip's) | yes |
+| Pins of release 1.2 | same sides, layers and order, pitch >= 0.96 / 0.84 um | equal order, least pitch 0.96 and 0.84 um | yes |
+| Liberty views against the block, 20 ps tolerance | every arc within it | 12 of 12, within 4.8 ps | yes |
+| Equivalence with the patched RTL | equivalent | equivalent | yes |
+
 ### Open items
 
 One item stands in the sign-off pending list (`signoff/pending`):
@@ -279,6 +384,30 @@ integration notes:
 - The test models give no Liberty mode definition; the chip sets
   `scan_mode` to 1 itself.
 
+For the compact derivative of release 1.3:
+
+- `make signoff` from a clean clone of the release commit, which builds
+  and signs off release 1.2's two layouts and the derivative, has not been
+  run. It is the next run; the derivative's own checks, its whole sign-off
+  run and `--release` ran in the working checkout (run 33), and CI passed
+  in a clean clone of commit 7e8ed62 with an empty HOME (12 of 12 steps in
+  6.0 minutes).
+- The derivative's late side of the clock window is 0.159 ns (release 1.2:
+  0.199 ns), and its peak 100 um bin after routing is 82.6% (release 1.2:
+  76.1%); both pass every check.
+- Placement of the floorplan candidates moved a lot with small changes of
+  the outline (run 32), so the candidates were judged on their clear misses
+  and on routed layouts rather than on single placement figures.
+- The area recovery took back 1,700 um2 only, since it makes cells smaller
+  and keeps the repairs' buffers; the derivative's cells end 0.04% over
+  release 1.2's.
+- The signal pins of the derivative stand at release 1.2's least pitch,
+  but at other positions, so a chip's wiring to the edges must be placed
+  again.
+- The design review's remark that metal fill density was not at risk in the
+  smaller outline did not hold; the derivative's denser fill on Metal2 and
+  Metal3 keeps the kit's least spacing to other metal.
+
 Not checked: the inside of the memory macros in DRC and LVS (black boxes).
 The equivalence and RTL checks compare with `scan_en` at 0, and 156 of
 26,977 compare points of the RTL check rest on random cycles rather than a
@@ -289,7 +418,10 @@ proof. The drop with the chip's grid in place was estimated, not computed.
 The project's own scripts cover what the sign-off command does not measure.
 Each was seen to fail once on a bad input, as the run record or target
 named in the table shows. The results are those of runs 29 and 30. `make signoff` runs them on the base and, through
-inner makes pointed at `build/eco/`, on the changed layout.
+inner makes pointed at `build/eco/`, on the changed layout, and then on
+the compact derivative under `build/compact/`, where every check of the
+layout passes (run 33); the four-state and clock gate checks run on the
+patched copy of the RTL, which the change and the derivative share.
 
 | Check | Command | Result (runs 29 and 30) | Seen to fail |
 |---|---|---|---|
@@ -312,6 +444,10 @@ inner makes pointed at `build/eco/`, on the changed layout.
 | Constraints match and cover every endpoint | `make check-constraints` | pass | `runs/02_checks_fail.rst` |
 | Equivalence of the stitched netlist with the RTL, and of the changed netlist with the patched RTL | `make ci-equivalence`, `make eco-equivalence` | equivalent | `runs/02_checks_fail.rst` |
 | Power at every corner of the kit | `make power-corners`, `make eco-power-corners` | 6 of 6 corners on both layouts: 41.72 mW at typical, 55.61 uW leakage at the slow corner (the change; the base within 0.01 mW) | `make power-damaged`, run 22 |
+| Density rules of the kit's deck on the filled GDS, TM2.c left to the chip | `make density`, `make eco-density`, and in the derivative's checks | base and derivative pass; the change passed when run by hand (Metal2 35.89%) | the derivative's layout with release 1.2's fill, run 33 |
+| Pin sides, layers, order and pitch of the derivative against release 1.2's LEF | `make pin-order` | pass, 462 pins | `make pin-order-damaged` (two south pins swapped) |
+| Each layout's floorplan check against the other's utilization | `make floorplan-targets-damaged` | both fail on utilization, as they must | the target itself |
+| Cell area after each stage, both layouts | `make cell-area` | run 33 | no verdict |
 
 The worst paths of release 1.0 by class are listed in
 `runs/19_worst_paths.rst` (`scripts/worst_paths.tcl`), and the measured
@@ -340,8 +476,9 @@ three ECO rounds and the fill stage to the base's GDS, with the fill
 reading, the clock check, the scan shift and capture simulations and the
 tester budgets and the base's views (`build/views/`), and then the change
 of release 1.2: the netlist patch, the metal-only route and fill, and its
-views (`build/eco/views/`). `make signoff` adds every own check on both
-layouts and both whole sign-off runs. `make power-corners` and `make eco-power-corners`
+views (`build/eco/views/`), and the compact derivative of release 1.3 with
+its views under `build/compact/` (`make compact`). `make signoff` adds every
+own check on the three layouts and their three whole sign-off runs. `make power-corners` and `make eco-power-corners`
 compute the power of each layout at every corner of the kit, and the newer own checks have `-damaged`
 targets that must fail.
 
