@@ -155,3 +155,9 @@ and its damaged copy, each floorplan check on the other layout, the density
 deck, power at six corners and the equivalence of the stitched netlist with
 the patched RTL. Not run on the derivative: ``make signoff`` from a clean
 clone of the release commit, which is the next run.
+
+``signoff run signoff/rooibos_bdp-compact.toml --release`` at the release
+commit 168e98c in the working checkout ended in SIGNOFF PASS with 31 checks
+passed, lock 3 of 3 and record 20 of 20 among them; the kit's extra DRC
+rules were left out, as the command does for a release of over 10,000
+cells (``33_release_summary.txt``).

@@ -29,7 +29,7 @@ its wiring (yellow), drawn from the changed layout by
 
 ## Release 1.3
 
-Release 1.3 adds the compact derivative: release 1.2's function (the
+Release 1.3 is commit 168e98c. It adds the compact derivative: release 1.2's function (the
 patched copy, `ID` 0x4244_5002), ports, clocks, modes, budgets, memories
 and pin sides in a 1.5:1 outline at 65% starting utilization, for a chip
 with less room. Its die is 1846.08 x 1237.32 um (2.28 mm2), 17.9% smaller
@@ -76,6 +76,16 @@ two layouts. What differs from release 1.2, and why:
   slack are made smaller on the global routes, the ECO rounds upsize clock
   drivers above 0.27 ns, and Metal2 to Metal4 take a denser fill, each for
   a miss of the first layouts (run 33).
+
+The derivative's whole sign-off run with `--record` ended in SIGNOFF PASS
+with 30 checks passed and `goals` 3 of 3, the die area among them, and
+`signoff run signoff/rooibos_bdp-compact.toml --release` at commit 168e98c
+in the working checkout ended in SIGNOFF PASS with 31 checks passed, lock
+(3 of 3) and record (20 of 20) among them, and the kit's extra DRC rules
+left out as the command does for a release of over 10,000 cells
+(`runs/33_release_summary.txt`). Every own check passes on the derivative
+(run 33, `runs/33_compact_layout.rst`). `make signoff` from a clean clone of
+the release commit has not been run yet (see Open items).
 
 The table compares the derivative with release 1.2. Release 1.2's figures
 are those of the delivered layout (the change, run 30) or of its base (run
