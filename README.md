@@ -369,7 +369,8 @@ One item stands in the sign-off pending list (`signoff/pending`):
   skips the fill, so its timing of the filled layout is that of the
   unfilled one (retried in runs 25 and 27 to 30 with signoff 1.6d: sign-off's
   setup of both layouts, +0.909 ns, equals the bare reading, not the
-  filled one, +0.824 ns on the base and +0.822 ns on the change). The
+  filled one, +0.824 ns on the base and +0.822 ns on the change; and in run
+  33 on the derivative, +0.698 ns against +0.578 ns filled). The
   project's fill reading stands in and runs in `make` on every layout.
 
 These points are written down here and in the specification or the
