@@ -153,8 +153,9 @@ wrong), the tester budgets (6 of 6), the view check (12 of 12, within
 4.8 ps), the floorplan check (25 of 25) and its damaged copy, the pin order
 and its damaged copy, each floorplan check on the other layout, the density
 deck, power at six corners and the equivalence of the stitched netlist with
-the patched RTL. Not run on the derivative: ``make signoff`` from a clean
-clone of the release commit, which is the next run.
+the patched RTL. Run 34 ran the derivative's own target from a clean clone of the release
+commit; ``make signoff`` from a clean clone, with release 1.2's layouts in
+the same run, was not run.
 
 ``signoff run signoff/rooibos_bdp-compact.toml --release`` at the release
 commit 168e98c in the working checkout ended in SIGNOFF PASS with 31 checks

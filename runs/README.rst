@@ -62,6 +62,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``31_clean_clone``            whole sign-off      0.909     0.000     0.090      n/a       0    2.78
 ``32_compact_floorplan``      global route        0.154     0.000     n/a        555       n/a  2.28
 ``33_compact_layout``         whole sign-off      0.698     0.000     0.087      930       0    2.28
+``34_compact_clean_clone``    whole sign-off      0.698     0.000     0.087      930       0    2.28
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -71,9 +72,10 @@ global-route wires), runs 12 and 14 the flow's routed timing on extracted
 wires, and run 10 the figure after the trial repair round (+0.887 ns
 before it).
 
-Runs 32 and 33 are the compact derivative of release 1.3, whose die is
+Runs 32 to 34 are the compact derivative of release 1.3, whose die is
 smaller: run 32 gives its chosen floorplan at global route before the
-clock tree (each candidate is in the record), and run 33 its layout.
+clock tree (each candidate is in the record), run 33 its layout and run 34
+its sign-off from a clean clone.
 
 ``signoff.csv`` holds the main figures of run 29 under the name
 ``rooibos_bdp`` (the base of release 1.2), of run 30 under

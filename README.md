@@ -84,8 +84,15 @@ in the working checkout ended in SIGNOFF PASS with 31 checks passed, lock
 (3 of 3) and record (20 of 20) among them, and the kit's extra DRC rules
 left out as the command does for a release of over 10,000 cells
 (`runs/33_release_summary.txt`). Every own check passes on the derivative
-(run 33, `runs/33_compact_layout.rst`). `make signoff` from a clean clone of
-the release commit has not been run yet (see Open items).
+(run 33, `runs/33_compact_layout.rst`). A clean clone of the release commit
+ran `make compact-signoff` from empty in 92 minutes (run 34,
+`runs/34_compact_clean_clone.rst`): every own check of the derivative
+passed, its sign-off ended in SIGNOFF PASS with record 20 of 20, and its
+filled DEF equals the working checkout's byte for byte. In the same clone
+release 1.2's base and change were built with the present scripts, and
+their filled DEF files equal release 1.2's byte for byte. `make signoff`
+from a clean clone, with all three layouts in one run, has not been run
+yet (see Open items).
 
 The table compares the derivative with release 1.2. Release 1.2's figures
 are those of the delivered layout (the change, run 30) or of its base (run
@@ -398,11 +405,12 @@ integration notes:
 For the compact derivative of release 1.3:
 
 - `make signoff` from a clean clone of the release commit, which builds
-  and signs off release 1.2's two layouts and the derivative, has not been
-  run. It is the next run; the derivative's own checks, its whole sign-off
-  run and `--release` ran in the working checkout (run 33), and CI passed
-  in a clean clone of commit 7e8ed62 with an empty HOME (12 of 12 steps in
-  6.0 minutes).
+  and signs off release 1.2's two layouts and the derivative in one run
+  (about 4.2 hours on eight cores from the stage times of runs 31 and 34),
+  has not been run. The derivative's own target ran from a clean clone
+  (run 34), its `--release` run in the working checkout (run 33), and CI
+  passed in a clean clone of commit 7e8ed62 with an empty HOME (12 of 12
+  steps in 6.0 minutes).
 - The derivative's late side of the clock window is 0.159 ns (release 1.2:
   0.199 ns), and its peak 100 um bin after routing is 82.6% (release 1.2:
   76.1%); both pass every check.
