@@ -40,7 +40,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 .PHONY: all synth floorplan macros scan_swap pins pdn spares global_place scan_stitch \
         detail_place place report image check-constraints check-floorplan \
         ci-flow ci-equivalence ci-early ci xcheck gate-check signoff tools-present tool-versions \
-        clean-flow density FORCE
+        clean-flow density antenna-strict antenna-strict-damaged FORCE
 .DELETE_ON_ERROR:
 
 ifeq ($(LAYOUT_VARIANT),)
@@ -148,7 +148,8 @@ ci:
 # metal-only change of release 1.2 under its own configuration.
 # The own checks run first, each also after another has failed; both
 # sign-off runs follow in any case, and the target fails if anything failed.
-OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged density
+OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged density \
+              antenna-strict antenna-strict-damaged
 
 signoff:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
@@ -198,6 +199,33 @@ density: $(BACKEND_LAYOUT).gds scripts/density_rules.py
 	    -rd threads=4 > $(DENSITY_DIR)/run.out 2>&1
 	python3 scripts/density_rules.py $(DENSITY_DIR)/density.lyrdb $(DENSITY_DIR)/run.out TM2.c
 
+# The kit's antenna deck in a stricter reading (scripts/antenna_strict.py):
+# a metal level counts unless the gate's diffusion is joined at that level
+# or below. The router's own antenna check and sign-off's read the wires by
+# the technology LEF's rules, and the kit's deck as it stands gives a net
+# the limit of a protected gate as soon as any level joins a diffusion.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR   = $(BACKEND_DIR)/antenna
+CELL_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+antenna-strict: $(BACKEND_LAYOUT).gds scripts/antenna_strict.py
+	python3 scripts/antenna_strict.py $(ANTENNA_DECK) $(BACKEND_LAYOUT).gds rooibos_bdp $(ANTENNA_DIR) 4
+
+# A gate with a Metal2 plate of 5,000 times its area, joined to its driver
+# only through Metal3: the kit's deck passes it, the strict reading must
+# fail it at Metal2.
+antenna-strict-damaged: scripts/antenna_damaged_gds.py scripts/antenna_strict.py
+	@mkdir -p build/antenna_damaged
+	python3 scripts/antenna_damaged_gds.py $(CELL_GDS) build/antenna_damaged/damaged.gds
+	python3 scripts/antenna_strict.py --kit-reading $(ANTENNA_DECK) build/antenna_damaged/damaged.gds \
+	    antenna_damaged build/antenna_damaged 2
+	! python3 scripts/antenna_strict.py $(ANTENNA_DECK) build/antenna_damaged/damaged.gds antenna_damaged \
+	    build/antenna_damaged 2 > build/antenna_damaged/strict.out 2>&1 || { cat build/antenna_damaged/strict.out; exit 1; }
+	@cat build/antenna_damaged/strict.out
+	@grep -q '^FAIL  Ant.b_Metal2: ' build/antenna_damaged/strict.out \
+	    && grep -q '^ANTENNA FAIL (strict reading)$$' build/antenna_damaged/strict.out \
+	    && echo "the strict reading failed the hidden antenna at Metal2, as it must"
+
 # Mask XOR of the changed layout against the base: only metal and via may change
 mask-xor: $(METAL_BASE).gds $(METAL_LAYOUT).gds
 	python3 scripts/mask_xor.py $(METAL_BASE).gds $(METAL_LAYOUT).gds $(METAL_DIR)/mask_xor.txt
@@ -241,7 +269,7 @@ $(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scri
 # order along each edge.
 RELEASE_12     := 576e4d1
 COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
-COMPACT_CHECKS := all check-views check-floorplan-damaged density
+COMPACT_CHECKS := all check-views check-floorplan-damaged density antenna-strict
 
 .PHONY: cell-area compact compact-ci compact-power-corners compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
         floorplan-targets-damaged

@@ -41,6 +41,9 @@ step floorplan-targets make -s check-floorplan
 step constraints-early make -s ci-early
 step equivalence make -s ci-equivalence
 
+# Antenna deck in the strict reading, failing a hidden antenna
+step antenna-strict-damaged make -s antenna-strict-damaged
+
 # Release 1.2: patched copy, its bench and the inside test of the counters
 step eco-source make -s eco-source
 step signoff-eco signoff run signoff/rooibos_bdp_eco.toml --only lock,design,bench --out build/ci/signoff-eco
