@@ -172,6 +172,12 @@ eco-power-corners: $(METAL_LAYOUT).def $(ECO_SOURCE)/patched.txt
 eco-density: $(METAL_LAYOUT).gds
 	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) density
 
+# The kit's antenna deck in the strict reading on the changed layout's
+# filled GDS
+.PHONY: eco-antenna-strict
+eco-antenna-strict: $(METAL_LAYOUT).gds
+	@$(MAKE) --no-print-directory $(METAL_OVERRIDES) antenna-strict
+
 # ----------------------------------------------------------------------------
 # Sign-off of the change
 # ----------------------------------------------------------------------------
@@ -179,7 +185,7 @@ eco-density: $(METAL_LAYOUT).gds
 # sign-off run follows in any case, and the target fails if either failed.
 ECO_OWN_CHECKS := eco-layout eco-patch-compare eco-checks eco-nets eco-equivalence eco-xcheck eco-gate-check \
                   eco-inside eco-inside-damaged eco-views eco-check-views mask-xor \
-                  eco-nets-damaged eco-patch-compare-damaged eco-density
+                  eco-nets-damaged eco-patch-compare-damaged eco-density eco-antenna-strict
 
 .PHONY: eco-own-checks
 
