@@ -487,7 +487,13 @@ largest are 0.7254 um2 of gate on ``core_clk`` and 0.7086 um2 of diffusion
 on ``bist_rdata[0]``. The four address bits that the block ignores
 (``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``) reach no cell and carry
 no gate area. Inside the block, sign-off's antenna check passed with no net
-over a rule, and the router's own check found none.
+over a rule, and the router's own check found none. The kit's antenna deck
+was also run on the filled GDS of release 1.2's base and change and of the
+compact derivative in a stricter reading (``make antenna-strict``, run 35),
+in which a metal level's area counts against a gate until a diffusion is
+joined at that level or below; as it stands, the deck gives a net the limit
+of a protected gate as soon as any level joins one. It found no gate over a
+ratio in any of the three layouts.
 
 8. Power
 ========

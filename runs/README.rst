@@ -63,6 +63,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``32_compact_floorplan``      global route        0.154     0.000     n/a        555       n/a  2.28
 ``33_compact_layout``         whole sign-off      0.698     0.000     0.087      930       0    2.28
 ``34_compact_clean_clone``    whole sign-off      0.698     0.000     0.087      930       0    2.28
+``35_release_1_3_clone``      whole sign-off      0.698     0.000     0.087      930       0    2.28
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -75,7 +76,10 @@ before it).
 Runs 32 to 34 are the compact derivative of release 1.3, whose die is
 smaller: run 32 gives its chosen floorplan at global route before the
 clock tree (each candidate is in the record), run 33 its layout and run 34
-its sign-off from a clean clone.
+its sign-off from a clean clone. Run 35 is ``make signoff`` from a clean
+clone of release 1.3, which built and signed off release 1.2's base and
+change and the derivative in one run; its row gives the derivative's
+figures, and those of the base and the change equal runs 29 and 30's.
 
 ``signoff.csv`` holds the main figures of run 29 under the name
 ``rooibos_bdp`` (the base of release 1.2), of run 30 under

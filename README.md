@@ -38,7 +38,8 @@ than release 1.2's, against a bound of 2.31 mm2 in its own limits
 stays the delivered block for the chip that has it: its flow reads the same
 settings, and its base rebuilt with the present scripts gives a filled DEF
 equal to run 31's byte for byte (the change was not rebuilt in the working
-checkout; the clean-clone run of section Status, Open items, covers both).
+checkout; the clean-clone runs 34 and 35 rebuilt both, equal to release
+1.2's byte for byte).
 
 ![Placement of the compact derivative, coloured by unit](runs/compact_units.png)
 
@@ -91,8 +92,12 @@ passed, its sign-off ended in SIGNOFF PASS with record 20 of 20, and its
 filled DEF equals the working checkout's byte for byte. In the same clone
 release 1.2's base and change were built with the present scripts, and
 their filled DEF files equal release 1.2's byte for byte. `make signoff`
-from a clean clone, with all three layouts in one run, has not been run
-yet (see Open items).
+from a clean clone of the release commit, with all three layouts in one
+run, took 4 h 02 min (run 35, `runs/35_release_1_3_clone.rst`): every own
+check passed on each layout, the three sign-off runs ended in SIGNOFF PASS
+(base 30 passed, change 31 with frozen 7 of 7, derivative 30 with `goals`
+3 of 3), each with record 20 of 20, and the three filled DEF files and
+every view equal the working checkout's and the committed copies.
 
 The table compares the derivative with release 1.2. Release 1.2's figures
 are those of the delivered layout (the change, run 30) or of its base (run
@@ -283,7 +288,9 @@ the changed layout with its views at commit 625747e, and no layout step has
 changed up to the release commit 576e4d1. The verdict of run 30 was SIGNOFF
 PASS, with 31 checks passed, the frozen check among them, and levels,
 faults and record not applicable (the record was written), and that of the
-base's run 29 SIGNOFF PASS, with 30 checks passed.
+base's run 29 SIGNOFF PASS, with 30 checks passed. Run 35, `make signoff`
+from a clean clone of release 1.3's commit 168e98c, gave both layouts the
+same sign-off figures, with record 20 of 20 on each.
 
 The RTL of the base is frozen at commit 41735ad, and the change of release
 1.2 is the patch in `eco/`. A later change of function needs a reason from
@@ -377,7 +384,8 @@ One item stands in the sign-off pending list (`signoff/pending`):
   unfilled one (retried in runs 25 and 27 to 30 with signoff 1.6d: sign-off's
   setup of both layouts, +0.909 ns, equals the bare reading, not the
   filled one, +0.824 ns on the base and +0.822 ns on the change; and in run
-  33 on the derivative, +0.698 ns against +0.578 ns filled). The
+  33 on the derivative, +0.698 ns against +0.578 ns filled, and again in
+  run 35 with the command as installed anew, the same figures). The
   project's fill reading stands in and runs in `make` on every layout.
 
 These points are written down here and in the specification or the
@@ -404,13 +412,13 @@ integration notes:
 
 For the compact derivative of release 1.3:
 
-- `make signoff` from a clean clone of the release commit, which builds
-  and signs off release 1.2's two layouts and the derivative in one run
-  (about 4.2 hours on eight cores from the stage times of runs 31 and 34),
-  has not been run. The derivative's own target ran from a clean clone
-  (run 34), its `--release` run in the working checkout (run 33), and CI
-  passed in a clean clone of commit 7e8ed62 with an empty HOME (12 of 12
-  steps in 6.0 minutes).
+- `make signoff` from a clean clone of the release commit ran in 4 h 02
+  min (run 35) and passed; `--release` was run at the release commit in the
+  working checkout (run 33), not in that clone. The strict antenna reading
+  (`make antenna-strict`) came after the release commit, so it ran in the
+  working checkout on the same layouts (run 35, 0 markers on each), not in
+  the clone. CI passed in a clean clone of commit 0078000 with an empty
+  HOME (13 of 13 steps in 5.4 minutes).
 - The derivative's late side of the clock window is 0.159 ns (release 1.2:
   0.199 ns), and its peak 100 um bin after routing is 82.6% (release 1.2:
   76.1%); both pass every check.
@@ -464,6 +472,7 @@ patched copy of the RTL, which the change and the derivative share.
 | Equivalence of the stitched netlist with the RTL, and of the changed netlist with the patched RTL | `make ci-equivalence`, `make eco-equivalence` | equivalent | `runs/02_checks_fail.rst` |
 | Power at every corner of the kit | `make power-corners`, `make eco-power-corners` | 6 of 6 corners on both layouts: 41.72 mW at typical, 55.61 uW leakage at the slow corner (the change; the base within 0.01 mW) | `make power-damaged`, run 22 |
 | Density rules of the kit's deck on the filled GDS, TM2.c left to the chip | `make density`, `make eco-density`, and in the derivative's checks | base and derivative pass; the change passed when run by hand (Metal2 35.89%) | the derivative's layout with release 1.2's fill, run 33 |
+| Antenna ratios of the kit's deck in a strict reading on the filled GDS: a metal level counts until a diffusion is joined at that level or below | `make antenna-strict`, `make eco-antenna-strict`, and in the derivative's checks | 0 markers on the base, the change and the derivative (run 35) | `make antenna-strict-damaged` (a gate joined to its driver only through Metal3, which the kit's deck passes) |
 | Pin sides, layers, order and pitch of the derivative against release 1.2's LEF | `make pin-order` | pass, 462 pins | `make pin-order-damaged` (two south pins swapped) |
 | Each layout's floorplan check against the other's utilization | `make floorplan-targets-damaged` | both fail on utilization, as they must | the target itself |
 | Cell area after each stage, both layouts | `make cell-area` | run 33 | no verdict |
@@ -487,8 +496,9 @@ The test command is `make ci` (what `.ci/run` calls after installing what it
 needs): the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state and clock gate checks, the flow through placement
 with its checks, the equivalence proof and the early sign-off on the placed
-design, and for release 1.2 the patched copy, its bench under sign-off and
-the inside test of the counters.
+design, the strict antenna reading on a layout with a hidden antenna, and
+for release 1.2 the patched copy, its bench under sign-off and the inside
+test of the counters.
 `make` rebuilds every result from the committed files into `build/`: from
 synthesis through placement with the spare cells, clock trees, routing, the
 three ECO rounds and the fill stage to the base's GDS, with the fill
