@@ -102,9 +102,20 @@ That target takes 4 seconds and is a CI step.
 ``.ci/run`` in a clean clone of commit 0078000 with an empty HOME passed
 13 of 13 steps in 5.4 minutes, the new antenna step among them.
 
-5. Not run
+5. Release run
+==============
+
+``signoff run signoff/rooibos_bdp-compact.toml --release`` in the working
+checkout at commit c31bb2a (the records above committed, the layout that of
+168e98c) ended in SIGNOFF PASS with 31 checks passed, lock 3 of 3, goals 3
+of 3 and record 20 of 20 among them, in 9.5 minutes. As in run 33, the
+command left the kit's extra DRC rules out for a release of over 10,000
+cells and noted 27,187 of the 64,000 cells that the locked limits plan.
+
+6. Not run
 ==========
 
-``signoff run --release`` was not run again at 168e98c in this session
-(run 33 did, with SIGNOFF PASS, 31 passed). The strict antenna reading was
-not run inside the clean clone, whose commit predates it.
+``--release`` was not run again at 168e98c itself (run 33 did, with SIGNOFF
+PASS, 31 passed), nor for release 1.2's two configurations. The strict
+antenna reading was not run inside the clean clone, whose commit predates
+it.

@@ -413,8 +413,9 @@ integration notes:
 For the compact derivative of release 1.3:
 
 - `make signoff` from a clean clone of the release commit ran in 4 h 02
-  min (run 35) and passed; `--release` was run at the release commit in the
-  working checkout (run 33), not in that clone. The strict antenna reading
+  min (run 35) and passed; `--release` was run in the working checkout at
+  the release commit (run 33) and again at commit c31bb2a, with the run 35
+  records in (SIGNOFF PASS, 31 passed, lock 3 of 3), not in that clone. The strict antenna reading
   (`make antenna-strict`) came after the release commit, so it ran in the
   working checkout on the same layouts (run 35, 0 markers on each), not in
   the clone. CI passed in a clean clone of commit 0078000 with an empty
