@@ -108,7 +108,7 @@ That target takes 4 seconds and is a CI step.
 ``signoff run signoff/rooibos_bdp-compact.toml --release`` in the working
 checkout at commit c31bb2a (the records above committed, the layout that of
 168e98c) ended in SIGNOFF PASS with 31 checks passed, lock 3 of 3, goals 3
-of 3 and record 20 of 20 among them, in 9.5 minutes. As in run 33, the
+of 3 and record 20 of 20 among them, in 9.5 minutes (``35_release_summary.txt``). As in run 33, the
 command left the kit's extra DRC rules out for a release of over 10,000
 cells and noted 27,187 of the 64,000 cells that the locked limits plan.
 
