@@ -219,10 +219,13 @@ differential products, not of the transmitted symbols.
 
 A(n) counts the consecutive samples of carrier c, ending with sample n, that
 have a valid symbol and were accepted while the carrier was enabled. The
-count restarts at 0 when the carrier is disabled and at each core reset or
-memory test exit. The carrier is armed for sample n if A(n) >= 64, so that
-both slots hold 32 valid symbols taken since the later of reset and enable.
-After a reset with the carrier enabled, sample 65 is the first armed sample.
+count restarts at 0 at once when the carrier is disabled, even if the
+carrier is enabled again before its next sample, and at each core reset or
+memory test exit. A sample inside the detector pipeline at that time may
+still trigger with the old enable (section 8.3). The carrier is armed for
+sample n if A(n) >= 64, so that both slots hold 32 valid symbols taken since
+the later of reset and enable. After a reset with the carrier enabled, sample
+65 is the first armed sample.
 
 5.4 Threshold, peak and hold-off
 --------------------------------
@@ -355,7 +358,8 @@ time. ``s_axil_bready`` and ``s_axil_rready`` select hold or clear on the
 exactly once, and reach nothing else. A write completes when both its address and its data phase have been
 taken; the slave takes them in the same cycle. If a read and a write address
 are both waiting, the write is served first. Address bits [1:0] are ignored.
-``wstrb`` selects the bytes written of a read-write register. Writes to
+``wstrb`` selects the bytes written of a read-write register. A write to
+``CNT_CLEAR`` acts only with ``wstrb[0]`` set. Writes to
 read-only registers are ignored and answered OKAY. Accesses to unused
 addresses are answered SLVERR, with read data 0. Responses are OKAY (2'b00)
 or SLVERR (2'b10).
@@ -364,6 +368,7 @@ or SLVERR (2'b10).
 ----------------
 
 The registers are listed below. Reset values apply at a register reset.
+Bits outside the fields listed read as 0 and ignore writes.
 
 ========  ================  ======  ===========  ==========================================
 Address   Name              Access  Reset        Contents
@@ -371,13 +376,15 @@ Address   Name              Access  Reset        Contents
 0x000     ``ID``            RO      0x42445002   block identifier and version
 0x004     ``CONFIG``        RO      see text     [7:0] NUM_CONTEXTS, [15:8] 16 carriers,
                                                  [23:16] 128 ring words a carrier
-0x008     ``STATUS``        RO      see text     [0] core in reset, [1] memory test active
-                                                 (the register domain's copy)
+0x008     ``STATUS``        RO      see text     [0] core in reset, not set by memory
+                                                 test, [1] memory test active (the
+                                                 register domain's copy)
 0x010     ``UW_LO``         RW      0            pattern symbols 0 to 15
-0x014     ``UW_HI``         RW      0            pattern symbols 16 to 31; a write makes
+0x014     ``UW_HI``         RW      0            pattern symbols 16 to 31. A write,
+                                                 whatever its strobes, makes
                                                  {UW_HI, UW_LO} the active pattern
-0x018     ``PRETRIG``       RW      0            [6:0] pre-trigger count; values over 117
-                                                 are stored as 117
+0x018     ``PRETRIG``       RW      0            [6:0] pre-trigger count; values of 118
+                                                 to 127 are stored as 117
 0x01C     ``BURST_LEN``     RW      64           [11:0] burst length; 0 is stored as 1
 0x020     ``CARRIER_EN``    RW      0            [15:0] carrier enables
 0x040+4c  ``THRESH[c]``     RW      64           [6:0] threshold of carrier c, c = 0..15
@@ -388,13 +395,14 @@ Address   Name              Access  Reset        Contents
 0x110     ``CNT_TRUNC``     RO      0            truncated packets, counted at the CRC
                                                  word's transfer (core)
 0x120     ``CNT_CLEAR``     WO      0            [4:0] write 1 to clear the counter at
-                                                 0x100 + 4*bit (core)
+                                                 0x100 + 4*bit (core), reads as 0
 ========  ================  ======  ===========  ==========================================
 
 The pattern is active as a whole: the core never uses half of an old and
-half of a new pattern. ``UW_LO`` and ``UW_HI`` read back the last values
-written. Core-side registers are answered with SLVERR while the core is in
-reset or memory test (section 3.4).
+half of a new pattern. A register reset makes the active pattern 0.
+``UW_LO`` and ``UW_HI`` read back the last values written. Core-side
+registers are answered with SLVERR while the core is in reset or memory test
+(section 3.4).
 
 The counters are 32 bits wide and saturate. A counter that reads 0xFFFFFFFF
 stays there, and an event that finds it at all ones is not counted, so the
@@ -453,7 +461,8 @@ carrier disabled during a peak search             the search completes and its d
 Memory test is on while ``bist_en`` is registered high. The core is then held
 as in reset, and every macro takes the test bus on its test pins. On leaving
 memory test, the core starts as after a core reset: every ring and history
-word counts as unwritten.
+word counts as unwritten. If ``bist_en`` is first registered low at edge j,
+edge j+1 is the core's first functional edge.
 
 ``bist_sel`` selects the memory: 0 to 3 the rings ``u_ring0`` to
 ``u_ring3``, 4 and 5 the history memories ``u_hist0`` and ``u_hist1``; 6 and
@@ -469,8 +478,9 @@ k+1. The data of a read is registered into ``bist_rdata`` at edge k+3, so it
 is sampled at edge k+4: the read latency is four cycles, one more than a
 direct read because the data passes through the capture registers at the
 memory pins. ``bist_we`` and ``bist_re`` together write and return the
-written word. ``bist_rdata`` is 0 when no read was made, and outside memory
-test.
+memory word after the write, in which bits with ``bist_bm`` at 0 keep their
+old value. The data of a read is on ``bist_rdata`` from edge k+3 to edge k+4
+only, and the port is 0 in every other cycle and outside memory test.
 
 11. Scan
 ========
