@@ -17,8 +17,8 @@ module bdp_contexts #(
     input  logic                    det_beyond,
     input  logic [47:0]             det_ts,
     input  logic [11:0]             det_run,
-    input  logic [6:0]              cfg_pretrig,
-    input  logic [11:0]             cfg_burst_len,
+    input  logic [6:0]              det_pretrig,
+    input  logic [11:0]             det_burst_len,
 
     input  logic                    ring_accept,
     input  logic [3:0]              ring_accept_carrier,
@@ -115,14 +115,14 @@ module bdp_contexts #(
     assign claim_now = (context_free & ~lower_any(context_free)) & {NUM_CONTEXTS{det_valid & ~core_hold}};
 
     // Window start f = max(m - P, 0), cut when m < P
-    assign below_pretrig = ~det_beyond & (det_index < {1'b0, cfg_pretrig});
-    assign pretrig_count = below_pretrig ? det_index[6:0] : cfg_pretrig;
+    assign below_pretrig = ~det_beyond & (det_index < {1'b0, det_pretrig});
+    assign pretrig_count = below_pretrig ? det_index[6:0] : det_pretrig;
     assign first_index   = det_index - {1'b0, pretrig_count};
-    assign cut_span      = {1'b0, cfg_burst_len} + {6'd0, det_index[6:0]} - {6'd0, cfg_pretrig};
+    assign cut_span      = {1'b0, det_burst_len} + {6'd0, det_index[6:0]} - {6'd0, det_pretrig};
 
     always_comb begin
         if (!below_pretrig) begin
-            window_length = cfg_burst_len;
+            window_length = det_burst_len;
         end else if (cut_span[12]) begin
             window_length = '0;
         end else begin

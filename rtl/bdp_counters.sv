@@ -38,7 +38,7 @@ module bdp_counters (
 
         bdp_clock_gate u_gate_counter (
             .clk       (clk),
-            .enable    (core_hold | clear_now[k] | events[k]),
+            .enable    (core_hold | clear_now[k] | (events[k] & ~&count)),
             .scan_en   (scan_en),
             .gated_clk (counter_clk)
         );

@@ -17,6 +17,7 @@ module bdp_peak #(
     input  logic [TAG_WIDTH-1:0] mismatch_tag,
     input  logic [16*7-1:0]      cfg_thresh,
     input  logic [15:0]          cfg_carrier_en,
+    input  logic [6:0]           cfg_pretrig,
     input  logic [11:0]          cfg_burst_len,
     output logic                 decision_valid,
     output logic [3:0]           decision_carrier,
@@ -27,7 +28,9 @@ module bdp_peak #(
     output logic [7:0]           det_index,
     output logic                 det_beyond,
     output logic [47:0]          det_ts,
-    output logic [11:0]          det_run
+    output logic [11:0]          det_run,
+    output logic [6:0]           det_pretrig,
+    output logic [11:0]          det_burst_len
 );
 
     localparam logic [1:0] SEARCH_IDLE   = 2'd0;
@@ -281,8 +284,13 @@ module bdp_peak #(
         .gated_clk (detect_clk)
     );
 
+    // PRETRIG and BURST_LEN are taken at the decision, at the edge that
+    // loads the carrier's hold-off from the same BURST_LEN, and the claim
+    // reads these copies, so that one detection uses one value of each.
     always_ff @(posedge detect_clk) begin
-        det_carrier <= decision_carrier;
+        det_carrier   <= decision_carrier;
+        det_pretrig   <= cfg_pretrig;
+        det_burst_len <= cfg_burst_len;
         if (better) begin
             det_metric <= stage7_metric;
             det_tag    <= stage7_tag;

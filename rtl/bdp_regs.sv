@@ -53,7 +53,7 @@ module bdp_regs #(
     localparam logic [9:0]  WORD_COUNTER    = 10'h040;
     localparam logic [9:0]  WORD_CNT_CLEAR  = 10'h048;
 
-    localparam logic [31:0] BLOCK_ID        = 32'h4244_5001;
+    localparam logic [31:0] BLOCK_ID        = 32'h4244_5002;
     localparam logic [31:0] BLOCK_CONFIG    = {8'd0, 8'd128, 8'd16, 8'(NUM_CONTEXTS)};
     localparam logic [6:0]  PRETRIG_LIMIT   = 7'd117;
     localparam logic [11:0] BURST_LEN_RESET = 12'd64;

@@ -283,6 +283,8 @@ module rooibos_bdp #(
     logic                 det_beyond;
     logic [47:0]          det_ts;
     logic [11:0]          det_run;
+    logic [6:0]           det_pretrig;
+    logic [11:0]          det_burst_len;
 
     bdp_diffmul #(
         .TAG_WIDTH (TAG_WIDTH)
@@ -374,6 +376,7 @@ module rooibos_bdp #(
         .mismatch_tag          (mismatch_tag),
         .cfg_thresh        (cfg_thresh),
         .cfg_carrier_en    (cfg_carrier_en),
+        .cfg_pretrig       (cfg_pretrig),
         .cfg_burst_len     (cfg_burst_len),
         .decision_valid    (decision_valid),
         .decision_carrier  (decision_carrier),
@@ -384,7 +387,9 @@ module rooibos_bdp #(
         .det_index         (det_index),
         .det_beyond        (det_beyond),
         .det_ts            (det_ts),
-        .det_run           (det_run)
+        .det_run           (det_run),
+        .det_pretrig       (det_pretrig),
+        .det_burst_len     (det_burst_len)
     );
 
     // ========================================================================
@@ -439,8 +444,8 @@ module rooibos_bdp #(
         .det_beyond          (det_beyond),
         .det_ts              (det_ts),
         .det_run             (det_run),
-        .cfg_pretrig         (cfg_pretrig),
-        .cfg_burst_len       (cfg_burst_len),
+        .det_pretrig         (det_pretrig),
+        .det_burst_len       (det_burst_len),
         .ring_accept         (ring_accept),
         .ring_accept_carrier (ring_accept_carrier),
         .ring_count          (ring_count),
