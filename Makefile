@@ -10,16 +10,15 @@ include tools/flow.mk
 SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 
-# A derivative layout (LAYOUT_VARIANT=compact) is built from the patched copy
-# of the RTL under a folder of its own, with flow/NAME.tcl over the settings.
+# A derivative layout (LAYOUT_VARIANT=compact) is built from the same RTL
+# under a folder of its own, with flow/NAME.tcl over the settings.
 LAYOUT_VARIANT ?=
 ifeq ($(LAYOUT_VARIANT),)
 BUILD      := $(or $(LAYOUT_BUILD),build)
-RTL        := $(sort $(wildcard rtl/*.sv))
 else
 BUILD      := $(or $(LAYOUT_BUILD),build/$(LAYOUT_VARIANT))
-RTL        := $(sort $(wildcard build/eco/source/rtl/*.sv))
 endif
+RTL        := $(sort $(wildcard rtl/*.sv))
 LAYOUT_BUILD := $(BUILD)
 export LAYOUT_VARIANT LAYOUT_BUILD
 
@@ -44,7 +43,7 @@ EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 .DELETE_ON_ERROR:
 
 ifeq ($(LAYOUT_VARIANT),)
-all: report image check-floorplan check-constraints ci-equivalence backend views eco-layout eco-views compact
+all: report image check-floorplan check-constraints ci-equivalence backend views compact
 else
 all: report image check-floorplan check-constraints ci-equivalence backend views
 endif
@@ -78,7 +77,7 @@ $(5): $(FLOW_DIR)/$(1).stamp | $(4)
 	$$(call run_layout,$(2),$(LOG_DIR)/$(1).log)
 endef
 
-STAGE_INPUTS_pins := flow/pins_ordered.tcl $(if $(LAYOUT_VARIANT),views/base/rooibos_bdp.lef)
+STAGE_INPUTS_pins := flow/pins_ordered.tcl $(if $(LAYOUT_VARIANT),views/release_1_2/rooibos_bdp.lef)
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.stamp,$(NETLIST),$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/floorplan.stamp,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/macros.odb))
@@ -136,36 +135,36 @@ ci-equivalence: $(FLOW_DIR)/scan_stitch.v
 $(FLOW_DIR)/scan_stitch.v: $(FLOW_DIR)/scan_stitch.odb flow/write_netlist.tcl
 	$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/write_netlist.log)
 
-ci-early: $(FLOW_DIR)/detail_place.odb
+ci-early: $(FLOW_DIR)/detail_place.odb bench-source
 	signoff run signoff/rooibos_bdp.toml --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the base layout, after the project's own checks: clock
-# trees, scan shift, four-state reset, clock gates, floorplan rules,
-# equivalence and the views against the block. Then the same for the
-# metal-only change of release 1.2 under its own configuration.
-# The own checks run first, each also after another has failed; both
-# sign-off runs follow in any case, and the target fails if anything failed.
-OWN_CHECKS := all xcheck gate-check check-views lef-compare check-floorplan-damaged mask-xor-damaged lef-compare-damaged density \
-              antenna-strict antenna-strict-damaged
+# Whole sign-off of the delivered layout, after the project's own checks:
+# clock trees, scan shift, four-state reset, clock gates, grant waits,
+# floorplan rules, equivalence and the views against the block. Then the
+# same for the compact derivative under its own configuration. The own
+# checks run first, each also after another has failed; both sign-off runs
+# follow in any case, and the target fails if anything failed.
+OWN_CHECKS := all xcheck gate-check grant-wait grant-wait-damaged settings-edge settings-edge-damaged counters-inside counters-inside-damaged \
+              check-views lef-compare lef-gds-layer check-floorplan-damaged lef-compare-damaged lef-gds-layer-damaged \
+              density antenna-strict antenna-strict-damaged
 
-signoff:
+signoff: bench-source
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
 	signoff run signoff/rooibos_bdp.toml; status=$$?; \
-	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
 	$(MAKE) --no-print-directory compact-signoff; compact=$$?; \
-	echo "base: own checks exit $$own, sign-off exit $$status; release 1.2 change: exit $$eco; compact derivative: exit $$compact"; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$compact -eq 0 ]
+	echo "delivered layout: own checks exit $$own, sign-off exit $$status; compact derivative: exit $$compact"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$compact -eq 0 ]
 
 # Four-state run of the reset sequence: no control output unknown after reset
-xcheck:
-	bash tests/xcheck.sh
+xcheck: bench-source
+	SOURCE_DIR=$(BENCH_SOURCE) bash tests/xcheck.sh
 
 # Bench runs with the clock gate monitor, which the sign-off bench leaves out
-gate-check:
-	bash tests/gate_check.sh
+gate-check: bench-source
+	SOURCE_DIR=$(BENCH_SOURCE) bash tests/gate_check.sh
 
 tools-present:
 	@$(check_tools)
@@ -180,8 +179,9 @@ FORCE:
 
 include tools/backend.mk
 include eco/source.mk
-include tools/eco.mk
-include tools/eco_sim.mk
+include tools/counters_sim.mk
+include tools/grant_wait.mk
+include tools/bench_checks.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/viewcheck.mk
@@ -226,40 +226,20 @@ antenna-strict-damaged: scripts/antenna_damaged_gds.py scripts/antenna_strict.py
 	    && grep -q '^ANTENNA FAIL (strict reading)$$' build/antenna_damaged/strict.out \
 	    && echo "the strict reading failed the hidden antenna at Metal2, as it must"
 
-# Mask XOR of the changed layout against the base: only metal and via may change
-mask-xor: $(METAL_BASE).gds $(METAL_LAYOUT).gds
-	python3 scripts/mask_xor.py $(METAL_BASE).gds $(METAL_LAYOUT).gds $(METAL_DIR)/mask_xor.txt
+# The delivered LEF against release 1.2's: outline, pins and the
+# obstructions of Metal1 to Metal5 the same, only antenna areas and the
+# obstructions of TopMetal1 may differ.
+LEF_RELEASE_12 := views/release_1_2/rooibos_bdp.lef
 
-# The mask XOR must fail on the base with one logic cell moved by a site
-mask-xor-damaged: $(METAL_BASE).gds
-	OUT_DIR=$(METAL_DIR)/mask_xor_damaged bash tests/mask_xor_damaged.sh $(METAL_BASE).gds
-
-# The LEF views of the base and of the changed layout against release 1.1's:
-# every pin, size and obstruction the same, only antenna areas may differ.
-RELEASE_11 := 0d2b015
-
-lef-compare: build/views/rooibos_bdp.lef $(METAL_DIR)/views/rooibos_bdp.lef
-	@mkdir -p build/lef_compare
-	git show $(RELEASE_11):views/rooibos_bdp.lef > build/lef_compare/release_1.1.lef
-	bash scripts/lef_compare.sh build/lef_compare/release_1.1.lef $^
+lef-compare: build/views/rooibos_bdp.lef
+	bash scripts/lef_compare.sh $(LEF_RELEASE_12) $^
 
 # One pin shape moved by a site must fail the comparison.
 lef-compare-damaged: build/views/rooibos_bdp.lef
 	@mkdir -p build/lef_compare
-	git show $(RELEASE_11):views/rooibos_bdp.lef > build/lef_compare/release_1.1.lef
 	sed '0,/RECT  465.98 1.26 466.18 1.98/s//RECT  466.46 1.26 466.66 1.98/' $< > build/lef_compare/moved_pin.lef
-	! bash scripts/lef_compare.sh build/lef_compare/release_1.1.lef build/lef_compare/moved_pin.lef \
+	! bash scripts/lef_compare.sh $(LEF_RELEASE_12) build/lef_compare/moved_pin.lef \
 	    && echo "lef compare failed the moved pin, as it must"
-
-# Picture of the spare clusters, the spare gates that the patch uses and its
-# wiring on the changed layout
-eco-spares-image: $(METAL_DIR)/spares.png
-
-$(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scripts/spares_png.py
-	python3 scripts/spares_png.py $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt $@ \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # ----------------------------------------------------------------------------
 # Compact derivative (release 1.3)
@@ -267,33 +247,32 @@ $(METAL_DIR)/spares.png: $(METAL_LAYOUT).def $(METAL_DIR)/netlist_patch.txt scri
 # The same flow and checks on the patched copy, in the derivative's outline
 # and under build/compact. Its pins keep release 1.2's sides, layers and
 # order along each edge.
-RELEASE_12     := 576e4d1
 COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
-COMPACT_CHECKS := all check-views check-floorplan-damaged density antenna-strict
+COMPACT_CHECKS := all check-views check-floorplan-damaged density antenna-strict lef-gds-layer
 
 .PHONY: cell-area compact compact-ci compact-power-corners compact-views compact-views-update compact-signoff pin-order pin-order-damaged \
         floorplan-targets-damaged
 
 ifeq ($(LAYOUT_VARIANT),)
-compact: eco-source
+compact:
 	@$(COMPACT_MAKE) all
 
 # Flow to placement with its checks, for CI
-compact-ci: eco-source
+compact-ci:
 	@$(COMPACT_MAKE) ci-flow check-floorplan
 
 # Power of the workload at every corner, with the patched bench
-compact-power-corners: eco-source
-	@$(COMPACT_MAKE) POWER_BENCH="$(ECO_POWER_BENCH)" power-corners
+compact-power-corners:
+	@$(COMPACT_MAKE) power-corners
 
-compact-views: eco-source
+compact-views:
 	@$(COMPACT_MAKE) views
 
-compact-views-update: eco-source
+compact-views-update:
 	@mkdir -p views/compact
 	@$(COMPACT_MAKE) views-update VIEWS_COMMITTED=views/compact
 
-compact-signoff: eco-source
+compact-signoff: bench-source
 	@$(COMPACT_MAKE) -k $(COMPACT_CHECKS); own=$$?; \
 	$(MAKE) --no-print-directory -k pin-order pin-order-damaged floorplan-targets-damaged compact-power-corners cell-area; own_top=$$?; \
 	signoff run signoff/rooibos_bdp-compact.toml; status=$$?; \
@@ -301,9 +280,7 @@ compact-signoff: eco-source
 	[ $$own -eq 0 ] && [ $$own_top -eq 0 ] && [ $$status -eq 0 ]
 
 pin-order: compact-views
-	@mkdir -p build/pin_order
-	git show $(RELEASE_12):views/rooibos_bdp.lef > build/pin_order/release_1.2.lef
-	python3 scripts/pin_order.py build/pin_order/release_1.2.lef build/compact/views/rooibos_bdp.lef
+	python3 scripts/pin_order.py $(LEF_RELEASE_12) build/compact/views/rooibos_bdp.lef
 
 # Standard cell area after each stage, release 1.2's base beside the
 # derivative
@@ -325,14 +302,13 @@ cell-area: $(BACKEND_DIR)/fill.odb compact
 # The first two south pins swapped in place must fail the order.
 pin-order-damaged: compact-views
 	@mkdir -p build/pin_order
-	git show $(RELEASE_12):views/rooibos_bdp.lef > build/pin_order/release_1.2.lef
 	python3 scripts/pin_swap.py build/compact/views/rooibos_bdp.lef build/pin_order/swapped.lef
-	! python3 scripts/pin_order.py build/pin_order/release_1.2.lef build/pin_order/swapped.lef \
+	! python3 scripts/pin_order.py $(LEF_RELEASE_12) build/pin_order/swapped.lef \
 	    && echo "pin order failed the swapped pins, as it must"
 
 # Each layout's floorplan check fails the other's placement on utilization:
 # 53% for release 1.2, 65% for the derivative.
-floorplan-targets-damaged: $(FLOW_DIR)/detail_place.odb eco-source
+floorplan-targets-damaged: $(FLOW_DIR)/detail_place.odb
 	@$(COMPACT_MAKE) detail_place
 	@mkdir -p build/floorplan_targets
 	-$(call run_layout,scripts/check_floorplan.tcl,build/floorplan_targets/base_on_compact.log,\

@@ -50,9 +50,9 @@
   "bench": {
     "top": "tb_rooibos_bdp",
     "files": [
-      "model/bdp_model_pkg.sv",
-      "tb/bdp_bench_pkg.sv",
-      "tb/tb_rooibos_bdp.sv"
+      "build/bench/model/bdp_model_pkg.sv",
+      "build/bench/tb/bdp_bench_pkg.sv",
+      "build/bench/tb/tb_rooibos_bdp.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/bdp_model_pkg.sv",
+  "model": "build/bench/model/bdp_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -140,21 +140,21 @@ T3    medium  Scan is timed in shift only. The ``scan_en``    ``scan_en`` free i
               test mode.
 
 E1    medium  ``CNT_ROTATION`` and ``CNT_DETECT`` can         The five counters stop at         Inside test of the counters
-              advance in every core cycle, so a 32-bit        0xFFFF_FFFF, an event at all      (``make eco-inside``), which
-              counter wraps after 2^32 / 115 MHz = 37.3 s,    ones is not counted, and ``ID``   fails on the frozen RTL; the
-              and a monitor that polls less often reads a     reads 0x4244_5002, as a           patched bench; equivalence of
-              small count after a flood of events.            metal-only change (14.3).         the changed netlist. Run 26.
+              advance in every core cycle, so a 32-bit        0xFFFF_FFFF, an event at all      (``make counters-inside``),
+              counter wraps after 2^32 / 115 MHz = 37.3 s,    ones is not counted, and ``ID``   which fails on release 1.1's
+              and a monitor that polls less often reads a     reads 0x4244_5002, as a           counters; the patched bench.
+              small count after a flood of events.            metal-only change (14.3).         Runs 26 and 36.
 
-Q1    high    The bench may not reach inside the block, the   Saturation and the clear at all   ``make eco-inside`` (40 cases)
-              counters have no write path, and 2^32 events    ones tested by a unit bench that  and ``make eco-inside-damaged``;
+Q1    high    The bench may not reach inside the block, the   Saturation and the clear at all   ``make counters-inside`` (40
+              counters have no write path, and 2^32 events    ones tested by a unit bench that  cases), ``-damaged``;
               take 37.3 s of core time, so no sign-off run    sets each counter near all ones   the sign-off bench checks ``ID``
               reaches a saturated counter.                    from inside (14.3).               and the clears. Run 26.
 
-Q2    high    With the change in ``rtl/``, synthesis makes a  ``rtl/``, model, bench and the    ``make`` builds the base from
-              new netlist, the base laid out from it is not   base's scripts stay frozen; the   ``rtl/`` and the change from
-              the one the patch was made from, and the        change is a patch in ``eco/``     ``build/eco/source``; the
-              base's ``rtl`` check fails.                     applied to a copy, with its own   base's and the change's sign-off
-                                                              sign-off configuration (14.3).    runs 25 and 26.
+Q2    high    With the change in ``rtl/``, synthesis makes a  For release 1.2, ``rtl/``, the    Runs 25 and 26. Release 1.4
+              new netlist, the base laid out from it is not   model, the bench and the base's   lays the block out anew from
+              the one the patch was made from, and the        scripts stay frozen, and the      ``rtl/`` (finding E3), with the
+              base's ``rtl`` check fails.                     change is a patch in ``eco/``     model and bench still patched
+                                                              applied to a copy (14.3).         by ``eco/``.
 
 Q3    medium  The stitcher takes every cell with a scan data  Each spare register is a scan     Floorplan check (8,374 of 8,374
               pin and stops on a flop whose clock traces to   flop on a ``core_clk`` chain,     flops on the chains), scan
@@ -222,6 +222,27 @@ D5    medium  The floorplan check and its CI run hold         The check reads th
               so the derivative fails it on its first         for release 1.2, 65% for the      check fails the other's
               landing, or the check is loosened for release   derivative (15.1).                placement on utilization.
               1.2 as well.
+
+E3    high    The hold-off of a detection took ``BURST_LEN``  ``PRETRIG`` and ``BURST_LEN``     ``make settings-edge``, a
+              at the decision edge and the window one edge    are registered beside the mark    bench of its own that sweeps
+              later, at the claim. A write landing between    at the decision, and the claim    a ``BURST_LEN`` write over the
+              them (3 to 12) sent a packet with L' = 12 and   reads these copies (5.1).         edges round a decision, and
+              let the next mark come at m+4, so one burst                                       ``-damaged``, where it fails
+              went out twice; a lowering lost samples                                           on the claim that read the
+              without a flag.                                                                   register. Run 36.
+
+V1    medium  The fill stage puts TopMetal1 fill over the     TopMetal1 is obstructed in the    The LEF-to-GDS check on
+              core, but the LEF view obstructed Metal1 to     LEF over the whole outline but    TopMetal1 and its damaged
+              Metal5 alone, so a chip router saw free         the strap pins (integration       case, release 1.2's LEF, which
+              TopMetal1 between the straps where the GDS      notes, sections 1 and 7).         fails it. Run 36.
+              has fill.
+
+V2    medium  The bench's grant-wait figure is a lower bound  A monitor of the arbiter's        ``make grant-wait`` and
+              read at the ports; it leaves out words that     requests and grants, compiled     ``-damaged`` (a priority
+              the output path holds, so the requirement on    into local runs of the bench,     register one grant late, which
+              waits in the sustained workload was not         counts each wait exactly and      the bench itself passes). Run
+              measured.                                       fails above ``NUM_CONTEXTS`` - 1  36.
+                                                              (13).
 
 ====  ======  ==============================================  ================================  ==============================
 

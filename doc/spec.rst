@@ -177,7 +177,11 @@ the decisions, and the memories need no initialization.
 The decision takes the carrier's next sequence number and claims the
 lowest-numbered free context. The context takes the pre-trigger count P, the
 burst length L, the mark m with its timestamp and metric, and the
-discontinuity count of sample m. With no free context the detection is counted
+discontinuity count of sample m. P and L are registered beside the mark at
+the decision edge, which also loads the carrier's hold-off from the same L,
+and the claim one edge later reads those copies. A register write that
+lands between the two edges then changes neither the window nor the
+hold-off of that detection. With no free context the detection is counted
 as dropped and its sequence number is still used, which shows software the
 gap. A context is free again after the grant of its CRC word and can be
 claimed from the next edge.
@@ -832,6 +836,15 @@ Figure                       Meaning                                            
 ``FIGURE contexts N``        ``NUM_CONTEXTS`` of the build
 ===========================  ============================================================================  ================
 
+The bench reads ``max_grant_wait`` at the ports. Of the words between two
+words of a context, it leaves out those that the output path can hold when
+the context is served, so the figure is a lower bound, exact only for a
+context that stays ready. The wait itself is measured by a monitor bound to
+the arbiter, compiled only into the project's own runs like the clock gate
+monitor. From the edge that sets a context's request to the edge that takes
+its grant, it counts the grants to other contexts, and the workload run
+fails if any wait exceeds ``NUM_CONTEXTS - 1`` (``make grant-wait``).
+
 13.2 RTL assertions
 -------------------
 
@@ -849,8 +862,8 @@ The RTL carries the assertions below, active in all runs:
 13.3 Project scripts and sign-off
 ---------------------------------
 
-The project's own scripts cover the checks below, on the base and on the
-changed layout of release 1.2 (section 14.4):
+The project's own scripts cover the checks below, on the delivered layout
+and on the compact derivative:
 
 * a scan shift simulation through each chain, and a capture simulation of
   twelve patterns compared bit by bit with the netlist with no delay but its
@@ -864,7 +877,12 @@ changed layout of release 1.2 (section 14.4):
   readings,
 * a four-state simulation in which no control output is unknown after reset,
   with the block configured before samples start,
-* the 12 bench runs with the clock gate monitor bound (section 13.1),
+* the bench runs with the clock gate monitor bound, and the workload run
+  with the grant monitor (section 13.1),
+* a bench of its own that writes ``BURST_LEN`` at each edge round a
+  decision and holds each packet's length to the hold-off that the
+  carrier's next mark shows (section 5.1), and its failure on an RTL whose
+  claim reads the register a second time,
 * insertion delay, skew and the local skew at the capture registers, on the
   final layout,
 * the test-port select of every memory port against the window of the pins
@@ -873,10 +891,10 @@ changed layout of release 1.2 (section 14.4):
 * the floorplan check in CI (utilization with the spare cells, the spare
   clusters, keep-outs, pin sides, macro orientation, chains and routing
   layers),
-* for the change of release 1.2, the inside test of the saturating
-  counters on the patched copy (and its failure on the frozen RTL), the
-  report of every net of the patch with its length and slack, the mask XOR
-  of the two GDS files and the LEF comparison with release 1.1,
+* the inside test of the saturating counters (and its failure on release
+  1.1's counters), and the LEF comparison with release 1.2,
+* the TopMetal1 of the LEF view against the GDS: every TopMetal1 shape
+  lies in a pin or an obstruction,
 * the Liberty and LEF views timed as a black box against the block in both
   modes at each corner, late views against the filled reading and early
   views against the bare one, and the stand-alone constraints against the
@@ -1029,9 +1047,10 @@ corner, so the patch adds no chain. An earlier base, laid out without that
 stage, needed two cells in front of each history memory's select, and its
 change carried them in metal.
 
-The RTL, model and bench of the frozen design stay as they are, so that
-``make`` rebuilds the base. The change is a patch in ``eco/``, which ``make``
-applies to a copy in ``build/eco/source``.
+Release 1.4 carries this change in ``rtl/``, model and bench, and lays the
+block out anew, so the patch in ``eco/`` and the stages below are no longer
+part of ``make``. They run at commit fa60c80, where ``make`` builds the base
+from the frozen RTL and the change from the patched copy.
 
 14.4 ECO stages
 ---------------
@@ -1129,7 +1148,7 @@ central channel, between the ring rows     441.73 um        capture registers, c
                                                             detector's products
 column gap between the rings               160.27 um        clock trunk, memory test bus, detector to
                                                             contexts
-passage between the history memories      176.96 um        as the column gap
+passage between the history memories       176.96 um        as the column gap
 west and east passages beside them         39.84, 40.16 um  strips to the south band, clock trunks
 history row to bottom ring row             30.14 um         buffers (no pins on either side)
 west and east strips (beside the rings)    147.36, 147.31   contexts, packetizer and output FIFO, sample

@@ -1,35 +1,35 @@
 # ============================================================================
-# source.mk: patched copy of the RTL, model and bench
+# source.mk: patched copy of the model and sign-off bench
 # ============================================================================
 
-.PHONY: eco-source
+.PHONY: bench-source
 
-ECO_SOURCE  ?= build/eco/source
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_FROZEN   = $(sort $(wildcard rtl/* model/* tb/*))
+BENCH_SOURCE  ?= build/bench
+BENCH_PATCHES := eco/model.patch eco/tb.patch
+BENCH_FROZEN   = $(sort $(wildcard model/* tb/*))
 
-eco-source: $(ECO_SOURCE)/patched.txt
+bench-source: $(BENCH_SOURCE)/patched.txt
 
-$(ECO_SOURCE).stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_FROZEN) eco/source.mk
+$(BENCH_SOURCE).stamp: FORCE
+	@$(STAMP) $@ $(BENCH_PATCHES) $(BENCH_FROZEN) eco/source.mk
 
-# The copy is made anew from the frozen trees. A hunk that applies only at an
-# offset or with fuzz fails as well, because the changed layout is proven
-# against exactly this change of the frozen files.
-$(ECO_SOURCE)/patched.txt: $(ECO_SOURCE).stamp
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl model tb $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	    output=$$(patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --reject-file=- \
+# The model and bench stay as release 1.1 froze them, and the two patches of
+# release 1.2 give the copy that the block is signed off against. A hunk that
+# applies only at an offset or with fuzz fails as well.
+$(BENCH_SOURCE)/patched.txt: $(BENCH_SOURCE).stamp
+	@rm -rf $(BENCH_SOURCE)
+	@mkdir -p $(BENCH_SOURCE)
+	@cp -r model tb $(BENCH_SOURCE)/
+	@for patch in $(BENCH_PATCHES); do \
+	    output=$$(patch -d $(BENCH_SOURCE) -p1 --batch --forward --fuzz=0 --reject-file=- \
 	        --no-backup-if-mismatch < $$patch 2>&1); status=$$?; \
 	    echo "$$output" | sed "s|^|$$patch: |"; \
 	    if [ $$status -ne 0 ] || grep -qiE 'offset|fuzz|fail|reversed|garbage|malformed|ignor' <<< "$$output" \
 	            || ! grep -q '^patching file ' <<< "$$output"; then \
-	        echo "eco-source: $$patch does not apply cleanly to the frozen files"; \
-	        rm -rf $(ECO_SOURCE); \
+	        echo "bench-source: $$patch does not apply cleanly to the frozen files"; \
+	        rm -rf $(BENCH_SOURCE); \
 	        exit 1; \
 	    fi; \
 	done
-	@cat $(ECO_PATCHES) | sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' > $@.new
+	@cat $(BENCH_PATCHES) | sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' > $@.new
 	@mv $@.new $@

@@ -1,9 +1,8 @@
 # ============================================================================
 # compact.tcl: settings of the compact derivative
 # ============================================================================
-# Sourced after flow/settings.tcl when LAYOUT_VARIANT is compact. The netlist
-# is synthesized from the patched copy; everything not set here is the
-# base's.
+# Sourced after flow/settings.tcl when LAYOUT_VARIANT is compact. Everything
+# not set here is the base's.
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -12,6 +11,7 @@
 # floorplan check, which counts the placed spares, reads the same band.
 set target_util            0.65
 set spare_planned_clusters 28
+unset core_sites core_rows
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -65,7 +65,8 @@ switch $floorplan_trial {
 # Pins
 # ----------------------------------------------------------------------------
 # Release 1.2's pins in the same order along each edge, from its LEF view
-set pin_reference     views/base/rooibos_bdp.lef
+# (views/release_1_2/, the copy of that release's committed LEF)
+set pin_reference     views/release_1_2/rooibos_bdp.lef
 set pin_min_tracks    2
 
 # ----------------------------------------------------------------------------

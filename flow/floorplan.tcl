@@ -50,10 +50,15 @@ if {[info exists spare_planned_clusters]} {
 # Outline
 # ----------------------------------------------------------------------------
 # A 1.5:1 core in whole rows and sites, nearest to the target utilization.
-set core_need  [expr {($cell_area + $macro_area) / $target_util}]
-set core_width [expr {sqrt($core_need * $aspect_width)}]
-set rows       [expr {int(round($core_width / $aspect_width / $row_height))}]
-set sites      [expr {int(round($core_width / $site_width))}]
+if {[info exists core_sites]} {
+    set rows  $core_rows
+    set sites $core_sites
+} else {
+    set core_need  [expr {($cell_area + $macro_area) / $target_util}]
+    set core_width [expr {sqrt($core_need * $aspect_width)}]
+    set rows       [expr {int(round($core_width / $aspect_width / $row_height))}]
+    set sites      [expr {int(round($core_width / $site_width))}]
+}
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 

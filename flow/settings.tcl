@@ -80,6 +80,12 @@ set target_util       0.53
 set util_tolerance    0.005
 set aspect_width      1.5
 
+# Release 1.2's core, 4200 sites by 356 rows (2016.00 x 1345.68 um), so that
+# the block keeps that release's outline, pins and supply straps. The
+# utilization check still holds the netlist to the target.
+set core_sites        4200
+set core_rows         356
+
 # 10.08 um is a whole number of Metal1..Metal5 track pitches both ways
 # (21 x 0.48 and 24 x 0.42), so tracks, sites and rows start in step.
 set core_margin       10.08

@@ -26,7 +26,9 @@ step() {
     fi
 }
 
-# Function: lock, design rules, bench, coverage and mutants
+# Function: lock, design rules, bench, coverage and mutants, on the
+# patched copy of the model and bench
+step bench-source make -s bench-source
 step signoff-function signoff run signoff/rooibos_bdp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
 # Four-state check after reset
@@ -34,6 +36,12 @@ step x-after-reset make -s xcheck
 
 # Clock gates, with the monitor that the sign-off bench leaves out
 step clock-gates make -s gate-check
+
+# Exact grant waits in the sustained workload, failing a late priority register
+step grant-wait make -s grant-wait grant-wait-damaged
+
+# BURST_LEN taken once for a detection, failing the claim that read it later
+step settings-edge make -s settings-edge settings-edge-damaged
 
 # Flow to global placement, with its own checks
 step flow-to-placement make -s ci-flow
@@ -44,10 +52,8 @@ step equivalence make -s ci-equivalence
 # Antenna deck in the strict reading, failing a hidden antenna
 step antenna-strict-damaged make -s antenna-strict-damaged
 
-# Release 1.2: patched copy, its bench and the inside test of the counters
-step eco-source make -s eco-source
-step signoff-eco signoff run signoff/rooibos_bdp_eco.toml --only lock,design,bench --out build/ci/signoff-eco
-step eco-counters make -s eco-inside eco-inside-damaged
+# Inside test of the saturating counters, failing release 1.1's
+step counters-inside make -s counters-inside counters-inside-damaged
 
 # Compact derivative: flow to placement with its checks, and each layout's
 # floorplan check failing the other's utilization

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/rooibos_bdp-compact.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]

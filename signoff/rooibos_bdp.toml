@@ -36,6 +36,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Static IR drop at the corner of the highest power
+[power]
+corner = "fast_1p32V_m40C"
+
 # Transition limit of data nets, as limits.sdc sets it in both modes
 [timing]
 max_slew_ns = 1.0
@@ -88,58 +92,58 @@ reason = "register reset port into its two-stage synchronizer on cfg_clk, both e
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# LEF abstract and Liberty models of the base layout, committed and rebuilt
-# by 'make views'. Each model is named, so that a view missing from
-# views/base/ fails. The late models carry the filled reading, the early
+# LEF abstract and Liberty models of the delivered layout, committed and
+# rebuilt by 'make views'. Each model is named, so that a view missing from
+# views/ fails. The late models carry the filled reading, the early
 # ones the bare reading, and the test models mode shift.
 [[rebuilt]]
-committed = "views/base/rooibos_bdp.lef"
+committed = "views/rooibos_bdp.lef"
 built     = "build/views/rooibos_bdp.lef"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_slow.lib"
+committed = "views/rooibos_bdp_slow.lib"
 built     = "build/views/rooibos_bdp_slow.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_slow_early.lib"
+committed = "views/rooibos_bdp_slow_early.lib"
 built     = "build/views/rooibos_bdp_slow_early.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_typical.lib"
+committed = "views/rooibos_bdp_typical.lib"
 built     = "build/views/rooibos_bdp_typical.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_typical_early.lib"
+committed = "views/rooibos_bdp_typical_early.lib"
 built     = "build/views/rooibos_bdp_typical_early.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_fast.lib"
+committed = "views/rooibos_bdp_fast.lib"
 built     = "build/views/rooibos_bdp_fast.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_fast_early.lib"
+committed = "views/rooibos_bdp_fast_early.lib"
 built     = "build/views/rooibos_bdp_fast_early.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_slow.lib"
+committed = "views/rooibos_bdp_test_slow.lib"
 built     = "build/views/rooibos_bdp_test_slow.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_slow_early.lib"
+committed = "views/rooibos_bdp_test_slow_early.lib"
 built     = "build/views/rooibos_bdp_test_slow_early.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_typical.lib"
+committed = "views/rooibos_bdp_test_typical.lib"
 built     = "build/views/rooibos_bdp_test_typical.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_typical_early.lib"
+committed = "views/rooibos_bdp_test_typical_early.lib"
 built     = "build/views/rooibos_bdp_test_typical_early.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_fast.lib"
+committed = "views/rooibos_bdp_test_fast.lib"
 built     = "build/views/rooibos_bdp_test_fast.lib"
 
 [[rebuilt]]
-committed = "views/base/rooibos_bdp_test_fast_early.lib"
+committed = "views/rooibos_bdp_test_fast_early.lib"
 built     = "build/views/rooibos_bdp_test_fast_early.lib"
