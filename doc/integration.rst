@@ -22,7 +22,7 @@ the delivered layout, fill included, with the project's own scripts on two
 extractions of each (section 7), and ran the whole sign-off of both. A
 figure that names run 22 or an earlier one was read on the layout of
 release 1.1 or 1.0 and not measured again. The outline and every pin are
-those of release 1.0, and only the antenna areas of the LEF view changed.
+those of release 1.0.
 
 The outline is listed below in the coordinates of the block's DEF and GDS.
 
@@ -35,16 +35,19 @@ Core (rows)             2016.00 um by 1345.68 um, from (10.08, 11.34) to (2026.0
 Die to core             10.08 um on every side
 Placement point         lower left corner of the die (ORIGIN 0 -1.26 in the LEF view)
 Orientation             R0 in every view
-Layers of the block     signals on Metal2 to Metal5, supply straps on TopMetal1
+Layers of the block     signals on Metal2 to Metal5, supply straps and fill on TopMetal1
 Layers of the chip      TopMetal2 over the whole outline
 ======================  ================================================================
 
 Note that the die starts 1.26 um above the origin of the block's own
 coordinates. The LEF view accounts for this, and a tool that places the GDS
 by itself must apply the same offset. Metal1 to Metal5 are obstructed over
-the whole outline in the LEF view, and TopMetal1 holds only the supply straps
-of section 2. The views and sign-off cover R0 only, in which the west edge
-faces the channelizer and the east edge the framer.
+the whole outline in the LEF view. TopMetal1 holds the supply straps of
+section 2, which are the VDD and VSS pins of the LEF view, and the block's
+fill between them (section 7). The LEF view obstructs TopMetal1 everywhere
+outside the straps, so the chip reaches them only from TopMetal2 through
+TopVia2. The views and sign-off cover R0 only, in which the west edge faces
+the channelizer and the east edge the framer.
 
 The signal pins are listed below by side, as counted in the PINS section of
 the final DEF, with the side taken from each pin's position and the layer
@@ -436,9 +439,13 @@ TM2.c, TopMetal2                    at least 25  0          0
 
 TopMetal2 belongs to the chip, so TM2.c can only be met at the top, and the
 chip's TopMetal2 fill may cover the block freely. The chip must place no fill
-inside the block's outline on any other layer: the LEF obstructs Metal1 to
-Metal5 over the whole die, and Activ and GatPoly are the block's. The Activ
-density passes by 0.71 points only, because every row is filled with cells.
+inside the block's outline on any other layer. The LEF obstructs Metal1 to
+Metal5 over the whole die, and TopMetal1 over the whole die except the supply
+straps, which are its VDD and VSS pins (section 1). Activ and GatPoly are the
+block's. ``make lef-gds-layer`` checks that every TopMetal1 shape of the
+filled GDS, fill included, lies under a pin or an obstruction of the LEF
+view. The Activ density passes by 0.71 points only, because every row is
+filled with cells.
 
 Sign-off's extraction does not see fill. The block is therefore read on two
 extractions of the delivered layout, each with the kit's extraction rules
