@@ -28,7 +28,8 @@ POWER_MODELS := $(POWER_CELL_VERILOG)/sg13g2_udp.v $(POWER_CELL_VERILOG)/sg13g2_
                 $(POWER_SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(POWER_SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(POWER_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-POWER_BENCH  := model/bdp_model_pkg.sv tb/bdp_bench_pkg.sv tb/tb_rooibos_bdp.sv scripts/power_dump.sv
+POWER_BENCH  := $(BENCH_SOURCE)/model/bdp_model_pkg.sv $(BENCH_SOURCE)/tb/bdp_bench_pkg.sv \
+                $(BENCH_SOURCE)/tb/tb_rooibos_bdp.sv scripts/power_dump.sv
 POWER_COMMON := scripts/power_corners.tcl flow/settings.tcl constraints/func.sdc constraints/limits.sdc
 
 .PHONY: power-corners power-damaged
@@ -38,7 +39,7 @@ POWER_COMMON := scripts/power_corners.tcl flow/settings.tcl constraints/func.sdc
 # ----------------------------------------------------------------------------
 # poppy runs the netlist from X with the kit's cell models, without delays.
 # The dump is kept only when the bench passes.
-$(POWER_DIR)/workload.stamp: FORCE $(POWER_LAYOUT).v
+$(POWER_DIR)/workload.stamp: FORCE $(POWER_LAYOUT).v $(BENCH_SOURCE)/patched.txt
 	@$(STAMP) $@ $(POWER_LAYOUT).v $(POWER_MODELS) $(POWER_BENCH)
 
 $(POWER_DIR)/workload.vcd: $(POWER_DIR)/workload.stamp

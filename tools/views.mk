@@ -56,10 +56,9 @@ views: $(VIEWS_ALL)
 	@cat $(VIEWS_DIR)/lef_report.txt $(foreach set,$(VIEWS_LIB_SETS),$(VIEWS_DIR)/lib_$(call view_field,$(set),1).txt) \
 	    $(VIEWS_DIR)/sdc_check.txt | grep -E '^(PASS|FAIL)'
 
-# Copies the built LEF and Liberty files over the committed ones: views/base
-# for the base layout, views/ for the changed layout of release 1.2 and
-# views/compact for the compact derivative.
-VIEWS_COMMITTED ?= views/base
+# Copies the built LEF and Liberty files over the committed ones: views/ for
+# the delivered layout and views/compact for the compact derivative.
+VIEWS_COMMITTED ?= views
 
 views-update: $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_LIBS)
 	cp $^ $(VIEWS_COMMITTED)/
@@ -121,6 +120,24 @@ $(VIEWS_DIR)/lef.stamp: FORCE $(VIEWS_LAYOUT).odb
 $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_DIR)/lef_report.txt &: $(VIEWS_DIR)/lef.stamp
 	$(call run_views_layout,flow/views_lef.tcl,$(VIEWS_LOGS)/lef.log,\
 	    VIEWS_DIR=$(VIEWS_DIR) LAYOUT_DB=$(VIEWS_LAYOUT).odb)
+
+# The LEF must cover every TopMetal1 shape of the delivered GDS, fill
+# included, with a pin or an obstruction.
+.PHONY: lef-gds-layer lef-gds-layer-damaged
+
+lef-gds-layer: $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_DIR)/rooibos_bdp.gds scripts/lef_gds_layer.py
+	python3 scripts/lef_gds_layer.py $(VIEWS_DIR)/rooibos_bdp.lef $(VIEWS_DIR)/rooibos_bdp.gds TopMetal1 \
+	    | tee $(VIEWS_DIR)/lef_gds_layer.txt
+
+# Release 1.2's LEF leaves TopMetal1 open between the straps, so the fill
+# there must show as uncovered.
+lef-gds-layer-damaged: $(VIEWS_DIR)/rooibos_bdp.gds scripts/lef_gds_layer.py
+	@mkdir -p $(VIEWS_DIR)/damaged
+	! python3 scripts/lef_gds_layer.py views/release_1_2/rooibos_bdp.lef $(VIEWS_DIR)/rooibos_bdp.gds TopMetal1 \
+	    > $(VIEWS_DIR)/damaged/lef_gds_layer.txt
+	@cat $(VIEWS_DIR)/damaged/lef_gds_layer.txt
+	@grep -q '^FAIL  cover    TopMetal1.filler ' $(VIEWS_DIR)/damaged/lef_gds_layer.txt \
+	    && echo "the LEF check failed release 1.2's view on the TopMetal1 fill, as it must"
 
 # ----------------------------------------------------------------------------
 # Liberty models, one session a view

@@ -1,10 +1,10 @@
 # ============================================================================
-# eco_sim.mk: inside test of the saturating counters in poppy
+# counters_sim.mk: inside test of the saturating counters in poppy
 # ============================================================================
 
-.PHONY: eco-inside eco-inside-damaged
+.PHONY: counters-inside counters-inside-damaged
 
-ECO_INSIDE_DIR   ?= build/eco/inside
+ECO_INSIDE_DIR   ?= build/counters_inside
 ECO_INSIDE_BENCH := tests/eco/tb_eco_counters.sv
 ECO_INSIDE_NAMES := CNT_DETECT CNT_DROP CNT_ROTATION CNT_PACKET CNT_TRUNC
 ECO_INSIDE_CASES := 40
@@ -28,13 +28,13 @@ failures=$$(grep -E '^case [a-z_]+ CNT_[A-Z]+: FAIL' $$log | cut -d: -f1 | sed '
 endef
 
 # ----------------------------------------------------------------------------
-# Patched RTL
+# RTL
 # ----------------------------------------------------------------------------
 # Every case of every counter passes, with the simulator's own exit 0.
-eco-inside: eco-source $(ECO_INSIDE_BENCH)
-	@$(call eco_inside_run,$(ECO_SOURCE)/rtl,$(ECO_SOURCE)/tb,patched); \
+counters-inside: $(ECO_INSIDE_BENCH)
+	@$(call eco_inside_run,rtl,tb,rtl); \
 	grep -E '^(case|ECO ERROR)' $$log | grep -v ': pass$$' | head -n 20; \
-	echo "patched RTL: exit $$status, $$faults simulator errors, $$passes of $(ECO_INSIDE_CASES) cases passed, $${verdict:-no verdict}"; \
+	echo "RTL: exit $$status, $$faults simulator errors, $$passes of $(ECO_INSIDE_CASES) cases passed, $${verdict:-no verdict}"; \
 	if [ $$status -ne 0 ] || [ $$faults -ne 0 ] || [ $$passes -ne $(ECO_INSIDE_CASES) ] || [ -n "$$failures" ] \
 	        || ! grep -q '^ECO INSIDE PASS: ' <<< "$$verdict"; then \
 	    tail -n 15 $$log; \
@@ -44,25 +44,30 @@ eco-inside: eco-source $(ECO_INSIDE_BENCH)
 	echo "$$verdict"
 
 # ----------------------------------------------------------------------------
-# Frozen RTL, which must fail
+# Counters of release 1.1, which must fail
 # ----------------------------------------------------------------------------
-# The frozen counters wrap, so exactly the case of events at all ones must
-# fail, in each counter, with the count run on to 0000000a after twelve
-# events from FFFFFFFE. Every other case passes, and the simulator itself
-# reports nothing.
-eco-inside-damaged: $(ECO_INSIDE_BENCH)
-	@$(call eco_inside_run,rtl,tb,frozen); \
+# Release 1.1's counters (commit 41735ad) wrap, so exactly the case of events
+# at all ones must fail, in each counter, with the count run on to 0000000a
+# after twelve events from FFFFFFFE. Every other case passes, and the
+# simulator itself reports nothing.
+COUNTERS_WRAPPING := 41735ad
+
+counters-inside-damaged: $(ECO_INSIDE_BENCH)
+	@mkdir -p $(ECO_INSIDE_DIR)/wrapping
+	@git show $(COUNTERS_WRAPPING):rtl/bdp_counters.sv > $(ECO_INSIDE_DIR)/wrapping/bdp_counters.sv
+	@cp rtl/bdp_clock_gate.sv $(ECO_INSIDE_DIR)/wrapping/
+	@$(call eco_inside_run,$(ECO_INSIDE_DIR)/wrapping,tb,wrapping); \
 	expected=$$(for name in $(ECO_INSIDE_NAMES); do echo "stay $$name"; done | sort | paste -sd, -); \
 	wrapped=0; \
 	for name in $(ECO_INSIDE_NAMES); do \
 	    grep -q "events in every cycle at all ones: $$name reads 0000000a, the case expects ffffffff" $$log \
 	        && wrapped=$$((wrapped + 1)); \
 	done; \
-	echo "frozen RTL: exit $$status, $$faults simulator errors, $$passes cases passed, failed: $${failures:-none}, $$wrapped counters wrapped, $${verdict:-no verdict}"; \
+	echo "release 1.1's counters: exit $$status, $$faults simulator errors, $$passes cases passed, failed: $${failures:-none}, $$wrapped counters wrapped, $${verdict:-no verdict}"; \
 	if [ $$status -ne 0 ] || [ $$faults -ne 0 ] || [ "$$failures" != "$$expected" ] \
 	        || [ $$passes -ne $$(( $(ECO_INSIDE_CASES) - $(words $(ECO_INSIDE_NAMES)) )) ] \
 	        || [ $$wrapped -ne $(words $(ECO_INSIDE_NAMES)) ] || ! grep -q '^ECO INSIDE FAIL: ' <<< "$$verdict"; then \
-	    echo "ECO INSIDE DAMAGED FAIL: the test did not fail on the frozen RTL for the wrap at all ones alone (log $$log)"; \
+	    echo "ECO INSIDE DAMAGED FAIL: the test did not fail on release 1.1's counters for the wrap at all ones alone (log $$log)"; \
 	    exit 1; \
 	fi; \
-	echo "ECO INSIDE DAMAGED PASS: the frozen RTL fails the case of events at all ones in all five counters"
+	echo "ECO INSIDE DAMAGED PASS: release 1.1's counters fail the case of events at all ones in all five counters"
