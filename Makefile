@@ -77,12 +77,20 @@ $(5): $(FLOW_DIR)/$(1).stamp | $(4)
 	$$(call run_layout,$(2),$(LOG_DIR)/$(1).log)
 endef
 
-STAGE_INPUTS_pins := flow/pins_ordered.tcl $(if $(LAYOUT_VARIANT),views/release_1_2/rooibos_bdp.lef)
+# The delivered block takes release 1.2's pins exactly, the derivative its
+# order along each edge.
+ifeq ($(LAYOUT_VARIANT),)
+PINS_SCRIPT       := flow/pins_exact.tcl
+STAGE_INPUTS_pins := views/release_1_2/rooibos_bdp.lef
+else
+PINS_SCRIPT       := flow/pins.tcl
+STAGE_INPUTS_pins := flow/pins_ordered.tcl views/release_1_2/rooibos_bdp.lef
+endif
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.stamp,$(NETLIST),$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/floorplan.stamp,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/macros.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/macros.stamp,$(FLOW_DIR)/macros.odb,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,pins,flow/pins.tcl,$(FLOW_DIR)/scan_swap.stamp,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/pins.odb))
+$(eval $(call layout_stage,pins,$(PINS_SCRIPT),$(FLOW_DIR)/scan_swap.stamp,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOW_DIR)/pins.stamp,$(FLOW_DIR)/pins.odb,$(FLOW_DIR)/pdn.odb))
 $(eval $(call layout_stage,spares,flow/spares.tcl,$(FLOW_DIR)/pdn.stamp,$(FLOW_DIR)/pdn.odb,$(FLOW_DIR)/spares.odb))
 $(eval $(call layout_stage,global_place,flow/place.tcl,$(FLOW_DIR)/spares.stamp,$(FLOW_DIR)/spares.odb,$(FLOW_DIR)/global_place.odb))
