@@ -77,25 +77,12 @@ set spare_columns     8
 set spare_rows        6
 
 # ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
-# At a bound of 0.15 ns the capture registers of three memory ports came up
-# to 0.24 ns after their memory clock pins (slow corner, filled), over the
-# local goal of 0.2 ns.
-set cts_max_skew      0.10
-
-# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # The first layout kept +0.98 ns of setup at the slow corner with the fill,
 # against the +0.42 ns required, so cells on paths with slack are made
 # smaller on the global routes down to 0.6 ns.
 set recover_setup_margin 0.60
-
-# At the bound of 0.10 ns the tree builder drove one trunk of 1,256 um with
-# an sg13g2_inv_4, 0.332 ns at its far inverters against the clock limit of
-# 0.3 ns, so the ECO rounds upsize clock drivers too.
-set eco_clock_slew_limit 0.27
 
 # ----------------------------------------------------------------------------
 # Fill

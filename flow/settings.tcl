@@ -185,11 +185,11 @@ set spare_cluster {
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so no tree cell
 # drives more than 8 sinks. The tree builder spends all the skew it is
-# allowed, and at 0.30 ns the memory capture registers came up to 0.31 ns
-# after their memory clock pins, so the bound is set below the local goal of
-# 0.2 ns.
+# allowed, and the memory capture registers end up to that bound after their
+# memory clock pins, so the bound is set well below the local goal of 0.2 ns
+# (0.15 ns left one ring port at 0.219 ns).
 set cts_cluster_size  8
-set cts_max_skew      0.15
+set cts_max_skew      0.10
 
 # A sink cluster spans at most 120 um and no tree wire runs over 600 um
 # between cells. Without them the tree hung sinks from both sides of a
@@ -223,9 +223,9 @@ set grt_adjustment {
 # after their repair; empty leaves the repaired cells as they are.
 set recover_setup_margin ""
 
-# Clock-net transition above which an ECO round upsizes the driver; empty
-# leaves clock nets to the data limit of the round.
-set eco_clock_slew_limit ""
+# Clock-net transition above which an ECO round upsizes the driver, kept
+# under the 0.3 ns limit because the fill adds load after the last round
+set eco_clock_slew_limit 0.27
 
 # ----------------------------------------------------------------------------
 # Fill
