@@ -250,10 +250,10 @@ lef-compare-damaged: build/views/rooibos_bdp.lef
 	    && echo "lef compare failed the moved pin, as it must"
 
 # ----------------------------------------------------------------------------
-# Compact derivative (release 1.3)
+# Compact derivative
 # ----------------------------------------------------------------------------
-# The same flow and checks on the patched copy, in the derivative's outline
-# and under build/compact. Its pins keep release 1.2's sides, layers and
+# The same flow and checks in the derivative's outline and under
+# build/compact. Its pins keep release 1.2's sides, layers and
 # order along each edge.
 COMPACT_MAKE   := $(MAKE) --no-print-directory LAYOUT_VARIANT=compact LAYOUT_BUILD=build/compact
 COMPACT_CHECKS := all check-views check-floorplan-damaged density antenna-strict lef-gds-layer
@@ -269,7 +269,7 @@ compact:
 compact-ci:
 	@$(COMPACT_MAKE) ci-flow check-floorplan
 
-# Power of the workload at every corner, with the patched bench
+# Power of the workload at every corner, with the sign-off bench
 compact-power-corners:
 	@$(COMPACT_MAKE) power-corners
 
@@ -290,7 +290,7 @@ compact-signoff: bench-source
 pin-order: compact-views
 	python3 scripts/pin_order.py $(LEF_RELEASE_12) build/compact/views/rooibos_bdp.lef
 
-# Standard cell area after each stage, release 1.2's base beside the
+# Standard cell area after each stage, the delivered block beside the
 # derivative
 STAGE_AREA_DBS = $(foreach stage,floorplan scan_swap spares global_place detail_place,$(1)/flow/$(stage).odb) \
                  $(foreach stage,cts route final eco1 eco2 eco fill,$(1)/backend/$(stage).odb)
@@ -303,7 +303,7 @@ cell-area: $(BACKEND_DIR)/fill.odb compact
 	@$(foreach db,$(call STAGE_AREA_DBS,build/compact),$(call run_layout,scripts/stage_area.tcl,build/cell_area/stage.log,\
 	    STAGE_DB=$(db) STAGE_REPORT=build/cell_area/compact.txt);) true
 	@paste build/cell_area/base.txt build/cell_area/compact.txt | \
-	    awk 'BEGIN { printf "%-14s %10s %12s %10s %12s %8s\n", "stage", "cells 1.2", "um2 1.2", "cells 1.3", "um2 1.3", "change" } \
+	    awk 'BEGIN { printf "%-14s %10s %12s %10s %12s %8s\n", "stage", "cells", "um2", "cells cmp", "um2 cmp", "change" } \
 	         { printf "%-14s %10d %12.1f %10d %12.1f %+7.2f%%\n", $$1, $$2, $$3, $$6, $$7, 100 * ($$7 - $$3) / $$3 }' \
 	    | tee build/cell_area/compare.txt
 

@@ -24,7 +24,9 @@ and makes the fix of E1 in metal only. Finding E2 comes from the capture
 simulation of the first base with spare cells. A metal-only change repaired
 it on that base, and the base of release 1.2 now repairs it in its own
 clock tree stage. Findings D1 to D5 come from the review of
-release 1.2 and of the plan of the compact derivative of release 1.3.
+release 1.2 and of the plan of the compact derivative of release 1.3, and
+E3, V1 and V2 from reading releases 1.2 and 1.3 against the interface
+specification and the requirements.
 
 High severity marks wrong data or unknown values at the ports, medium a
 handshake, timestamp, reset or density fault, and low a budget or floorplan
@@ -289,3 +291,13 @@ the other's placement (D5). The review's remark that metal fill density
 is not at risk at the smaller outline did not hold: release 1.2's fill
 left Metal2 to Metal4 under 35% on the derivative, and its fill is denser
 there (run 33).
+
+E3 changed the RTL, so release 1.4 lays both layouts out anew from
+``rtl/``, which also carries the change of E1 (run 36). ``make
+settings-edge`` passes on it and fails on the RTL before the change, at one
+edge in each direction. V1 changed the LEF writer, and the LEF-to-GDS check
+passes on both layouts of release 1.4 and fails release 1.2's LEF on the
+same GDS. V2 added the grant monitor: the largest wait in the sustained
+workload is 23 grants at 24 contexts, the limit, and a priority register
+one grant late gives 46 and fails. The bench's port figure, which
+sign-off's goal reads, stays a lower bound.

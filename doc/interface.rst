@@ -509,3 +509,12 @@ A flood of rotation errors or detections advances a counter in every core
 cycle, so a counter of release 1.1 wrapped after 2^32 cycles of 8.695 ns
 (37.3 s), and a monitor that polled less often could read a small count
 after many events. Clears work in the same way in both releases.
+
+Release 1.3 changed nothing at the ports or registers. In release 1.4 one
+detection takes ``PRETRIG`` and ``BURST_LEN`` at its decision for its window
+and its hold-off alike (sections 5.4 and 6). In releases 1.0 to 1.3 the
+hold-off took ``BURST_LEN`` at the decision and the window one edge later,
+so a write that the register took at the decision edge gave the packet the
+new length and the carrier's hold-off the old one. ``ID`` stays
+0x42445002, so software cannot tell release 1.4 from releases 1.2 and 1.3 by
+that register.

@@ -30,9 +30,9 @@ Process         IHP SG13G2, slow corner 1.08 V and 125 C, hold also at the fast 
 ``core_clk``    115 MHz (8.695 ns)
 ``cfg_clk``     57.5 MHz (17.39 ns), ``core_clk`` divided by two, timed as synchronous
 Carriers        16 at 7.1875 Msps each, two samples per symbol
-Size            28,724 cells and 8,343 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
-Core            2016.00 um by 1345.68 um, 1.5:1, 52.9% starting utilization
-Derivative      1825.92 um by 1217.16 um, 1.5:1, 65.0% starting utilization (section 15)
+Size            28,834 cells and 8,362 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
+Core            2016.00 um by 1345.68 um, 1.5:1, 53.0% starting utilization
+Derivative      1826.88 um by 1217.16 um, 1.5:1, 65.0% starting utilization (section 15)
 Modes           ``func``, and ``shift`` at 25 MHz
 ==============  ===========================================================================
 
@@ -40,9 +40,12 @@ The size was first estimated at about 32,000 cells, with NUM_CONTEXTS set
 between 12 and 24 to come nearest that figure. The first synthesis at 16 contexts
 gave 24,951 cells and the one at 24 gave 28,915 (about 500 cells a context,
 most of them in the contexts and the packetizer), so NUM_CONTEXTS is 24, the
-top of the range. The frozen RTL synthesizes to 28,724 cells, 27,298 of them
-without buffers (implementation run 15), and this is the planned size of the
-block from then on. ``m_axis_tid`` then has 5 bits. All other sizes in this
+top of the range. The RTL of release 1.1 synthesized to 28,724 cells, 27,298
+of them without buffers (implementation run 15), and this was the planned
+size of the block from then on. The RTL of release 1.4, which adds the
+counter change of section 14.3 and the registered settings of section 5.1,
+synthesizes to 28,834 cells, 27,343 of them without buffers (implementation
+run 36). ``m_axis_tid`` has 5 bits. All other sizes in this
 specification are fixed.
 
 The ports, the registers, the packet format and the outcome wherever two
@@ -129,9 +132,10 @@ wrappers              ``bdp_sram_ring``, ``bdp_sram_hist``, ``bdp_clock_gate``, 
 Total                 before synthesis buffers                                                        27,300
 ====================  ==============================================================================  ======
 
-These are the estimates made before synthesis. The frozen RTL synthesizes to
-28,724 cells with its buffers, 8,343 of them flip-flops, and hold repair
-added 1,349 cells against the 1,500 allowed for (section 11).
+These are the estimates made before synthesis. The RTL synthesizes to
+28,834 cells with its buffers, 8,362 of them flip-flops. On release 1.1's
+netlist hold repair added 1,349 cells against the 1,500 allowed for
+(section 11).
 
 4. Detector pipeline
 ====================
@@ -598,7 +602,7 @@ clock          0.3 ns   keeps the change of clock to Q and setup with edge rate 
 The data limit is 11.5% of the ``core_clk`` period. Between 0.1 ns and 0.3 ns
 of clock slew, the scan flip-flop's clock to Q changes by about 0.08 ns at the
 slow corner (``sg13g2_sdfrbpq_1``, 23 fF), against the tree's skew bound of
-0.15 ns and the local goal of 0.2 ns at the capture registers (section 11).
+0.10 ns and the local goal of 0.2 ns at the capture registers (section 11).
 Sign-off holds the register clock pins to 150 ps at the typical corner in
 addition. The placement, clock tree and routing stages repair to both limits,
 each with a fifth of the limit in hand, and the ECO rounds repair what the
@@ -637,6 +641,12 @@ A margin of 10.08 um on every side, a whole number of track pitches in both
 directions (21 x 0.48 um and 24 x 0.42 um), gives a die of 2036.16 um by
 1365.84 um (2.78 mm2). After routing, the cells without fill take 838,661 um2,
 56.8% of the core with the macros (run 15).
+
+The delivered block of release 1.4 keeps this outline, which the settings
+fix at 4200 sites by 356 rows, so that it replaces release 1.2 in place. Its
+netlist takes 734,587 um2 with every flip-flop at its scan twin, a starting
+utilization of 0.5301 without the spare cells and 0.5340 with them
+(implementation run 36).
 
 12.2 Macro placement
 --------------------
@@ -964,8 +974,8 @@ a cluster share five ``sg13g2_tielo`` cells, since the kit's fanout limit of
 Gate outputs are left open. The register is a scan flip-flop on a
 ``core_clk`` chain, clocked from the tree, with its D input tied low and its
 reset tied high. It is stitched, traced and simulated like every other
-flip-flop, so the chains hold 8,374 flip-flops (8,343 of the design and 31
-spares). The eight clusters in the west and east strips outside the channel
+flip-flop, so the chains of the delivered block hold 8,393 flip-flops
+(8,362 of the design and 31 spares). The eight clusters in the west and east strips outside the channel
 hold no register and no tie-high cell: the tree is balanced to its farthest
 sink, and with registers there it reached them alone, which took the mean
 insertion delay at placement from 2.10 to 2.49 ns and the skew of the
@@ -975,9 +985,11 @@ routed tree from 0.19 to 0.32 ns (run 25).
 -------------------------
 
 The floorplan check holds utilization at floorplan to 0.53 +/- 0.005 with
-the spares counted. The netlist takes 0.5292 of the core (2016.00 x 1345.68
-um), so the spares may take at most 15,740 um2, and a margin of a third of
-that leaves about 11,000 um2, or 39 to 40 clusters of 286.7 um2 at most. A grid of 9
+the spares counted. Release 1.2's netlist took 0.5292 of the core (2016.00 x
+1345.68 um), so the spares could take at most 15,740 um2, and a margin of a
+third of that left about 11,000 um2, or 39 to 40 clusters of 286.7 um2 at
+most. The netlist of release 1.4 takes 0.5301, which leaves 13,290 um2, so
+the same clusters still fit. A grid of 9
 columns and 6 rows at a pitch of 224 um in both directions puts 40 points
 on the logic regions (the channel, the south band and the east and west
 strips). No cell is then more than about 160 um from a cluster, and a patch
@@ -993,7 +1005,7 @@ Figure                      Value
 Clusters                    39, 31 of them with a register
 Cells                       959 (31 registers, 702 gates and diodes, 226 ties)
 Area                        10,614 um2, 0.39% of the core
-Utilization at floorplan    0.5331 (0.5292 without spares)
+Utilization at floorplan    0.5340 (0.5301 without spares), release 1.4
 Leakage, slow 1.08 V 125 C  0.54 uW
 Leakage, typ 1.20 V 25 C    0.14 uW
 Leakage, fast 1.32 V -40 C  0.33 uW
@@ -1080,36 +1092,35 @@ Masks                       an XOR of the base and changed GDS, layer by layer, 
 15. Compact derivative
 ======================
 
-Release 1.3 adds a derivative of release 1.2 for a chip with less room. It
-has release 1.2's function (the patched copy, ``ID`` 0x4244_5002), ports,
-clocks, modes, budgets, memories and pin sides in a smaller outline, and
-every target of release 1.2 holds. Release 1.2 stays the delivered block for
-the chip that has it. The derivative is built by ``make compact`` under
-``build/compact``, with ``flow/compact.tcl`` read after the settings of
-release 1.2, and signed off under ``signoff/rooibos_bdp-compact.toml``,
-whose limits add a die area bound of 2,310,000 um2.
+The compact derivative, first delivered in release 1.3, is the block for a
+chip with less room. It has the delivered block's RTL, ports, clocks,
+modes, budgets, memories and pin sides in a smaller outline, and every
+target of the delivered block holds. It is built by ``make compact`` under
+``build/compact``, with ``flow/compact.tcl`` read after the common
+settings, and signed off under ``signoff/rooibos_bdp-compact.toml``, whose
+limits add a die area bound of 2,310,000 um2.
 
 15.1 Outline
 ------------
 
-The core is sized as in section 12.1 from the netlist synthesized from the
-patched copy, with the planned spare clusters counted, because the floorplan
-check counts the placed spares:
+The core is sized as in section 12.1 from the netlist, with the planned
+spare clusters counted, because the floorplan check counts the placed
+spares. The figures below are those of release 1.4 (implementation run 36).
 
-* The netlist has 732,863 um2 of cells with every flip-flop at its scan
+* The netlist has 734,587 um2 of cells with every flip-flop at its scan
   twin, and 28 spare clusters of 286.7 um2 add 8,027 um2. With the 703,579
-  um2 of memories the core needs 1,444,469 / 0.65 = 2,222,260 um2.
-* A 1.5:1 rectangle of that area is 1825.75 um wide. The height is 322.0
-  rows of 3.78 um (1217.16 um) and the width 3803.6 sites of 0.48 um,
-  rounded to 3804 (1825.92 um).
-* The starting utilization is 0.6499 with the spares (0.6463 without), inside
+  um2 of memories the core needs 1,446,193 / 0.65 = 2,224,912 um2.
+* A 1.5:1 rectangle of that area is 1826.85 um wide. The height is 322.2
+  rows of 3.78 um, rounded to 322 (1217.16 um), and the width 3805.9 sites
+  of 0.48 um, rounded to 3806 (1826.88 um).
+* The starting utilization is 0.6504 with the spares (0.6468 without), inside
   the band of 0.65 +/- 0.005 that the floorplan check holds for this layout.
-* With the margin of 10.08 um the die is 1846.08 um by 1237.32 um, 2,284,192
-  um2, against 2,781,069 um2 for release 1.2 (17.9% less).
+* With the margin of 10.08 um the die is 1847.04 um by 1237.32 um, 2,285,380
+  um2, against 2,781,069 um2 for the delivered block (17.8% less).
 
-Sized for the band's lower edge of 64.5%, the same netlist would take 3818
-sites by 323 rows and a die of 2,299,510 um2, so the bound holds across the
-band. The floorplan check reads the target of the layout that it
+Sized for the band's lower edge of 64.5%, the same netlist would take 3821
+sites by 323 rows and a die of 2,301,297 um2, so the bound holds across the
+band. Release 1.3's netlist gave 3804 sites and a die of 2,284,192 um2. The floorplan check reads the target of the layout that it
 checks, 0.53 for release 1.2 and 0.65 here, and ``make
 floorplan-targets-damaged`` shows each failing the other's placement.
 
@@ -1131,12 +1142,12 @@ reasons.
 ======================================  ===========  ====================
 Instance                                Orientation  Core lower left (um)
 ======================================  ===========  ====================
-``u_ring.u_ring0.u_macro``              R0           (147.36, 994.14)
-``u_ring.u_ring1.u_macro``              R0           (993.12, 994.14)
-``u_ring.u_ring2.u_macro``              MX           (147.36, 332.64)
-``u_ring.u_ring3.u_macro``              MX           (993.12, 332.64)
+``u_ring.u_ring0.u_macro``              R0           (147.84, 994.14)
+``u_ring.u_ring1.u_macro``              R0           (993.60, 994.14)
+``u_ring.u_ring2.u_macro``              MX           (147.84, 332.64)
+``u_ring.u_ring3.u_macro``              MX           (993.60, 332.64)
 ``u_history.u_hist0.u_macro``           R0           (39.84, 238.14)
-``u_history.u_hist1.u_macro``           R0           (1001.28, 238.14)
+``u_history.u_hist1.u_macro``           R0           (1002.24, 238.14)
 ======================================  ===========  ====================
 
 The gaps are listed below.
@@ -1148,10 +1159,10 @@ central channel, between the ring rows     441.73 um        capture registers, c
                                                             detector's products
 column gap between the rings               160.27 um        clock trunk, memory test bus, detector to
                                                             contexts
-passage between the history memories       176.96 um        as the column gap
+passage between the history memories       177.92 um        as the column gap
 west and east passages beside them         39.84, 40.16 um  strips to the south band, clock trunks
 history row to bottom ring row             30.14 um         buffers (no pins on either side)
-west and east strips (beside the rings)    147.36, 147.31   contexts, packetizer and output FIFO, sample
+west and east strips (beside the rings)    147.84, 147.79   contexts, packetizer and output FIFO, sample
                                            um               and stream pins
 south band, below the history memories     238.14 um        detector, registers, timer, memory test
 =========================================  ===============  ================================================
@@ -1170,26 +1181,29 @@ The spare clusters follow section 14 on a grid of 8 columns by 6 rows,
 at 228 um by 203 um, which puts 28 points on logic rows. Every cluster lies
 within the span of the memories, so every cluster has a register.
 
-15.3 Clock tree, area and fill
-------------------------------
+15.3 Area and fill
+------------------
 
-Three settings of the derivative differ from release 1.2's, each for a miss
-of its first layouts (implementation run 33):
+Two settings of the derivative differ from the delivered block's, each for a
+miss of its first layouts (implementation run 33):
 
 =====================================  ============  ==========  =============================================
-Setting (``flow/compact.tcl``)         Release 1.2   Derivative  Reason
+Setting (``flow/compact.tcl``)         Delivered     Derivative  Reason
 =====================================  ============  ==========  =============================================
-Skew bound of the tree builder         0.15 ns       0.10 ns     capture registers of three memory ports came
-                                                                 up to 0.24 ns after their memory clock pins
 Setup kept when cell area is taken     none          0.6 ns      the first layout kept +0.98 ns with the fill
 back on the global routes                                        against the +0.42 ns required
-Clock-net slew at which an ECO round   none          0.27 ns     the tighter tree drove one 1,256 um trunk
-upsizes the driver                                               from an ``sg13g2_inv_4`` (0.332 ns)
 Metal2 to Metal4 fill                  1.5 to 5 um,  1.0 to 5    release 1.2's fill left Metal2 to Metal4 at
                                        1.0 um to     um, 0.42    27.8%, 31.1% and 34.4% of the die, under the
                                        other metal   um (Metal4  35% of M2.j to M4.j
                                                      0.6 um)
 =====================================  ============  ==========  =============================================
+
+Run 33 also gave the derivative's clock tree a skew bound of 0.10 ns, after
+the capture registers of three memory ports came up to 0.24 ns after their
+memory clock pins at 0.15 ns, and let the ECO rounds upsize a clock net's
+driver above 0.27 ns, after the tighter tree drove one 1,256 um trunk from
+an ``sg13g2_inv_4`` (0.332 ns). Both settings now hold for the delivered
+block too (implementation run 36).
 
 The area recovery sets the delay cells in front of the memories' test-port
 selects as not to be touched, because their paths carry no timing check and
