@@ -20,7 +20,7 @@ sign-off where it ran and from the flow's own report otherwise. Overflow is
 the sum over global-route gcell edges of the tracks used beyond the capacity
 that the layer adjustments leave. No routed run had an edge over its real
 track count. DRC is sign-off's count where it ran, else the router's. Area is
-the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 27
+the die. Runs 01 to 10 were made with ``NUM_CONTEXTS`` = 16, runs 11 to 36
 with 24. The DRC count of runs 16 and 18 counts density rules only, and the
 one failure of run 18 is TM2.c, which belongs to the chip. The slacks of runs
 18 and 22 are those of the pessimistic reading, with the fill drawn as
@@ -64,6 +64,7 @@ Run                           Stage reached       WS (ns)   TNS (ns)  Hold (ns) 
 ``33_compact_layout``         whole sign-off      0.698     0.000     0.087      930       0    2.28
 ``34_compact_clean_clone``    whole sign-off      0.698     0.000     0.087      930       0    2.28
 ``35_release_1_3_clone``      whole sign-off      0.698     0.000     0.087      930       0    2.28
+``36_release_1_4``            whole sign-off      0.949     0.000     0.100      883       0    2.78
 ============================  ==================  ========  ========  =========  ========  ===  =========
 
 WS is the worst setup slack, and TNS the total of the negative setup
@@ -81,22 +82,27 @@ clone of release 1.3, which built and signed off release 1.2's base and
 change and the derivative in one run; its row gives the derivative's
 figures, and those of the base and the change equal runs 29 and 30's.
 
-``signoff.csv`` holds the main figures of run 29 under the name
-``rooibos_bdp`` (the base of release 1.2), of run 30 under
-``rooibos_bdp_eco`` (its changed layout) and of run 33 under
-``rooibos_bdp-compact`` (the derivative), and ``29_signoff_summary.txt`` and
-``30_signoff_summary.txt`` the lines that those sign-off runs printed (the
-files of runs 15, 21, 23 and 25 to 28 those of the earlier runs). The sign-off
-command wrote the figures with ``--record``, and each later whole run of a
-configuration is held within 2% of its own.
+Run 36 is release 1.4, in which both layouts are laid out anew from one
+RTL. Its row gives the delivered block. The derivative's figures are setup
++0.638 ns, hold +0.099 ns, overflow 1487, DRC 0 and a die of 2.29 mm2.
+
+``signoff.csv`` holds the main figures of run 36 under the names
+``rooibos_bdp`` (the delivered block) and ``rooibos_bdp-compact`` (the
+derivative), and of run 30 under ``rooibos_bdp_eco`` (release 1.2's changed
+layout, whose configuration is no longer part of ``make``).
+``36_signoff_summary.txt`` holds the lines that run 36's sign-off runs
+printed, and the files of the earlier runs those of their runs. The
+sign-off command wrote the figures with ``--record``, and each later whole
+run of a configuration is held within 2% of its own.
 
 2. Reproducing
 ==============
 
-``make`` rebuilds every result of runs 29 and 30 from the checkout, the hand-
-off views of both layouts included, and ``make signoff`` adds every own check
-on both layouts and both whole sign-off runs. ``make power-corners`` gives
-the power figures of the base at every corner of the kit. The placement reports are in ``build/flow/reports``:
+``make`` rebuilds every result of run 36 from the checkout, the hand-off
+views of both layouts included, and ``make signoff`` adds every own check
+on both layouts and both whole sign-off runs. ``make power-corners`` and
+``make compact-power-corners`` give the power figures of each layout at
+every corner of the kit. The placement reports are in ``build/flow/reports``:
 ``floorplan.txt``, ``macros.txt``, ``pins.txt``, ``pdn.txt``,
 ``scan_chains.txt``, ``timing.txt``, ``density.txt``, ``congestion.txt``,
 ``check_floorplan.txt`` and ``placed.png``. The unit counts of synthesis are
