@@ -30,7 +30,7 @@ Process         IHP SG13G2, slow corner 1.08 V and 125 C, hold also at the fast 
 ``core_clk``    115 MHz (8.695 ns)
 ``cfg_clk``     57.5 MHz (17.39 ns), ``core_clk`` divided by two, timed as synchronous
 Carriers        16 at 7.1875 Msps each, two samples per symbol
-Size            28,834 cells and 8,362 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
+Size            28,828 cells and 8,362 flip-flops at NUM_CONTEXTS = 24, six SRAM macros
 Core            2016.00 um by 1345.68 um, 1.5:1, 53.0% starting utilization
 Derivative      1826.88 um by 1217.16 um, 1.5:1, 65.0% starting utilization (section 15)
 Modes           ``func``, and ``shift`` at 25 MHz
@@ -44,7 +44,7 @@ top of the range. The RTL of release 1.1 synthesized to 28,724 cells, 27,298
 of them without buffers (implementation run 15), and this was the planned
 size of the block from then on. The RTL of release 1.4, which adds the
 counter change of section 14.3 and the registered settings of section 5.1,
-synthesizes to 28,834 cells, 27,343 of them without buffers (implementation
+synthesizes to 28,828 cells, 27,337 of them without buffers (implementation
 run 36). ``m_axis_tid`` has 5 bits. All other sizes in this
 specification are fixed.
 
@@ -133,7 +133,7 @@ Total                 before synthesis buffers                                  
 ====================  ==============================================================================  ======
 
 These are the estimates made before synthesis. The RTL synthesizes to
-28,834 cells with its buffers, 8,362 of them flip-flops. On release 1.1's
+28,828 cells with its buffers, 8,362 of them flip-flops. On release 1.1's
 netlist hold repair added 1,349 cells against the 1,500 allowed for
 (section 11).
 
