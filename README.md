@@ -122,7 +122,7 @@ an empty build folder with the files of the release commit 9ebe085.
 | Skew over both trees, every corner, macro clock pins included | <= 0.6 ns | 0.239 ns (slow, filled) | 0.213 ns (slow, filled) | yes |
 | Memory capture registers against the memory clock pin (review finding R9) | goal: within 0.2 ns | 0.002 to 0.202 ns over three corners; hist1's port A 2 ps over at the slow corner | -0.037 to 0.094 ns | no (delivered block), yes |
 | Stream idle beats in the sustained workload | 0 | 0 | 0 | yes |
-| Largest grant wait in the sustained workload, counted exactly (`make grant-wait`) | <= contexts - 1 = 23 | 23 (context 0) | same RTL | yes |
+| Largest grant wait in the sustained workload, counted exactly at the arbiter (`make grant-wait`) | <= contexts - 1 = 23 | 23 (context 0, run 36); sign-off's goal reads the bench's port figure, 23, which is only a lower bound (the port bounds are 23 to 39) | same RTL | yes |
 | Static IR drop per rail, fast corner 1.32 V | <= 3% | 0.043% (0.57 mV, VDD) at 52.0 mW | 0.068% (0.90 mV, VDD) at 52.8 mW | yes |
 | DRC (kit deck, no waiver) and router violations | 0 | 0 and 0, with the fill in | 0 and 0, with the fill in | yes |
 | LVS | clean | clean, memories as black boxes | clean, memories as black boxes | yes |
