@@ -151,6 +151,13 @@ Mutants caught, all and control          96.7%, 95.0%            96.7%, 95.0%
 Cells counted at synthesis               28,828                  28,828
 =======================================  ======================  ======================
 
+``signoff run CONFIG --release`` at commit 829632d in the working checkout,
+with every file of the release committed, ended in SIGNOFF PASS on both
+layouts, with 31 checks passed each, lock 3 of 3 and record 20 of 20 among
+them, and the kit's extra DRC rules left out as the command does for a
+release of over 10,000 cells. ``36_release_summary.txt`` holds the lines
+that they printed.
+
 Sign-off's setup equals the project's bare reading on both layouts and not
 the filled one (+0.812 and +0.462 ns), so the pending row
 ``own:fill_parasitics`` stays, and the fill reading stands in. Mutants 31

@@ -110,7 +110,12 @@ those runs, the delivered block's under `signoff/rooibos_bdp.toml` and the
 derivative's under `signoff/rooibos_bdp-compact.toml`, and from the
 project's own checks. The layouts were built in the working checkout from
 an empty build folder with the files of the release commit 9ebe085.
-`make signoff` from a clean clone was not run for release 1.4.
+`signoff run CONFIG --release` at commit 829632d in the working checkout
+ended in SIGNOFF PASS on both layouts, with 31 checks passed each, lock 3
+of 3 and record 20 of 20 among them, and the kit's extra DRC rules left out
+as the command does for a release of over 10,000 cells
+(`runs/36_release_summary.txt`). `make signoff` from a clean clone was not
+completed for release 1.4.
 
 | Target | Required | Delivered block | Compact derivative | Met |
 |---|---|---|---|---|
