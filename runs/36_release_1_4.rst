@@ -163,12 +163,37 @@ the filled one (+0.812 and +0.462 ns), so the pending row
 ``own:fill_parasitics`` stays, and the fill reading stands in. Mutants 31
 and 111 survive as before, and the gate check fails on both.
 
-6. Not done
+6. Clean clone
+==============
+
+A clean clone of commit 55c88da, whose layout files equal the release
+commit's, started ``make signoff`` from an empty build folder. It was
+stopped after 47 minutes, in the delivered block's own checks, because run
+in one make it would not have ended before the session had to land. The
+same targets were then run in that clone in two makes side by side: every
+own check of ``make signoff`` on the delivered block, and the derivative's
+``make compact`` checks (``all check-views check-floorplan-damaged density
+antenna-strict lef-gds-layer``). The two whole sign-off runs followed one
+after the other, each with the clone's plain ``signoff run CONFIG``, and
+beside the second the derivative's remaining checks (``pin-order
+pin-order-damaged floorplan-targets-damaged compact-power-corners
+cell-area``). About 2 h 20 min in all.
+
+* Every own check passed on both layouts, and every ``-damaged`` case failed
+  as it must. All three makes exited 0.
+* The delivered block's netlist and both filled DEF files equal the working
+  checkout's byte for byte, and all 26 view files equal the committed
+  copies. The derivative's power at every corner equals the working
+  checkout's.
+* Both sign-off runs ended in SIGNOFF PASS with 30 checks passed, ``goals``
+  3 of 3 and record 20 of 20 (lock not applicable, because the clone lies
+  outside the folder of the locked limits), with the figures of section 5.
+
+7. Not done
 ===========
 
-* No clean clone ran ``make signoff`` from empty for release 1.4. The
-  layouts were built in the working checkout from an empty build folder,
-  and the derivative was built twice, with equal filled DEF files.
+* No single ``make signoff`` ran to its end in a clean clone. Its targets
+  ran there in three makes and two sign-off runs (section 6).
 * The capture registers of hist1's port A stay 2 ps over the local goal of
   0.2 ns on the delivered block.
 * ``make settings-edge`` sweeps ``BURST_LEN`` alone, and no test sweeps a

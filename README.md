@@ -114,8 +114,13 @@ an empty build folder with the files of the release commit 9ebe085.
 ended in SIGNOFF PASS on both layouts, with 31 checks passed each, lock 3
 of 3 and record 20 of 20 among them, and the kit's extra DRC rules left out
 as the command does for a release of over 10,000 cells
-(`runs/36_release_summary.txt`). `make signoff` from a clean clone was not
-completed for release 1.4.
+(`runs/36_release_summary.txt`). In a clean clone with the release's
+layout files, the targets of `make signoff` ran from an empty build folder
+in three makes and two sign-off runs, in place of one `make signoff`, which
+would not have ended in the time at hand: every own check passed on both
+layouts, both sign-off runs ended in SIGNOFF PASS with record 20 of 20, and
+the filled DEF files and all views equal the working checkout's and the
+committed copies (run 36, section 6).
 
 | Target | Required | Delivered block | Compact derivative | Met |
 |---|---|---|---|---|
@@ -282,7 +287,8 @@ checks, the grant-wait and settings tests and the inside test of the
 counters with their damaged cases, the flow through placement of both
 layouts with its checks, the equivalence proof and the early sign-off on
 the placed design, and the strict antenna reading on a layout with a hidden
-antenna. CI (`.ci/run`) passed in a clean clone of commit 316336a with an empty HOME: 14 of 14 steps in 6.1 minutes (run 36).
+antenna. CI (`.ci/run`) passed in a clean clone of commit abe1476 with an empty HOME:
+14 of 14 steps in 6.2 minutes (run 36).
 
 `make` rebuilds every result from the committed files into `build/`: from
 synthesis through placement with the spare cells, clock trees, routing, the
